@@ -1,0 +1,225 @@
+=========================================
+toadfish-dec decode stage: interface
+=========================================
+
+1 Ports
+=======
+
+The block ``dec_top`` has the ports in the following table. Lane ``k`` (0 to 7)
+and slot ``k`` use bits ``[W*k+W-1 : W*k]`` of a packed bus of width ``8*W``.
+Every core input is captured in a register behind its port buffer, and every
+core output comes from a register.
+
+=====================  =====  ======  ========  =====  ================================================
+Port                   Dir    Width   Clock     Edge   Function
+=====================  =====  ======  ========  =====  ================================================
+``clk``                in     1       --        south  core clock, 900 MHz
+``rst_n``              in     1       async     south  core reset, active low
+``win_valid``          in     8       clk       north  lane k carries an instruction window
+``win_bytes``          in     1024    clk       north  lane k window, byte b at ``[128k+8b+7 : 128k+8b]``
+``win_start``          in     128     clk       north  lane k start marks, bit b marks byte b
+``win_end``            in     128     clk       north  lane k end marks, bit b marks byte b
+``win_flush``          in     1       clk       north  discard all instructions in flight
+``win_flush_offset``   in     8       clk       north  running offset to load with ``win_flush``
+``win_ready``          out    8       clk       north  lane k accepts a window this cycle
+``uop_valid``          out    8       clk       south  slot k of the head row holds a micro-op
+``uop_kind``           out    24      clk       south  slot k kind, 3 bits
+``uop_data``           out    768     clk       south  slot k micro-op, 96 bits
+``uop_offset``         out    64      clk       south  slot k running offset after the micro-op, 8 bits
+``crd_return``         in     4       clk       south  credits returned by rename, 0 to 8
+``rp_clk``             in     1       --        west   register port clock, 100 MHz
+``rp_rst_n``           in     1       async     west   register port reset, active low
+``rp_req``             in     1       rp_clk    west   request
+``rp_write``           in     1       rp_clk    west   1 for a write, 0 for a read
+``rp_addr``            in     4       rp_clk    west   register address
+``rp_wdata``           in     32      rp_clk    west   write data
+``rp_ack``             out    1       rp_clk    west   acknowledge
+``rp_rdata``           out    32      rp_clk    west   read data, valid while ``rp_ack`` is high
+``test_mode``          in     1       static    west   test mode
+``scan_en``            in     1       clk       west   scan shift enable
+``scan_iso``           in     1       static    west   isolation enable while ``test_mode`` is high
+``scan_in``            in     9       clk       west   scan chain inputs
+``scan_out``           out    9       clk       west   scan chain outputs
+=====================  =====  ======  ========  =====  ================================================
+
+The tile ``dec_lane`` has the ports below. Its ``win_*`` pins are on the north
+edge and all others on the south edge, on M5.
+
+=================  =====  =====  =====================================================
+Port               Dir    Width  Function
+=================  =====  =====  =====================================================
+``clk``            in     1      core clock
+``rst_n``          in     1      lane reset, synchronous, active low, from ``dec_lane_ctrl``
+``win_valid``      in     1      window valid, from the port
+``win_ready``      in     1      lane ready, copy of ``win_ready[k]`` from the north strip
+``win_bytes``      in     128    window bytes
+``win_start``      in     16     start marks
+``win_end``        in     16     end marks
+``hold``           in     1      registered stop, from ``dec_flow_ctrl``
+``take``           in     1      the band takes the head entry this cycle
+``flush``          in     1      registered ``win_flush``
+``out_valid``      out    1      head entry holds an instruction
+``out_uop``        out    96     head entry micro-op
+``out_side``       out    15     head entry side band (section 5 of the specification)
+``busy``           out    1      an instruction is in the tile
+``scan_en``        in     1      scan shift enable
+``scan_in``        in     1      scan chain input
+``scan_out``       out    1      scan chain output
+=================  =====  =====  =====================================================
+
+2 Instruction windows
+=====================
+
+A lane transfers a window on a rising edge of ``clk`` where ``win_valid[k]``
+and ``win_ready[k]`` are both high. Each lane is taken on its own. Fetch fills
+lanes from lane 0 in program order. Fetch may hold ``win_valid`` high while
+``win_ready`` is low, and no error results. Windows that were not taken are
+presented again in the next bundle, starting from lane 0, so that program order
+is lane order within a bundle and bundle order across bundles.
+
+``win_ready`` comes from a register, so fetch can use the value of one cycle to
+form the bundle of the next. The mask takes only the values 0x00, 0x0F and
+0xFF. It is 0x00 during a core reset, while an enabled lane is held in reset,
+and in the cycle after the band stops. It is 0x0F in narrow mode and 0xFF in
+wide mode otherwise. A width change takes effect on ``win_ready`` in the second
+cycle after the register write completes.
+
+Each window holds exactly one instruction, with one start mark and one end mark
+at or after it. Other mark patterns are malformed and give a micro-op of kind
+microcode (specification section 4.7).
+
+3 Flush
+=======
+
+``win_flush`` is registered on arrival. Windows transferred in the cycle in
+which ``win_flush`` is high, and in every earlier cycle, belong to the old path.
+Windows transferred from the next cycle on belong to the new path. The old
+path's instructions are discarded in the tiles, the band and the queue, and the
+running offset takes the value of ``win_flush_offset`` from the flush cycle.
+
+Micro-ops sent on ``uop_*`` up to and including the first cycle after the flush
+cycle belong to the old path, and rename must discard them. They consume credits
+as usual. The first new-path micro-op appears no earlier than seven cycles
+after its window is transferred. A flush does not change the credits in hand
+or the counters.
+
+4 Micro-ops and credits
+=======================
+
+The head row of the queue drives ``uop_*``. Rename takes the whole row in every
+cycle in which ``uop_valid`` is not zero. The valid slots of a row are always
+slots 0 to n-1, and slot order is program order. Rows follow in program order.
+
+The queue sends the head row only when the credits in hand cover its valid
+slots. A sent row consumes one credit for each valid slot. Rename returns credits
+on ``crd_return``, at most 8 in one cycle and never more in total than it has
+taken. ``crd_return`` is registered on arrival and added to the credits in hand
+in the following cycle. A credit returned in the cycle in which a row is sent is
+counted in addition to that send, so the two never collide. The credits in hand
+reset to ``RENAME_CREDITS`` (32). Eight micro-ops a cycle are sustained when
+rename returns the credits of each row no later than the second cycle after the
+cycle in which it took the row.
+
+The slot fields follow.
+
+================  =====  ===========================================================
+Field             Bits   Meaning
+================  =====  ===========================================================
+``uop_valid[k]``  1      slot k holds a micro-op
+``uop_kind[k]``   3      0 ordinary, 1 sync, 2 tracked stack update, 3 zero idiom,
+                         4 register move, 5 microcode; 6 and 7 are not used
+``uop_data[k]``   96     micro-op fields (specification section 4.5)
+``uop_offset[k]`` 8      signed running offset after this micro-op
+================  =====  ===========================================================
+
+Slots that are not valid carry zeros in every field.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``rp_clk``. The requester
+raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` and holds them
+stable until it sees ``rp_ack`` high. The block raises ``rp_ack`` when the
+access is complete, with ``rp_rdata`` valid for a read. The requester then
+lowers ``rp_req``, and the block lowers ``rp_ack``. A new request may start in
+the cycle after ``rp_ack`` is seen low. The request and acknowledge each cross
+between the clocks through a two-stage synchronizer, so one access takes about
+five ``rp_clk`` cycles from request to acknowledge.
+
+5.2 Registers
+-------------
+
+The registers are 32 bits wide, and the following table gives the map. An
+address that is not listed reads as zero and ignores writes.
+
+=======  ==============  ======  ========  ===================================================
+Address  Name            Access  Reset     Fields
+=======  ==============  ======  ========  ===================================================
+0x0      ``CTRL``        RW      0x0000_0003  [0] NARROW, [1] ISO, [7:4] LANE_EN for lanes 4 to 7
+0x1      ``STATUS``      RO      --        [0] EAST_IDLE, [7:4] LANE_RST for lanes 4 to 7,
+                                           [21:16] credits in hand
+0x2      ``SYNC_COUNT``  RW      0         sync micro-ops sent
+0x3      ``ELIM_COUNT``  RW      0         zero idiom and register move micro-ops sent
+0x4      ``OFFSET``      RO      0         running offset, sign-extended
+=======  ==============  ======  ========  ===================================================
+
+``CTRL`` bits that are not listed read as zero. ``CTRL`` lives in the ``clk``
+domain, a write changes it in one core cycle, and only ``rst_n`` resets it.
+EAST_IDLE is 1 when no instruction is in tiles four to seven (their ``busy``
+outputs, after the clamps, are all low). LANE_RST[j] is 1 while lane ``4+j`` is
+held in reset. The counters count micro-ops as rename takes them, and wrap at
+2**32.
+
+5.3 Accesses that meet
+----------------------
+
+The following table gives the outcome wherever an access meets another event on
+the same register or resource.
+
+===============================================  ===============================================================
+Case                                             Outcome
+===============================================  ===============================================================
+write to a counter in a cycle that counts        the counter takes the written value plus that cycle's count
+read of a counter or ``STATUS`` during traffic   the value in the core cycle of the access
+credit return in the cycle a row is sent         both apply: in hand = in hand - sent + returned
+width change while windows flow                  lanes not ready are not taken, and fetch presents them again
+write to ``CTRL`` setting ISO and LANE_EN        both take effect in the same core cycle
+request during a core reset                      held until the core reset ends, then performed
+core reset during an access                      the access is performed again after the reset; ``rp_ack``
+                                                 may fall and rise again while ``rp_req`` is high
+register port reset during an access             the access is abandoned; ``CTRL`` keeps its value unless
+                                                 the write had completed in the core domain
+request in the first ``rp_clk`` cycle after a    performed normally
+register port reset
+flush in the cycle a row is sent                 the row is sent and belongs to the old path
+===============================================  ===============================================================
+
+6 Resets
+========
+
+``rst_n`` and ``rp_rst_n`` are asynchronous inputs. Each enters its own domain
+through a two-stage synchronizer and resets that domain's flops synchronously.
+Each must be held low for at least four cycles of its clock, with the clock
+running.
+
+A core reset alone empties the tiles, the band and the queue, sets the credits
+in hand to ``RENAME_CREDITS``, clears the counters and the running offset, and
+returns ``CTRL`` to narrow mode with isolation on and lanes four to seven
+disabled. Rename must be reset with it. ``win_ready`` is 0x00 during the reset
+and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
+
+A register port reset alone returns the ``rp_clk`` side of the handshake to
+idle. It changes nothing in the core domain, so the mode, the counters and the
+traffic are unaffected.
+
+7 Test
+======
+
+``test_mode`` is high only in test. It forces every lane enabled and out of its
+lane reset. While it is high, the clamps follow ``scan_iso`` instead of the ISO
+bit, so that isolation can be held on with VDD_SW off or held off to test lanes
+four to seven. ``scan_en`` selects shift. The chains are listed in the
+specification, section 15.

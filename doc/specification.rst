@@ -1,0 +1,583 @@
+==============================================
+toadfish-dec decode stage: specification
+==============================================
+
+1 Design
+========
+
+toadfish-dec is the decode stage of one core of a 96-core server processor. It
+decodes up to eight x86 instructions a cycle in 64-bit mode into 96-bit
+micro-ops, tracks stack-pointer updates in a stack engine, marks zero idioms and
+register moves for elimination at rename, packs the micro-ops into rows of eight
+slots and holds them in a queue until rename takes them. A register port on its
+own clock sets the width and the power state and reads counters.
+
+The block is one hard macro in ASAP7 at 900 MHz (``clk``, period 1111 ps). It
+has two levels. The lane tile ``dec_lane`` decodes one instruction a cycle. It
+is hardened once and placed eight times as ``u_lane0`` to ``u_lane7``. The top
+``dec_top`` holds the shared logic in a band along the south edge. Lanes four to
+seven are on the switched supply VDD_SW. In narrow mode they are powered down
+and the decoder runs four-wide.
+
+The ports and registers are given in the interface document, which is part of
+this specification.
+
+2 Pipeline
+==========
+
+Every core input is captured in a register with nothing ahead of it but the
+port buffer, and every core output comes straight from a register. The stages
+are counted in the following table from the tile's input register.
+
+=====  =================  ============  ====================================================
+Edge   Stage              Where         Work
+=====  =================  ============  ====================================================
+0      input register     tile, north   window, marks, lane valid
+1      decode A           tile          alignment to the start mark, prefixes, opcode map,
+                                        opcode
+2      decode B           tile          ModRM, SIB, displacement, immediate, micro-op
+                                        fields, side band
+3      output buffer      tile, south   two entries, micro-op and side band
+4      S0                 band          side bands gathered, offset-free segment sums of
+                                        the deltas, micro-op bodies delayed
+5      S1                 band          running offset, sync decisions by parallel prefix,
+                                        idiom markers
+6      S2                 band          slot positions, offset folding, compaction into one
+                                        row of eight slots
+7      queue head row     band, south   rows of eight slots, head row drives ``uop_*``
+=====  =================  ============  ====================================================
+
+A window transferred at edge 0 gives micro-ops on ``uop_*`` after edge 7 when
+the queue is empty and the credits in hand cover the row. This latency of seven
+cycles is fixed under those conditions. Fetch and rename allow eight, so one
+stage is kept for a repair that placed timing may need.
+
+3 Flow control
+==============
+
+3.1 Lockstep
+------------
+
+The eight tiles advance in lockstep. A lane that takes no window in a cycle
+carries an empty entry (a bubble) down its pipeline. The band takes the head
+entry of all eight output buffers together, as one group in lane order.
+
+The band's stages stop in place. In each cycle the band computes ``advance``
+from its own registers. When ``advance`` is low, S0, S1 and the take from the
+tile buffers hold. S2 has its own enable.
+
+* The queue sends its head row in a cycle when the row is valid and the credits
+  in hand cover its valid slots (``send``).
+* S2 can move when it is empty or when a row of the queue is free after this
+  cycle's send (``s2_moves``). An empty S2 row (no valid slot) never enters the
+  queue.
+* A group in S1 that needs more than eight slots is issued over two cycles. In
+  the first, row one enters S2 and S0, S1 and the take hold. In the second, row
+  two enters S2 and the band advances as usual.
+* ``advance = s2_moves and not (first row of a two-row group)``, and S2's enable
+  is ``s2_moves``.
+
+``advance`` reaches the band's clock gates and the ``take`` pins of the tiles in
+the same cycle. Its registered inverse ``hold`` stops the tiles' input register,
+decode A and decode B one cycle later. In the cycle between, decode B writes the
+second entry of each output buffer, which therefore never overflows.
+
+===========  ==========  ===============================================
+``hold``     ``take``    Output buffer
+===========  ==========  ===============================================
+0            1           head entry loads decode B
+0            0           second entry loads decode B
+1            1           head entry loads the second entry
+1            0           no change
+===========  ==========  ===============================================
+
+A copy of the ``hold`` register in the north strip forms ``win_ready``. A lane
+transfers a window where ``win_valid`` and ``win_ready`` are both high, and
+``win_ready[k]`` is high only while lane k is enabled and out of reset, lies
+inside the current width (four in narrow mode, eight in wide mode), ``hold`` is
+low, and neither the core reset nor the reset of an enabled lane is active.
+Only the core reset and the reset of an enabled lane stop the decoder.
+
+No micro-op is lost or repeated, and the queue never holds more than
+``QUEUE_DEPTH`` micro-ops.
+
+3.2 Queue and credits
+---------------------
+
+The queue holds ``QUEUE_DEPTH / 8`` rows of eight slots. Slot k of every row
+lies in queue column k, under tile k, and drives slot k's pins. The head row is
+the output register. A row from S2 enters the head row directly when the queue
+is empty or when the head row leaves in the same cycle with no row behind it,
+and otherwise enters the next free row. ``QUEUE_DEPTH`` is set from the first
+synthesis to 8 or 16 (section 13).
+
+The credits in hand start at ``RENAME_CREDITS`` = 32 and change each cycle by
+the returned credits of the previous cycle, less the valid slots of a row sent.
+A send, a credit used by it, and its return within two cycles make a loop of
+four cycles, and 32 credits cover four rows of eight.
+
+3.3 Flush
+---------
+
+``win_flush`` is registered as ``flush``. In the cycle in which ``flush`` is
+high, every valid bit of decode A, decode B, the output buffers, S0, S1, S2 and
+the queue rows is cleared at the next edge, the second-row state is cleared,
+and the running offset loads the registered ``win_flush_offset``. The input
+register is not cleared. It loads as usual, and its entry of the flush cycle is
+dropped on its way into decode A. When the input register holds (``hold``
+high), its valid bit is cleared instead.
+
+4 Lane tile decode
+==================
+
+4.1 Windows and alignment
+-------------------------
+
+The tile receives a 16-byte window with a start mark and an end mark per byte.
+Decode A rotates the window so that the byte at the start mark becomes byte 0,
+filling with zeros past byte 15. With no start mark, byte 0 is used. With
+several, the first is used.
+
+4.2 Prefixes
+------------
+
+The prefixes are the legacy prefixes 0x26, 0x2E, 0x36, 0x3E, 0x64, 0x65, 0x66,
+0x67, 0xF0, 0xF2 and 0xF3, and REX (0x40 to 0x4F). The opcode begins at the
+first byte that is neither. A REX byte counts only when it is the last byte
+before the opcode, so a REX followed by another prefix is ignored. The following
+rules apply.
+
+* Segment: the last of 0x26, 0x2E, 0x36, 0x3E, 0x64 and 0x65 gives FS (0x64),
+  GS (0x65) or none.
+* 0xF2 and 0xF3: the last one counts. The ``pp`` field is F2 or F3 when one is
+  present, else 66 when 0x66 is present, else none.
+* Operand size: 64 with REX.W, else 16 with 0x66, else 32. Byte operations are
+  given by the opcode.
+* An instruction with 0x67, with 0xF0, or with 0x66 together with 0xF2 or 0xF3
+  is sent to the microcode sequencer.
+
+4.3 Opcode maps
+---------------
+
+After the prefixes, 0x0F starts the two-byte map, 0x0F 0x38 and 0x0F 0x3A the
+three-byte maps, and 0xC4 and 0xC5 a VEX prefix. 0x62 (EVEX) is sent to the
+microcode sequencer. A VEX prefix that follows 0x66, 0xF2, 0xF3, 0xF0 or REX
+sends the instruction to the microcode sequencer, and so does a VEX map field
+other than 1 (0F), 2 (0F38) or 3 (0F3A). The 2-byte VEX (0xC5) implies map 0F,
+W = 0 and X = B = 1 (inverted, so no extension).
+
+The tables below list the opcodes that decode as one micro-op, with their
+operands. ``M`` has a ModRM byte, ``i8``, ``i16`` and ``i32`` give an immediate
+of that size, ``iz`` is 16 bits with operand size 16 and 32 bits otherwise, and
+``b`` marks a byte operand. ``g`` marks a group opcode, whose ModRM reg field
+extends the opcode instead of naming a register. Every other opcode, and every
+reg field of a group that is not listed, is sent to the microcode sequencer.
+
+The one-byte map decodes as follows.
+
+==============================  ==========  =========================================
+Opcodes                         Operands    Notes
+==============================  ==========  =========================================
+x0, x2 for x = 0 to 3 (and 08,  M b         ALU: add, or, adc, sbb, and, sub, xor,
+0A, 18, 1A, 28, 2A, 38, 3A)                 cmp
+x1, x3, x9, xB (x = 0 to 3)     M           ALU, full size
+x4, xC (x = 0 to 3)             i8 b        ALU on AL
+x5, xD (x = 0 to 3)             iz          ALU on rAX
+50-57                           --          push r, register {REX.B, opcode[2:0]}
+58-5F                           --          pop r
+63                              M           movsxd
+68                              iz          push imm
+69                              M iz        imul
+6A                              i8          push imm8
+6B                              M i8        imul
+70-7F                           i8          jcc rel8
+80                              M i8 b g    group 1, all eight
+81                              M iz g      group 1, all eight
+83                              M i8 g      group 1, all eight
+84                              M b         test
+85                              M           test
+88, 8A                          M b         mov
+89, 8B                          M           mov
+8D                              M           lea, memory form only
+90                              --          nop, not with REX.B
+98, 99                          --          cbw family, cwd family
+9C                              --          pushf
+9E, 9F                          --          sahf, lahf
+A8                              i8 b        test AL
+A9                              iz          test rAX
+B0-B7                           i8 b        mov r8, imm8, register {REX.B, opcode[2:0]}
+B8-BF                           iz or i64   mov r, imm; i64 with REX.W
+C0                              M i8 b g    group 2, all eight
+C1                              M i8 g      group 2, all eight
+C2                              i16         ret imm16
+C3                              --          ret
+C6                              M i8 b g    /0 only (mov)
+C7                              M iz g      /0 only (mov)
+C9                              --          leave, not with 0x66
+D0, D2                          M b g       group 2, all eight
+D1, D3                          M g         group 2, all eight
+E0-E3                           i8          loop family, jrcxz
+E8                              i32         call rel32, not with 0x66
+E9                              i32         jmp rel32, not with 0x66
+EB                              i8          jmp rel8
+F5, F8, F9, FC, FD              --          cmc, clc, stc, cld, std
+F6                              M b g       /0 with i8, /2 to /7
+F7                              M g         /0 with iz, /2 to /7
+FE                              M b g       /0, /1
+FF                              M g         /0, /1, /2, /4, /6 (64-bit operand for /2,
+                                            /4 and /6)
+==============================  ==========  =========================================
+
+The 0F map decodes as follows.
+
+============================================  ==========  ===========================
+Opcodes                                       Operands    Notes
+============================================  ==========  ===========================
+10-17, 28-2F, 40-4F, 50-6F, 74-76, 7C-7F      M
+18-1F                                         M g         hints and nop, all reg values
+70                                            M i8
+71-73                                         M i8 g      all reg values
+80-8F                                         i32         jcc rel32, not with 0x66
+90-9F                                         M b         setcc, byte operand in rm
+A3, A5, AB, AD, AF, BB, BC, BD, D0-FE         M
+A4, AC, C2, C4, C5, C6                        M i8
+B6, BE                                        M           movzx, movsx, byte operand in rm
+B7, BF                                        M           movzx, movsx
+BA                                            M i8 g      /4 to /7 only
+C8-CF                                         --          bswap, register {REX.B, opcode[2:0]}
+============================================  ==========  ===========================
+
+The 0F38 map decodes 00-0B, 10, 14, 15, 17, 1C-1E, 20-25, 28-2B, 30-35, 37-41,
+F0 and F1 with ModRM and no immediate. The 0F3A map decodes 08-0F, 14-17,
+20-22, 40-42 and 60-63 with ModRM and an 8-bit immediate.
+
+Under VEX, the 0F map decodes 10-17, 28-2F, 50-76, 7C-7F and D0-FE with ModRM,
+70-73, C2, C4, C5 and C6 with ModRM and an 8-bit immediate (71-73 as groups),
+and 77 with no ModRM. The 0F38 map decodes the legacy list without F0 and F1,
+and the 0F3A map decodes the legacy list.
+
+4.4 ModRM, SIB, displacement and immediate
+------------------------------------------
+
+Addressing is 64-bit. With mod = 3 the rm field names a register. Otherwise
+rm = 4 brings a SIB byte, mod = 0 with rm = 5 is RIP-relative with a 32-bit
+displacement, mod = 1 adds an 8-bit displacement and mod = 2 a 32-bit one. A
+SIB base of 5 with mod = 0 means no base and a 32-bit displacement. A SIB index
+of 4 without REX.X means no index. The immediate follows the displacement.
+
+The instruction length is the count of prefix, map, opcode, ModRM, SIB,
+displacement and immediate bytes, and at most 15.
+
+A byte operation without a REX prefix that names register 4 to 7 in a byte
+operand (AH, CH, DH, BH) is sent to the microcode sequencer. With any REX
+prefix those numbers are SPL, BPL, SIL and DIL, which the micro-op's register
+numbers mean. A byte operand is the reg field for the non-group ``b`` opcodes of
+the one-byte map, the rm field with mod = 3 for every ``b`` opcode, and the
+opcode register of B0-B7.
+
+4.5 Micro-op fields
+-------------------
+
+The micro-op holds the following fields.
+
+=========  =====  ==============================================================
+Bits       Field  Meaning
+=========  =====  ==============================================================
+[95:64]    imm    immediate as encoded, zero-extended (rel8 and rel32 too); low
+                  32 bits of i64. Under VEX: [7:0] imm8, [11:8] register of
+                  VEX.vvvv (inverted back), [12] VEX.L, rest 0
+[63:32]    disp   displacement, sign-extended to 32 bits, with the running
+                  offset folded in (section 6); upper 32 bits of i64; 0 if none
+[31:29]    space  0 one-byte, 1 0F, 2 0F38, 3 0F3A, 5 VEX 0F, 6 VEX 0F38,
+                  7 VEX 0F3A
+[28:21]    opcode opcode byte
+[20:19]    pp     0 none, 1 66, 2 F3, 3 F2 (VEX: VEX.pp)
+[18]       w      REX.W or VEX.W
+[17:16]    seg    0 none, 1 FS, 2 GS
+[15:14]    amode  0 no memory operand, 1 memory with base, 2 RIP-relative,
+                  3 memory without base
+[13:10]    reg    ModRM reg with REX.R, or the opcode register; 0 if none
+[9:6]      base   rm with REX.B for mod = 3, else the base register; 0 if none
+[5:2]      index  SIB index with REX.X, 4 if none
+[1:0]      scale  SIB scale, 0 if none
+=========  =====  ==============================================================
+
+A tracked stack update with no memory operand carries its own delta in
+``disp`` before folding (section 5). The register fields of an instruction with
+no ModRM and no opcode register are 0, except ``index``, which is 4.
+
+4.6 Microcode
+-------------
+
+An instruction sent to the microcode sequencer is emitted as one micro-op of
+kind microcode. Its 96 bits hold the first twelve bytes from its start mark,
+byte 0 in bits [7:0], with zeros past the window's end. Its side band has stack
+class read, no idiom and no fold, so the running offset is synced ahead of it
+and is zero after it.
+
+4.7 Malformed marks
+-------------------
+
+A window is malformed when it has no start mark or several, no end mark or
+several, or an end mark ahead of the start mark, or when an instruction that
+decodes as one micro-op has a length other than the marked one (end - start +
+1). A malformed window gives a microcode micro-op as in section 4.6. For an
+instruction sent to the microcode sequencer, only the marks are checked.
+
+5 Side band
+===========
+
+Beside the micro-op the tile emits the side band of the following table, in
+``out_side`` from bit 0 upward.
+
+=========  =======  ==========================================================
+Bits       Field    Meaning
+=========  =======  ==========================================================
+[1:0]      stack    0 none, 1 tracked update, 2 read, 3 write
+[9:2]      delta    signed byte delta of a tracked update, else 0
+[10]       fold     add the offset to ``disp``
+[12:11]    idiom    0 none, 1 zero idiom, 2 register move
+[13]       ucode    microcode, including malformed marks
+[14]       spare    0
+=========  =======  ==========================================================
+
+The stack class is decided by the first rule that applies, in this order. RSP
+is register 4 with the REX (or VEX) extension bit clear.
+
+1. Microcode and malformed windows are read.
+2. A memory operand with base RSP whose displacement lies within 128 of either
+   32-bit limit (at least 0x7FFFFF80, or at most 0x8000007F read as signed) is
+   read, because folding could overflow it.
+3. Tracked updates, with the delta given:
+
+   ==============================================  ===============================
+   Instruction                                     Delta
+   ==============================================  ===============================
+   push r (50-57), push imm (68, 6A), pushf (9C),  -8, or -2 with 0x66
+   push r (FF /6 with mod 3)
+   pop r (58-5F)                                   +8, or +2 with 0x66
+   call rel32 (E8), call r (FF /2 with mod 3)      -8
+   ret (C3)                                        +8
+   ret imm16 (C2)                                  8 + imm16, when at most 127
+   add rsp, imm (REX.W 81 /0 or 83 /0, mod 3,      +imm (sign-extended), when within
+   rm RSP)                                         -128 to +127
+   sub rsp, imm (REX.W 81 /5 or 83 /5, mod 3,      -imm, when within -128 to +127
+   rm RSP)
+   ==============================================  ===============================
+
+   The register forms exclude RSP itself (push rsp, pop rsp, call rsp). push
+   and call carry ``disp`` = delta, and pop and ret ``disp`` = 0, with fold
+   set, so that the stack address is RSP plus ``disp``. An add or sub of RSP
+   carries ``disp`` = 0 with fold set, and its micro-op writes only the flags,
+   computed from RSP plus ``disp`` and the immediate. A candidate whose delta
+   is out of range is read.
+4. Write: a write of all of RSP at operand size 32 or 64 that reads no register
+   RSP. The forms are mov (89 with mod 3 and rm RSP, 8B with reg RSP, C7 /0
+   with mod 3 and rm RSP, BC), lea (8D), movzx and movsx (0F B6, B7, BE, BF)
+   and movsxd (63) with reg RSP, pop rsp (5C) and leave (C9). RSP as the base
+   of a memory operand is folded, not read, so mov rsp, [rsp+8] is a write with
+   fold set. pop rsp carries ``disp`` = 0 with fold set.
+5. Read: RSP named by the reg field of a non-group opcode, by the rm field with
+   mod 3, or by the opcode register (push rsp, bswap esp, mov spl, imm8). The
+   fields are read as register numbers whatever the register file, so an SSE
+   operand xmm4 counts too, which costs a spare sync and nothing else. A push,
+   pop or call with a memory operand is read.
+6. None. Fold is set when the memory operand has base RSP.
+
+The idiom class is none unless the stack class is none. A zero idiom is xor or
+sub (31, 33, 29, 2B) with mod = 3, reg equal to rm, and operand size 32 or 64. A
+register move is mov (89, 8B) with mod = 3 and operand size 32 or 64.
+
+6 Stack engine
+==============
+
+The stack engine keeps a signed 8-bit running offset ``R`` (-128 to +127), the
+difference between the architectural RSP and the RSP that rename holds. Its
+effect on a group is defined by the sequential rule below, applied to the valid
+lanes in lane order with ``o`` starting at ``R``. ``o_in`` is the offset folded
+into the instruction and ``o_out`` the offset after it.
+
+==========  =================================  =======  ==========  ==========
+Class       Condition                          Sync     ``o_in``    ``o_out``
+==========  =================================  =======  ==========  ==========
+none                                           no       o           o
+update      o + delta within -128 to +127      no       o           o + delta
+update      o + delta out of range             yes      0           delta
+read                                           o != 0   0           0
+write                                          no       o           0
+==========  =================================  =======  ==========  ==========
+
+A sync micro-op is emitted just ahead of its instruction. It tells rename to add
+``o`` to RSP. Its kind is sync, its ``disp`` is ``o`` sign-extended, its other
+fields are zero, and its ``uop_offset`` is 0. When fold is set, ``disp`` becomes
+``disp + o_in`` modulo 2**32. ``uop_offset`` of an instruction's micro-op is
+``o_out``. After the group, ``R`` takes the last ``o_out``.
+
+The recurrence must close in one cycle across eight lanes. S0 registers every
+offset-free segment sum of the deltas. S1 adds ``R`` to the sums that start at
+the group's first lane, finds the lanes that overflow or reset the offset by
+parallel prefix, and registers each lane's ``o_in``, ``o_out`` and sync bit.
+``R`` sits at the middle of the band.
+
+7 Idiom unit
+============
+
+A micro-op with idiom class zero idiom gets kind 3 and one with register move
+gets kind 4. Its fields are unchanged. A tracked update gets kind 2, a
+microcode micro-op kind 5, and every other micro-op kind 0.
+
+8 Compaction
+============
+
+The micro-ops of a group, syncs included, are placed in program order into
+slots 0 to n-1. With n at most 8 the group gives one row. With n from 9 to 16,
+slots 0 to 7 form row one and the rest row two, from slot 0. Rows are never
+shared between groups, so a narrow-mode group gives a row of at most four
+micro-ops. A group with no valid lane gives no row.
+
+9 Counters
+==========
+
+``SYNC_COUNT`` counts micro-ops of kind sync, and ``ELIM_COUNT`` those of kinds
+3 and 4, in each row that rename takes. A register write to a counter loads the
+written value, and the count of the same cycle is added to it.
+
+10 Register port
+================
+
+The register port is a four-phase handshake on ``rp_clk``, given in the
+interface document. Its input registers, the request flop and the read data
+register are in the ``rp_clk`` domain. The request crosses into the ``clk``
+domain through ``dec_sync``. Address, write and write data are held stable by
+the requester while the request is high, so the core side samples them only
+once the synchronized request is high. The core side performs the access in one
+``clk`` cycle, writes its read data register and raises its acknowledge, which
+crosses back through ``dec_sync``. The ``rp_clk`` side loads ``rp_rdata`` in the
+cycle in which the synchronized acknowledge first rises, and raises ``rp_ack``
+with it. The core side lowers its acknowledge once the synchronized request is
+low.
+
+The control register ``CTRL`` is in the ``clk`` domain and is reset only by
+``rst_n``. It resets to the safe state: narrow mode on, isolation on, lanes four
+to seven disabled.
+
+11 Resets
+=========
+
+Each clock domain has its own reset, which enters through a synchronizer, and
+every flop has a synchronous reset (no ASAP7 scan flop has an asynchronous one).
+``dec_lane_ctrl`` drives each tile's ``rst_n`` from a register. A lane is in
+reset while the core reset is active, while it is disabled, and for 16 cycles
+after it is enabled. Lanes zero to three are always enabled. ``test_mode``
+enables every lane and releases its reset.
+
+A core reset alone and a register port reset alone behave as the interface
+document gives. No port accepts a transfer while the logic behind it is in
+reset.
+
+12 Power domains and isolation
+==============================
+
+The top and lanes zero to three are on VDD, lanes four to seven on VDD_SW, and
+VSS is shared. VDD_SW has its own bumps and is switched off by the package
+power controller. A ``dec_iso_clamp`` (an AND gate) sits on the always-on side
+on every output of lanes four to seven, ``scan_out`` included, and holds it at
+0 while the isolation enable is high. The isolation enable is the ISO bit of
+``CTRL`` when ``test_mode`` is low and ``scan_iso`` when it is high.
+
+The power-down order is:
+
+1. write NARROW = 1;
+2. wait until STATUS.EAST_IDLE reads 1;
+3. write ISO = 1 and LANE_EN = 0 (together or in this order);
+4. switch VDD_SW off.
+
+The power-up order is:
+
+1. switch VDD_SW on and wait until it is stable;
+2. write LANE_EN = 0xF, and the lanes stay in reset for 16 cycles;
+3. wait until STATUS.LANE_RST reads 0;
+4. write ISO = 0, then NARROW = 0.
+
+13 Floorplan
+============
+
+The outline is a rectangle of about 3.5 to 1. The eight tiles stand in one row,
+lane 0 at the west, all in the same orientation (R0). The band lies along the
+south edge and a strip of a few rows along the north edge holds the window port
+buffers and the ``win_ready`` registers. The channels between tiles are 3 um
+wide, hold no cells and carry the domain boundary. The VDD_SW grid region
+covers lanes four to seven.
+
+Windows enter on the north edge above their own lane. Slot k's pins leave the
+south edge under tile k, and ``crd_*``, ``clk`` and ``rst_n`` enter at the
+middle of the south edge. The register port, its clock and reset, the test and
+scan ports use the west edge. The band is laid out by lane: the clamps, the
+stack engine slices, crossbar slot k and queue column k sit under tile k, and
+the running offset sits at the middle.
+
+The sizes follow from the measured cell areas of the first synthesis, at 60%
+utilization in each tile and 52% in the band. They are recorded in the run
+records with the cell counts.
+
+14 Clocks
+=========
+
+``clk`` enters at the middle of the south edge and runs as a trunk along the
+band on M6 and M7, with a tap to each tile's clock pin at the middle of its
+south edge and to the band's leaf clusters. The top balances its leaves against
+the tiles' insertion delay from their timing views, so that tile and band
+registers on one path arrive within 30 ps. ``rp_clk`` clocks only the register
+port at the band's west end. Clock gates are ``dec_clock_gate`` wrappers of the
+ICG cell, with ``scan_en`` on the test enable.
+
+15 Test
+=======
+
+Every flop is a scan flop except the ISO bit of ``CTRL``, which is kept out of
+the chains. Chains never cross between power domains or clock domains. The top
+has nine chains.
+
+=========  =================  ===================================================
+Chain      Domain             Contents
+=========  =================  ===================================================
+0 to 3     VDD, ``clk``       lane k's own chain, then a quarter of the band
+4 to 7     VDD_SW, ``clk``    lane k's own chain
+8          VDD, ``rp_clk``    the register port's ``rp_clk`` flops
+=========  =================  ===================================================
+
+Each tile carries one chain with scan ports in its RTL. The scan ports of the
+RTL tie ``scan_out`` low, and the chains are stitched after placement. No chain
+ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+
+16 Budgets
+==========
+
+The following table gives the limits that sign-off holds and the project's
+share of each.
+
+===========================================  ===========================================
+Budget                                       Value
+===========================================  ===========================================
+setup at SS 0.63 V 100 C, hold at SS and FF  1111 ps period, 30 ps setup and 8 ps hold
+                                             uncertainty, 5% OCV
+one stage at SS                              about 870 ps of logic and wire
+inputs ``win_*`` and ``crd_*``               500 ps input delay
+outputs ``uop_*`` and ``win_ready``          550 ps output delay
+register port                                4 ns each way on ``rp_clk``
+scan ports in ``shift``                      3 ns each way on a 10 ns period
+port drivers and loads                       BUFx4 (RVT) driver, 10 fF load
+crossings                                    ``set_max_delay`` of at most 1111 ps
+static IR drop at the workload's power       2.4% in all: top 2.0%, tile 0.4%
+SLVT                                         at most 25% of instances at each level
+cells, sign-off ceiling                      tile 40,000, top 36,000
+===========================================  ===========================================
+
+The tile's port budgets follow from the top's. The tile's inputs ``win_*`` come
+from the north edge pins through one port buffer, and are given 550 ps of input
+delay (the top's 500 ps and 50 ps of buffer and wire). ``hold``, ``flush`` and
+``rst_n`` come from band registers across up to 200 um and are given 400 ps.
+``take`` is formed from band registers in about 250 ps and is given 600 ps.
+The outputs feed the S0 logic and the segment sums, which need about 650 ps,
+so they are given 700 ps of output delay, and the tile has 411 ps from its
+clock to each output pin.
