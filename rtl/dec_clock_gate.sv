@@ -1,0 +1,20 @@
+// ============================================================================
+// dec_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module dec_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Kit cell, so that simulation and timing see the latch of the real gate
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
