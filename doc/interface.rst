@@ -10,62 +10,62 @@ and slot ``k`` use bits ``[W*k+W-1 : W*k]`` of a packed bus of width ``8*W``.
 Every core input is captured in a register behind its port buffer, and every
 core output comes from a register.
 
-=====================  =====  ======  ========  =====  ================================================
-Port                   Dir    Width   Clock     Edge   Function
-=====================  =====  ======  ========  =====  ================================================
-``clk``                in     1       --        south  core clock, 900 MHz
-``rst_n``              in     1       async     south  core reset, active low
-``win_valid``          in     8       clk       north  lane k carries an instruction window
-``win_bytes``          in     1024    clk       north  lane k window, byte b at ``[128k+8b+7 : 128k+8b]``
-``win_start``          in     128     clk       north  lane k start marks, bit b marks byte b
-``win_end``            in     128     clk       north  lane k end marks, bit b marks byte b
-``win_flush``          in     1       clk       north  discard all instructions in flight
-``win_flush_offset``   in     8       clk       north  running offset to load with ``win_flush``
-``win_ready``          out    8       clk       north  lane k accepts a window this cycle
-``uop_valid``          out    8       clk       south  slot k of the head row holds a micro-op
-``uop_kind``           out    24      clk       south  slot k kind, 3 bits
-``uop_data``           out    768     clk       south  slot k micro-op, 96 bits
-``uop_offset``         out    64      clk       south  slot k running offset after the micro-op, 8 bits
-``crd_return``         in     4       clk       south  credits returned by rename, 0 to 8
-``rp_clk``             in     1       --        west   register port clock, 100 MHz
-``rp_rst_n``           in     1       async     west   register port reset, active low
-``rp_req``             in     1       rp_clk    west   request
-``rp_write``           in     1       rp_clk    west   1 for a write, 0 for a read
-``rp_addr``            in     4       rp_clk    west   register address
-``rp_wdata``           in     32      rp_clk    west   write data
-``rp_ack``             out    1       rp_clk    west   acknowledge
-``rp_rdata``           out    32      rp_clk    west   read data, valid while ``rp_ack`` is high
-``test_mode``          in     1       static    west   test mode
-``scan_en``            in     1       clk       west   scan shift enable
-``scan_iso``           in     1       static    west   isolation enable while ``test_mode`` is high
-``scan_in``            in     9       clk       west   scan chain inputs
-``scan_out``           out    9       clk       west   scan chain outputs
-=====================  =====  ======  ========  =====  ================================================
+====================  ===  =====  ======  =====  ==================================================
+Port                  Dir  Width  Clock   Edge   Function
+====================  ===  =====  ======  =====  ==================================================
+``clk``               in   1      --      south  core clock, 900 MHz
+``rst_n``             in   1      async   south  core reset, active low
+``win_valid``         in   8      clk     north  lane k carries an instruction window
+``win_bytes``         in   1024   clk     north  lane k window, byte b at ``[128k+8b+7 : 128k+8b]``
+``win_start``         in   128    clk     north  lane k start marks, bit b marks byte b
+``win_end``           in   128    clk     north  lane k end marks, bit b marks byte b
+``win_flush``         in   1      clk     north  discard all instructions in flight
+``win_flush_offset``  in   8      clk     north  running offset to load with ``win_flush``
+``win_ready``         out  8      clk     north  lane k accepts a window this cycle
+``uop_valid``         out  8      clk     south  slot k of the output row holds a micro-op
+``uop_kind``          out  24     clk     south  slot k kind, 3 bits
+``uop_data``          out  768    clk     south  slot k micro-op, 96 bits
+``uop_offset``        out  64     clk     south  slot k running offset after the micro-op, 8 bits
+``crd_return``        in   4      clk     south  credits returned by rename, 0 to 8
+``rp_clk``            in   1      --      west   register port clock, 100 MHz
+``rp_rst_n``          in   1      async   west   register port reset, active low
+``rp_req``            in   1      rp_clk  west   request
+``rp_write``          in   1      rp_clk  west   1 for a write, 0 for a read
+``rp_addr``           in   4      rp_clk  west   register address
+``rp_wdata``          in   32     rp_clk  west   write data
+``rp_ack``            out  1      rp_clk  west   acknowledge
+``rp_rdata``          out  32     rp_clk  west   read data, valid while ``rp_ack`` is high
+``test_mode``         in   1      static  west   test mode
+``scan_en``           in   1      clk     west   scan shift enable
+``scan_iso``          in   1      static  west   isolation enable while ``test_mode`` is high
+``scan_in``           in   9      clk     west   scan chain inputs
+``scan_out``          out  9      clk     west   scan chain outputs
+====================  ===  =====  ======  =====  ==================================================
 
 The tile ``dec_lane`` has the ports below. Its ``win_*`` pins are on the north
 edge and all others on the south edge, on M5.
 
-=================  =====  =====  =====================================================
-Port               Dir    Width  Function
-=================  =====  =====  =====================================================
-``clk``            in     1      core clock
-``rst_n``          in     1      lane reset, synchronous, active low, from ``dec_lane_ctrl``
-``win_valid``      in     1      window valid, from the port
-``win_ready``      in     1      lane ready, copy of ``win_ready[k]`` from the north strip
-``win_bytes``      in     128    window bytes
-``win_start``      in     16     start marks
-``win_end``        in     16     end marks
-``hold``           in     1      registered stop, from ``dec_flow_ctrl``
-``take``           in     1      the band takes the head entry this cycle
-``flush``          in     1      registered ``win_flush``
-``out_valid``      out    1      head entry holds an instruction
-``out_uop``        out    96     head entry micro-op
-``out_side``       out    15     head entry side band (section 5 of the specification)
-``busy``           out    1      an instruction is in the tile
-``scan_en``        in     1      scan shift enable
-``scan_in``        in     1      scan chain input
-``scan_out``       out    1      scan chain output
-=================  =====  =====  =====================================================
+=============  ===  =====  ===========================================================
+Port           Dir  Width  Function
+=============  ===  =====  ===========================================================
+``clk``        in   1      core clock
+``rst_n``      in   1      lane reset, synchronous, active low, from ``dec_lane_ctrl``
+``win_valid``  in   1      window valid, from the port
+``win_ready``  in   1      lane ready, copy of ``win_ready[k]`` from the north strip
+``win_bytes``  in   128    window bytes
+``win_start``  in   16     start marks
+``win_end``    in   16     end marks
+``hold``       in   1      registered stop, from ``dec_flow_ctrl``
+``take``       in   1      the band takes the head entry this cycle
+``flush``      in   1      registered ``win_flush``
+``out_valid``  out  1      head entry holds an instruction
+``out_uop``    out  96     head entry micro-op
+``out_side``   out  15     head entry side band (section 5 of the specification)
+``busy``       out  1      an instruction is in the tile
+``scan_en``    in   1      scan shift enable
+``scan_in``    in   1      scan chain input
+``scan_out``   out  1      scan chain output
+=============  ===  =====  ===========================================================
 
 2 Instruction windows
 =====================
@@ -80,9 +80,9 @@ is lane order within a bundle and bundle order across bundles.
 ``win_ready`` comes from a register, so fetch can use the value of one cycle to
 form the bundle of the next. The mask takes only the values 0x00, 0x0F and
 0xFF. It is 0x00 during a core reset, while an enabled lane is held in reset,
-and in the cycle after the band stops. It is 0x0F in narrow mode and 0xFF in
-wide mode otherwise. A width change takes effect on ``win_ready`` in the second
-cycle after the register write completes.
+and in the cycle after the band stops. Otherwise it is 0xFF when NARROW is 0,
+ISO is 0 and all of LANE_EN are 1, and 0x0F in every other state. It follows
+``CTRL`` from the core cycle after the one in which a write changes ``CTRL``.
 
 Each window holds exactly one instruction, with one start mark and one end mark
 at or after it. Other mark patterns are malformed and give a micro-op of kind
@@ -91,8 +91,9 @@ microcode (specification section 4.7).
 3 Flush
 =======
 
-``win_flush`` is registered on arrival. Windows transferred in the cycle in
-which ``win_flush`` is high, and in every earlier cycle, belong to the old path.
+``win_flush`` and ``win_flush_offset`` are registered on arrival. The flush
+cycle is the cycle in which the ``win_flush`` pin is high, and the offset is
+taken from that cycle. Windows transferred in the flush cycle, and in every earlier cycle, belong to the old path.
 Windows transferred from the next cycle on belong to the new path. The old
 path's instructions are discarded in the tiles, the band and the queue, and the
 running offset takes the value of ``win_flush_offset`` from the flush cycle.
@@ -106,31 +107,33 @@ or the counters.
 4 Micro-ops and credits
 =======================
 
-The head row of the queue drives ``uop_*``. Rename takes the whole row in every
-cycle in which ``uop_valid`` is not zero. The valid slots of a row are always
+The output register of the queue drives ``uop_*``. Rename takes the whole row
+in every cycle in which ``uop_valid`` is not zero, and the block shows a row
+only when the credits in hand cover it, so each row is shown for exactly one
+cycle. The valid slots of a row are always
 slots 0 to n-1, and slot order is program order. Rows follow in program order.
 
-The queue sends the head row only when the credits in hand cover its valid
-slots. A sent row consumes one credit for each valid slot. Rename returns credits
+A row consumes one credit for each valid slot when it is loaded into the
+output register. Rename returns credits
 on ``crd_return``, at most 8 in one cycle and never more in total than it has
 taken. ``crd_return`` is registered on arrival and added to the credits in hand
 in the following cycle. A credit returned in the cycle in which a row is sent is
 counted in addition to that send, so the two never collide. The credits in hand
 reset to ``RENAME_CREDITS`` (32). Eight micro-ops a cycle are sustained when
-rename returns the credits of each row no later than the second cycle after the
-cycle in which it took the row.
+rename returns the credits of each row no later than the cycle after the one in
+which it took the row.
 
 The slot fields follow.
 
-================  =====  ===========================================================
-Field             Bits   Meaning
-================  =====  ===========================================================
-``uop_valid[k]``  1      slot k holds a micro-op
-``uop_kind[k]``   3      0 ordinary, 1 sync, 2 tracked stack update, 3 zero idiom,
+=================  ====  =========================================================
+Field              Bits  Meaning
+=================  ====  =========================================================
+``uop_valid[k]``   1     slot k holds a micro-op
+``uop_kind[k]``    3     0 ordinary, 1 sync, 2 tracked stack update, 3 zero idiom,
                          4 register move, 5 microcode; 6 and 7 are not used
-``uop_data[k]``   96     micro-op fields (specification section 4.5)
-``uop_offset[k]`` 8      signed running offset after this micro-op
-================  =====  ===========================================================
+``uop_data[k]``    96    micro-op fields (specification section 4.5)
+``uop_offset[k]``  8     signed running offset after this micro-op
+=================  ====  =========================================================
 
 Slots that are not valid carry zeros in every field.
 
@@ -155,16 +158,16 @@ five ``rp_clk`` cycles from request to acknowledge.
 The registers are 32 bits wide, and the following table gives the map. An
 address that is not listed reads as zero and ignores writes.
 
-=======  ==============  ======  ========  ===================================================
-Address  Name            Access  Reset     Fields
-=======  ==============  ======  ========  ===================================================
-0x0      ``CTRL``        RW      0x0000_0003  [0] NARROW, [1] ISO, [7:4] LANE_EN for lanes 4 to 7
-0x1      ``STATUS``      RO      --        [0] EAST_IDLE, [7:4] LANE_RST for lanes 4 to 7,
-                                           [21:16] credits in hand
-0x2      ``SYNC_COUNT``  RW      0         sync micro-ops sent
-0x3      ``ELIM_COUNT``  RW      0         zero idiom and register move micro-ops sent
-0x4      ``OFFSET``      RO      0         running offset, sign-extended
-=======  ==============  ======  ========  ===================================================
+=======  ==============  ======  ==========  ======================================================
+Address  Name            Access  Reset       Fields
+=======  ==============  ======  ==========  ======================================================
+0x0      ``CTRL``        RW      0x00000003  [0] NARROW, [1] ISO, [7:4] LANE_EN for lanes 4 to 7
+0x1      ``STATUS``      RO      --          [0] EAST_IDLE, [7:4] LANE_RST for lanes 4 to 7,
+                                             [21:16] credits in hand
+0x2      ``SYNC_COUNT``  RW      0           sync micro-ops sent
+0x3      ``ELIM_COUNT``  RW      0           zero idiom and register move micro-ops sent
+0x4      ``OFFSET``      RO      0           running offset, sign-extended
+=======  ==============  ======  ==========  ======================================================
 
 ``CTRL`` bits that are not listed read as zero. ``CTRL`` lives in the ``clk``
 domain, a write changes it in one core cycle, and only ``rst_n`` resets it.
@@ -179,23 +182,27 @@ held in reset. The counters count micro-ops as rename takes them, and wrap at
 The following table gives the outcome wherever an access meets another event on
 the same register or resource.
 
-===============================================  ===============================================================
-Case                                             Outcome
-===============================================  ===============================================================
-write to a counter in a cycle that counts        the counter takes the written value plus that cycle's count
-read of a counter or ``STATUS`` during traffic   the value in the core cycle of the access
-credit return in the cycle a row is sent         both apply: in hand = in hand - sent + returned
-width change while windows flow                  lanes not ready are not taken, and fetch presents them again
-write to ``CTRL`` setting ISO and LANE_EN        both take effect in the same core cycle
-request during a core reset                      held until the core reset ends, then performed
-core reset during an access                      the access is performed again after the reset; ``rp_ack``
-                                                 may fall and rise again while ``rp_req`` is high
-register port reset during an access             the access is abandoned; ``CTRL`` keeps its value unless
-                                                 the write had completed in the core domain
-request in the first ``rp_clk`` cycle after a    performed normally
-register port reset
-flush in the cycle a row is sent                 the row is sent and belongs to the old path
-===============================================  ===============================================================
+=================================================  ============================================================
+Case                                               Outcome
+=================================================  ============================================================
+write to a counter in a cycle that counts          the counter takes the written value plus that cycle's count
+read of a counter or ``STATUS`` during traffic     the value in the core cycle of the access
+credit return in the cycle a row is loaded         both apply: in hand = in hand - loaded + returned
+width change while windows flow                    lanes not ready are not taken, and fetch presents them again
+write to ``CTRL`` setting ISO and LANE_EN          both take effect in the same core cycle
+request during a core reset                        held until the core reset ends, then performed
+core reset during an access                        an access already performed completes normally, its read
+                                                   data and acknowledge being held through the reset (a
+                                                   write is then overridden by the reset); an access not
+                                                   yet performed waits until the reset ends
+register port reset during an access               the access is abandoned; ``CTRL`` keeps its value unless
+                                                   the write had completed in the core domain
+request in the first ``rp_clk`` cycle after a      performed normally, and a request still high when the
+register port reset                                reset ends is taken as a new request
+flush in the cycle a row is shown                  the row is taken and belongs to the old path
+``CTRL`` write that sets ISO or clears a           the mask becomes 0x0F, and instructions in flight in
+LANE_EN bit before EAST_IDLE reads 1               lanes four to seven are lost (a programming error)
+=================================================  ============================================================
 
 6 Resets
 ========

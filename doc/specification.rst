@@ -29,28 +29,31 @@ Every core input is captured in a register with nothing ahead of it but the
 port buffer, and every core output comes straight from a register. The stages
 are counted in the following table from the tile's input register.
 
-=====  =================  ============  ====================================================
-Edge   Stage              Where         Work
-=====  =================  ============  ====================================================
-0      input register     tile, north   window, marks, lane valid
-1      decode A           tile          alignment to the start mark, prefixes, opcode map,
-                                        opcode
-2      decode B           tile          ModRM, SIB, displacement, immediate, micro-op
-                                        fields, side band
-3      output buffer      tile, south   two entries, micro-op and side band
-4      S0                 band          side bands gathered, offset-free segment sums of
-                                        the deltas, micro-op bodies delayed
-5      S1                 band          running offset, sync decisions by parallel prefix,
-                                        idiom markers
-6      S2                 band          slot positions, offset folding, compaction into one
-                                        row of eight slots
-7      queue head row     band, south   rows of eight slots, head row drives ``uop_*``
-=====  =================  ============  ====================================================
+====  ===============  ===========  ===================================================
+Edge  Stage            Where        Work
+====  ===============  ===========  ===================================================
+0     input register   tile, north  window, marks, lane valid
+1     decode A         tile         alignment to the start mark, prefixes, opcode map,
+                                    opcode
+2     decode B         tile         ModRM, SIB, displacement, immediate, micro-op
+                                    fields, side band
+3     output buffer    tile, south  two entries, micro-op and side band
+4     S0               band         side bands gathered, offset-free segment sums of
+                                    the deltas, micro-op bodies delayed
+5     S1               band         running offset, sync decisions by parallel prefix,
+                                    idiom markers
+6     S2               band         slot positions, offset folding, compaction into one
+                                    row of eight slots
+7     output register  band, south  row that rename takes, drives ``uop_*``
+====  ===============  ===========  ===================================================
 
 A window transferred at edge 0 gives micro-ops on ``uop_*`` after edge 7 when
-the queue is empty and the credits in hand cover the row. This latency of seven
-cycles is fixed under those conditions. Fetch and rename allow eight, so one
-stage is kept for a repair that placed timing may need.
+it meets no contention: the queue is empty, the credits in hand cover its row,
+and no two-row group (section 3.1) is ahead of it in the band. This latency of
+seven cycles is fixed under those conditions. Fetch and rename allow eight, so
+one stage is kept for a repair that placed timing may need. Each stall adds its
+cycles, and each two-row group adds one cycle for the groups behind it, because
+sixteen micro-ops need two cycles to leave.
 
 3 Flow control
 ==============
@@ -66,11 +69,12 @@ The band's stages stop in place. In each cycle the band computes ``advance``
 from its own registers. When ``advance`` is low, S0, S1 and the take from the
 tile buffers hold. S2 has its own enable.
 
-* The queue sends its head row in a cycle when the row is valid and the credits
-  in hand cover its valid slots (``send``).
-* S2 can move when it is empty or when a row of the queue is free after this
-  cycle's send (``s2_moves``). An empty S2 row (no valid slot) never enters the
-  queue.
+* The queue moves its oldest row into the output register in a cycle when the
+  credits in hand cover the row's valid slots (``send``). With no row stored,
+  S2's row may move straight into the output register under the same rule.
+* S2 can move when it is empty, when its row goes straight to the output
+  register, or when a row of the queue's storage is free after this cycle's
+  send (``s2_moves``). An empty S2 row (no valid slot) never enters the queue.
 * A group in S1 that needs more than eight slots is issued over two cycles. In
   the first, row one enters S2 and S0, S1 and the take hold. In the second, row
   two enters S2 and the band advances as usual.
@@ -82,21 +86,22 @@ the same cycle. Its registered inverse ``hold`` stops the tiles' input register,
 decode A and decode B one cycle later. In the cycle between, decode B writes the
 second entry of each output buffer, which therefore never overflows.
 
-===========  ==========  ===============================================
-``hold``     ``take``    Output buffer
-===========  ==========  ===============================================
-0            1           head entry loads decode B
-0            0           second entry loads decode B
-1            1           head entry loads the second entry
-1            0           no change
-===========  ==========  ===============================================
+========  ========  =================================
+``hold``  ``take``  Output buffer
+========  ========  =================================
+0         1         head entry loads decode B
+0         0         second entry loads decode B
+1         1         head entry loads the second entry
+1         0         no change
+========  ========  =================================
 
-A copy of the ``hold`` register in the north strip forms ``win_ready``. A lane
-transfers a window where ``win_valid`` and ``win_ready`` are both high, and
-``win_ready[k]`` is high only while lane k is enabled and out of reset, lies
-inside the current width (four in narrow mode, eight in wide mode), ``hold`` is
-low, and neither the core reset nor the reset of an enabled lane is active.
-Only the core reset and the reset of an enabled lane stop the decoder.
+A copy of the ``hold`` register in the north strip forms ``win_ready``, and a
+lane transfers a window where ``win_valid`` and ``win_ready`` are both high.
+``win_ready`` is 0x00 while ``hold`` is high, during the core reset, and while
+an enabled lane is held in reset. Only the core reset and the reset of an
+enabled lane stop the decoder. Otherwise ``win_ready`` is 0xFF when NARROW is
+0, ISO is 0 and all of LANE_EN are 1 (wide mode), and 0x0F in every other
+state. It follows ``CTRL`` from the cycle after ``CTRL`` changes.
 
 No micro-op is lost or repeated, and the queue never holds more than
 ``QUEUE_DEPTH`` micro-ops.
@@ -104,28 +109,37 @@ No micro-op is lost or repeated, and the queue never holds more than
 3.2 Queue and credits
 ---------------------
 
-The queue holds ``QUEUE_DEPTH / 8`` rows of eight slots. Slot k of every row
-lies in queue column k, under tile k, and drives slot k's pins. The head row is
-the output register. A row from S2 enters the head row directly when the queue
-is empty or when the head row leaves in the same cycle with no row behind it,
-and otherwise enters the next free row. ``QUEUE_DEPTH`` is set from the first
-synthesis to 8 or 16 (section 13).
+The queue's storage holds ``QUEUE_DEPTH / 8`` rows of eight slots, and the
+output register holds the row that rename takes in the current cycle. Slot k of
+every row lies in queue column k, under tile k, and the output register's slot
+k drives slot k's pins. A row is loaded into the output register only when the
+credits in hand cover it, so every row shown on ``uop_*`` is taken in the cycle
+in which it is shown, and the output register loads zeros in every cycle in
+which no row moves in. A row from S2 moves straight into the output register
+when the storage is empty and the credits cover it, and otherwise enters the
+next free storage row. ``QUEUE_DEPTH`` counts the storage and is set from the
+first synthesis to 8 or 16 (section 13).
 
-The credits in hand start at ``RENAME_CREDITS`` = 32 and change each cycle by
-the returned credits of the previous cycle, less the valid slots of a row sent.
-A send, a credit used by it, and its return within two cycles make a loop of
-four cycles, and 32 credits cover four rows of eight.
+The credits in hand start at ``RENAME_CREDITS`` = 32. Each cycle they lose the
+valid slots of the row moved into the output register and gain the credits that
+were registered from ``crd_return`` in the previous cycle. The decision to load
+a row, the cycle in which rename takes it, the cycle in which rename returns its
+credits (at the latest the next one), their registration and their use in the
+next decision make a loop of four cycles, and 32 credits cover four rows of
+eight.
 
 3.3 Flush
 ---------
 
-``win_flush`` is registered as ``flush``. In the cycle in which ``flush`` is
-high, every valid bit of decode A, decode B, the output buffers, S0, S1, S2 and
-the queue rows is cleared at the next edge, the second-row state is cleared,
-and the running offset loads the registered ``win_flush_offset``. The input
-register is not cleared. It loads as usual, and its entry of the flush cycle is
-dropped on its way into decode A. When the input register holds (``hold``
-high), its valid bit is cleared instead.
+``win_flush`` and ``win_flush_offset`` are registered together in the cycle in
+which the ``win_flush`` pin is high (the flush cycle), giving ``flush``. In the
+cycle in which ``flush`` is high, every valid bit of decode A, decode B, the
+output buffers, S0, S1, S2 and the queue's storage rows is cleared at the next
+edge, the output register loads zeros, the second-row state is cleared, and the
+running offset loads the registered ``win_flush_offset``. The input register is
+not cleared. It loads as usual, and its entry of the flush cycle is dropped on
+its way into decode A. When the input register holds (``hold`` high), its
+valid bit is cleared instead.
 
 4 Lane tile decode
 ==================
@@ -175,83 +189,83 @@ reg field of a group that is not listed, is sent to the microcode sequencer.
 
 The one-byte map decodes as follows.
 
-==============================  ==========  =========================================
-Opcodes                         Operands    Notes
-==============================  ==========  =========================================
-x0, x2 for x = 0 to 3 (and 08,  M b         ALU: add, or, adc, sbb, and, sub, xor,
-0A, 18, 1A, 28, 2A, 38, 3A)                 cmp
-x1, x3, x9, xB (x = 0 to 3)     M           ALU, full size
-x4, xC (x = 0 to 3)             i8 b        ALU on AL
-x5, xD (x = 0 to 3)             iz          ALU on rAX
-50-57                           --          push r, register {REX.B, opcode[2:0]}
-58-5F                           --          pop r
-63                              M           movsxd
-68                              iz          push imm
-69                              M iz        imul
-6A                              i8          push imm8
-6B                              M i8        imul
-70-7F                           i8          jcc rel8
-80                              M i8 b g    group 1, all eight
-81                              M iz g      group 1, all eight
-83                              M i8 g      group 1, all eight
-84                              M b         test
-85                              M           test
-88, 8A                          M b         mov
-89, 8B                          M           mov
-8D                              M           lea, memory form only
-90                              --          nop, not with REX.B
-98, 99                          --          cbw family, cwd family
-9C                              --          pushf
-9E, 9F                          --          sahf, lahf
-A8                              i8 b        test AL
-A9                              iz          test rAX
-B0-B7                           i8 b        mov r8, imm8, register {REX.B, opcode[2:0]}
-B8-BF                           iz or i64   mov r, imm; i64 with REX.W
-C0                              M i8 b g    group 2, all eight
-C1                              M i8 g      group 2, all eight
-C2                              i16         ret imm16
-C3                              --          ret
-C6                              M i8 b g    /0 only (mov)
-C7                              M iz g      /0 only (mov)
-C9                              --          leave, not with 0x66
-D0, D2                          M b g       group 2, all eight
-D1, D3                          M g         group 2, all eight
-E0-E3                           i8          loop family, jrcxz
-E8                              i32         call rel32, not with 0x66
-E9                              i32         jmp rel32, not with 0x66
-EB                              i8          jmp rel8
-F5, F8, F9, FC, FD              --          cmc, clc, stc, cld, std
-F6                              M b g       /0 with i8, /2 to /7
-F7                              M g         /0 with iz, /2 to /7
-FE                              M b g       /0, /1
-FF                              M g         /0, /1, /2, /4, /6 (64-bit operand for /2,
-                                            /4 and /6)
-==============================  ==========  =========================================
+==============================  =========  ===========================================
+Opcodes                         Operands   Notes
+==============================  =========  ===========================================
+x0, x2 for x = 0 to 3 (and 08,  M b        ALU: add, or, adc, sbb, and, sub, xor,
+0A, 18, 1A, 28, 2A, 38, 3A)                cmp
+x1, x3, x9, xB (x = 0 to 3)     M          ALU, full size
+x4, xC (x = 0 to 3)             i8 b       ALU on AL
+x5, xD (x = 0 to 3)             iz         ALU on rAX
+50-57                           --         push r, register {REX.B, opcode[2:0]}
+58-5F                           --         pop r
+63                              M          movsxd
+68                              iz         push imm
+69                              M iz       imul
+6A                              i8         push imm8
+6B                              M i8       imul
+70-7F                           i8         jcc rel8
+80                              M i8 b g   group 1, all eight
+81                              M iz g     group 1, all eight
+83                              M i8 g     group 1, all eight
+84                              M b        test
+85                              M          test
+88, 8A                          M b        mov
+89, 8B                          M          mov
+8D                              M          lea, memory form only
+90                              --         nop, not with REX.B
+98, 99                          --         cbw family, cwd family
+9C                              --         pushf
+9E, 9F                          --         sahf, lahf
+A8                              i8 b       test AL
+A9                              iz         test rAX
+B0-B7                           i8 b       mov r8, imm8, register {REX.B, opcode[2:0]}
+B8-BF                           iz or i64  mov r, imm; i64 with REX.W
+C0                              M i8 b g   group 2, all eight
+C1                              M i8 g     group 2, all eight
+C2                              i16        ret imm16
+C3                              --         ret
+C6                              M i8 b g   /0 only (mov)
+C7                              M iz g     /0 only (mov)
+C9                              --         leave, not with 0x66
+D0, D2                          M b g      group 2, all eight
+D1, D3                          M g        group 2, all eight
+E0-E3                           i8         loop family, jrcxz
+E8                              i32        call rel32, not with 0x66
+E9                              i32        jmp rel32, not with 0x66
+EB                              i8         jmp rel8
+F5, F8, F9, FC, FD              --         cmc, clc, stc, cld, std
+F6                              M b g      /0 with i8, /2 to /7
+F7                              M g        /0 with iz, /2 to /7
+FE                              M b g      /0, /1
+FF                              M g        /0, /1, /6; /2 and /4 not with 0x66
+==============================  =========  ===========================================
 
 The 0F map decodes as follows.
 
-============================================  ==========  ===========================
-Opcodes                                       Operands    Notes
-============================================  ==========  ===========================
-10-17, 28-2F, 40-4F, 50-6F, 74-76, 7C-7F      M
-18-1F                                         M g         hints and nop, all reg values
-70                                            M i8
-71-73                                         M i8 g      all reg values
-80-8F                                         i32         jcc rel32, not with 0x66
-90-9F                                         M b         setcc, byte operand in rm
-A3, A5, AB, AD, AF, BB, BC, BD, D0-FE         M
-A4, AC, C2, C4, C5, C6                        M i8
-B6, BE                                        M           movzx, movsx, byte operand in rm
-B7, BF                                        M           movzx, movsx
-BA                                            M i8 g      /4 to /7 only
-C8-CF                                         --          bswap, register {REX.B, opcode[2:0]}
-============================================  ==========  ===========================
+========================================  ========  ====================================
+Opcodes                                   Operands  Notes
+========================================  ========  ====================================
+10-17, 28-2F, 40-4F, 50-6F, 74-76, 7C-7F  M
+18-1F                                     M g       hints and nop, all reg values
+70                                        M i8
+71-73                                     M i8 g    all reg values
+80-8F                                     i32       jcc rel32, not with 0x66
+90-9F                                     M b       setcc, byte operand in rm
+A3, A5, AB, AD, AF, BB, BC, BD, D0-FE     M
+A4, AC, C2, C4, C5, C6                    M i8
+B6, BE                                    M         movzx, movsx, byte operand in rm
+B7, BF                                    M         movzx, movsx
+BA                                        M i8 g    /4 to /7 only
+C8-CF                                     --        bswap, register {REX.B, opcode[2:0]}
+========================================  ========  ====================================
 
 The 0F38 map decodes 00-0B, 10, 14, 15, 17, 1C-1E, 20-25, 28-2B, 30-35, 37-41,
 F0 and F1 with ModRM and no immediate. The 0F3A map decodes 08-0F, 14-17,
 20-22, 40-42 and 60-63 with ModRM and an 8-bit immediate.
 
-Under VEX, the 0F map decodes 10-17, 28-2F, 50-76, 7C-7F and D0-FE with ModRM,
+Under VEX, the 0F map decodes 10-17, 28-2F, 50-6F, 74-76, 7C-7F and D0-FE with
+ModRM,
 70-73, C2, C4, C5 and C6 with ModRM and an 8-bit immediate (71-73 as groups),
 and 77 with no ModRM. The 0F38 map decodes the legacy list without F0 and F1,
 and the 0F3A map decodes the legacy list.
@@ -266,12 +280,13 @@ SIB base of 5 with mod = 0 means no base and a 32-bit displacement. A SIB index
 of 4 without REX.X means no index. The immediate follows the displacement.
 
 The instruction length is the count of prefix, map, opcode, ModRM, SIB,
-displacement and immediate bytes, and at most 15.
+displacement and immediate bytes. The ModRM and SIB tests (rm = 4, rm = 5,
+base = 5, index = 4) use the raw 3-bit fields, whatever the REX bits.
 
 A byte operation without a REX prefix that names register 4 to 7 in a byte
-operand (AH, CH, DH, BH) is sent to the microcode sequencer. With any REX
-prefix those numbers are SPL, BPL, SIL and DIL, which the micro-op's register
-numbers mean. A byte operand is the reg field for the non-group ``b`` opcodes of
+operand (AH, CH, DH, BH) is sent to the microcode sequencer. With a REX
+prefix that counts (section 4.2) those numbers are SPL, BPL, SIL and DIL, which
+the micro-op's register numbers mean. A byte operand is the reg field for the non-group ``b`` opcodes of
 the one-byte map, the rm field with mod = 3 for every ``b`` opcode, and the
 opcode register of B0-B7.
 
@@ -280,38 +295,43 @@ opcode register of B0-B7.
 
 The micro-op holds the following fields.
 
-=========  =====  ==============================================================
-Bits       Field  Meaning
-=========  =====  ==============================================================
-[95:64]    imm    immediate as encoded, zero-extended (rel8 and rel32 too); low
-                  32 bits of i64. Under VEX: [7:0] imm8, [11:8] register of
-                  VEX.vvvv (inverted back), [12] VEX.L, rest 0
-[63:32]    disp   displacement, sign-extended to 32 bits, with the running
-                  offset folded in (section 6); upper 32 bits of i64; 0 if none
-[31:29]    space  0 one-byte, 1 0F, 2 0F38, 3 0F3A, 5 VEX 0F, 6 VEX 0F38,
-                  7 VEX 0F3A
-[28:21]    opcode opcode byte
-[20:19]    pp     0 none, 1 66, 2 F3, 3 F2 (VEX: VEX.pp)
-[18]       w      REX.W or VEX.W
-[17:16]    seg    0 none, 1 FS, 2 GS
-[15:14]    amode  0 no memory operand, 1 memory with base, 2 RIP-relative,
-                  3 memory without base
-[13:10]    reg    ModRM reg with REX.R, or the opcode register; 0 if none
-[9:6]      base   rm with REX.B for mod = 3, else the base register; 0 if none
-[5:2]      index  SIB index with REX.X, 4 if none
-[1:0]      scale  SIB scale, 0 if none
-=========  =====  ==============================================================
+=======  ======  =============================================================
+Bits     Field   Meaning
+=======  ======  =============================================================
+[95:64]  imm     immediate as encoded, zero-extended (rel8 and rel32 too); low
+                 32 bits of i64. Under VEX: [7:0] imm8, [11:8] register of
+                 VEX.vvvv (inverted back), [12] VEX.L, rest 0
+[63:32]  disp    displacement, sign-extended to 32 bits, with the running
+                 offset folded in (section 6); upper 32 bits of i64; 0 if none
+[31:29]  space   0 one-byte, 1 0F, 2 0F38, 3 0F3A, 5 VEX 0F, 6 VEX 0F38,
+                 7 VEX 0F3A
+[28:21]  opcode  opcode byte
+[20:19]  pp      0 none, 1 66, 2 F3, 3 F2 (VEX: VEX.pp)
+[18]     w       REX.W or VEX.W
+[17:16]  seg     0 none, 1 FS, 2 GS
+[15:14]  amode   0 no memory operand, 1 memory with base, 2 RIP-relative,
+                 3 memory without base
+[13:10]  reg     ModRM reg with REX.R (group opcodes too), or the opcode
+                 register; 0 if none
+[9:6]    base    rm with REX.B for mod = 3, else the base register; 0 if none
+[5:2]    index   SIB index with REX.X, 4 if none
+[1:0]    scale   SIB scale, 0 if none
+=======  ======  =============================================================
 
-A tracked stack update with no memory operand carries its own delta in
-``disp`` before folding (section 5). The register fields of an instruction with
+A push or call that is a tracked stack update carries its own delta in
+``disp`` before folding, and a pop, ret, or add or sub of RSP carries 0
+(section 5). The register fields of an instruction with
 no ModRM and no opcode register are 0, except ``index``, which is 4.
 
 4.6 Microcode
 -------------
 
 An instruction sent to the microcode sequencer is emitted as one micro-op of
-kind microcode. Its 96 bits hold the first twelve bytes from its start mark,
-byte 0 in bits [7:0], with zeros past the window's end. Its side band has stack
+kind microcode. Bits [87:0] hold the first eleven bytes from its start mark,
+byte 0 in bits [7:0], with zeros past the window's end. Bits [91:88] hold the
+marked length (end - start + 1), or 0 when the marks are malformed in count or
+order, and bits [95:92] are zero. The sequencer fetches the bytes of a longer
+instruction again by the address that the core keeps. Its side band has stack
 class read, no idiom and no fold, so the running offset is synced ahead of it
 and is zero after it.
 
@@ -321,7 +341,7 @@ and is zero after it.
 A window is malformed when it has no start mark or several, no end mark or
 several, or an end mark ahead of the start mark, or when an instruction that
 decodes as one micro-op has a length other than the marked one (end - start +
-1). A malformed window gives a microcode micro-op as in section 4.6. For an
+1), or a decoded length over 15. A malformed window gives a microcode micro-op as in section 4.6. For an
 instruction sent to the microcode sequencer, only the marks are checked.
 
 5 Side band
@@ -330,16 +350,16 @@ instruction sent to the microcode sequencer, only the marks are checked.
 Beside the micro-op the tile emits the side band of the following table, in
 ``out_side`` from bit 0 upward.
 
-=========  =======  ==========================================================
-Bits       Field    Meaning
-=========  =======  ==========================================================
-[1:0]      stack    0 none, 1 tracked update, 2 read, 3 write
-[9:2]      delta    signed byte delta of a tracked update, else 0
-[10]       fold     add the offset to ``disp``
-[12:11]    idiom    0 none, 1 zero idiom, 2 register move
-[13]       ucode    microcode, including malformed marks
-[14]       spare    0
-=========  =======  ==========================================================
+=======  =====  =============================================
+Bits     Field  Meaning
+=======  =====  =============================================
+[1:0]    stack  0 none, 1 tracked update, 2 read, 3 write
+[9:2]    delta  signed byte delta of a tracked update, else 0
+[10]     fold   add the offset to ``disp``
+[12:11]  idiom  0 none, 1 zero idiom, 2 register move
+[13]     ucode  microcode, including malformed marks
+[14]     spare  0
+=======  =====  =============================================
 
 The stack class is decided by the first rule that applies, in this order. RSP
 is register 4 with the REX (or VEX) extension bit clear.
@@ -353,9 +373,9 @@ is register 4 with the REX (or VEX) extension bit clear.
    ==============================================  ===============================
    Instruction                                     Delta
    ==============================================  ===============================
-   push r (50-57), push imm (68, 6A), pushf (9C),  -8, or -2 with 0x66
+   push r (50-57), push imm (68, 6A), pushf (9C),  -8, or -2 at operand size 16
    push r (FF /6 with mod 3)
-   pop r (58-5F)                                   +8, or +2 with 0x66
+   pop r (58-5F)                                   +8, or +2 at operand size 16
    call rel32 (E8), call r (FF /2 with mod 3)      -8
    ret (C3)                                        +8
    ret imm16 (C2)                                  8 + imm16, when at most 127
@@ -385,7 +405,8 @@ is register 4 with the REX (or VEX) extension bit clear.
 6. None. Fold is set when the memory operand has base RSP.
 
 The idiom class is none unless the stack class is none. A zero idiom is xor or
-sub (31, 33, 29, 2B) with mod = 3, reg equal to rm, and operand size 32 or 64. A
+sub (31, 33, 29, 2B) with mod = 3, reg equal to rm (with their REX extensions), and operand size
+32 or 64. A
 register move is mov (89, 8B) with mod = 3 and operand size 32 or 64.
 
 6 Stack engine
@@ -397,15 +418,15 @@ effect on a group is defined by the sequential rule below, applied to the valid
 lanes in lane order with ``o`` starting at ``R``. ``o_in`` is the offset folded
 into the instruction and ``o_out`` the offset after it.
 
-==========  =================================  =======  ==========  ==========
-Class       Condition                          Sync     ``o_in``    ``o_out``
-==========  =================================  =======  ==========  ==========
-none                                           no       o           o
-update      o + delta within -128 to +127      no       o           o + delta
-update      o + delta out of range             yes      0           delta
-read                                           o != 0   0           0
-write                                          no       o           0
-==========  =================================  =======  ==========  ==========
+======  =============================  ======  ========  =========
+Class   Condition                      Sync    ``o_in``  ``o_out``
+======  =============================  ======  ========  =========
+none                                   no      o         o
+update  o + delta within -128 to +127  no      o         o + delta
+update  o + delta out of range         yes     0         delta
+read                                   o != 0  0         0
+write                                  no      o         0
+======  =============================  ======  ========  =========
 
 A sync micro-op is emitted just ahead of its instruction. It tells rename to add
 ``o`` to RSP. Its kind is sync, its ``disp`` is ``o`` sign-extended, its other
@@ -432,8 +453,8 @@ microcode micro-op kind 5, and every other micro-op kind 0.
 The micro-ops of a group, syncs included, are placed in program order into
 slots 0 to n-1. With n at most 8 the group gives one row. With n from 9 to 16,
 slots 0 to 7 form row one and the rest row two, from slot 0. Rows are never
-shared between groups, so a narrow-mode group gives a row of at most four
-micro-ops. A group with no valid lane gives no row.
+shared between groups, so a narrow-mode group of at most four instructions
+gives at most eight micro-ops. A group with no valid lane gives no row.
 
 9 Counters
 ==========
@@ -455,7 +476,11 @@ once the synchronized request is high. The core side performs the access in one
 crosses back through ``dec_sync``. The ``rp_clk`` side loads ``rp_rdata`` in the
 cycle in which the synchronized acknowledge first rises, and raises ``rp_ack``
 with it. The core side lowers its acknowledge once the synchronized request is
-low.
+low. The core side performs no access while the core reset is active. Its
+acknowledge and read data register are not cleared by the core reset while the
+synchronized request is high, so an access that was performed before a core
+reset completes normally, and a stale acknowledge can never complete a later
+request.
 
 The control register ``CTRL`` is in the ``clk`` domain and is reset only by
 ``rst_n``. It resets to the safe state: narrow mode on, isolation on, lanes four
@@ -538,13 +563,13 @@ Every flop is a scan flop except the ISO bit of ``CTRL``, which is kept out of
 the chains. Chains never cross between power domains or clock domains. The top
 has nine chains.
 
-=========  =================  ===================================================
-Chain      Domain             Contents
-=========  =================  ===================================================
-0 to 3     VDD, ``clk``       lane k's own chain, then a quarter of the band
-4 to 7     VDD_SW, ``clk``    lane k's own chain
-8          VDD, ``rp_clk``    the register port's ``rp_clk`` flops
-=========  =================  ===================================================
+======  ===============  ==============================================
+Chain   Domain           Contents
+======  ===============  ==============================================
+0 to 3  VDD, ``clk``     lane k's own chain, then a quarter of the band
+4 to 7  VDD_SW, ``clk``  lane k's own chain
+8       VDD, ``rp_clk``  the register port's ``rp_clk`` flops
+======  ===============  ==============================================
 
 Each tile carries one chain with scan ports in its RTL. The scan ports of the
 RTL tie ``scan_out`` low, and the chains are stitched after placement. No chain
@@ -556,9 +581,9 @@ ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 The following table gives the limits that sign-off holds and the project's
 share of each.
 
-===========================================  ===========================================
+===========================================  =========================================
 Budget                                       Value
-===========================================  ===========================================
+===========================================  =========================================
 setup at SS 0.63 V 100 C, hold at SS and FF  1111 ps period, 30 ps setup and 8 ps hold
                                              uncertainty, 5% OCV
 one stage at SS                              about 870 ps of logic and wire
@@ -571,13 +596,14 @@ crossings                                    ``set_max_delay`` of at most 1111 p
 static IR drop at the workload's power       2.4% in all: top 2.0%, tile 0.4%
 SLVT                                         at most 25% of instances at each level
 cells, sign-off ceiling                      tile 40,000, top 36,000
-===========================================  ===========================================
+===========================================  =========================================
 
 The tile's port budgets follow from the top's. The tile's inputs ``win_*`` come
 from the north edge pins through one port buffer, and are given 550 ps of input
 delay (the top's 500 ps and 50 ps of buffer and wire). ``hold``, ``flush`` and
 ``rst_n`` come from band registers across up to 200 um and are given 400 ps.
 ``take`` is formed from band registers in about 250 ps and is given 600 ps.
-The outputs feed the S0 logic and the segment sums, which need about 650 ps,
-so they are given 700 ps of output delay, and the tile has 411 ps from its
-clock to each output pin.
+The outputs come straight from the output buffer's registers and feed the S0
+logic and the segment sums, so they are given 750 ps of output delay, which
+leaves the tile 361 ps from its clock to each output pin and the band about
+680 ps after setup, uncertainty and derate.

@@ -1,0 +1,201 @@
+=============================================
+toadfish-dec decode stage: design review
+=============================================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each fault
+below was shown with a failing case, and the plan was fixed before the RTL was
+written. The last column names the bench run (``+test=NAME``) or layout run
+that covers it.
+
+The faults and their fixes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-01
+     - high
+     - Rename withholds credits while S1 and S2 are full. The take stops, but S1 and S2 still write 16 micro-ops into a queue with 4 free entries, so micro-ops are lost.
+     - S0, S1, S2 and the take stop together in the same cycle from registered band state, and S2's row enters only when a row is free after this cycle's send. The tiles stop one cycle later (specification 3.1).
+     - ``credits``: credits held at 0, then 4 a cycle, queue pre-filled, scoreboard against the model; RTL assertion that occupancy never exceeds ``QUEUE_DEPTH``
+   * - DR-02
+     - high
+     - A group needing nine slots is known in S1, but the stop acts two edges later, so the ninth micro-op is overwritten or the deltas count twice.
+     - S0, S1 and the running offset hold while S2 issues a group's second row.
+     - ``stack``: a one-sync group every other group, checking order, count and final offset
+   * - DR-03
+     - high
+     - The reset state is narrow with lanes four to seven in reset, and any reset stopped the decoder, so narrow mode never decoded. One ready bit lost four of eight instructions.
+     - ``win_ready`` is a lane mask. Only the core reset and an enabled lane's reset stop the decoder. Lanes are taken one by one (second review, case 1).
+     - ``narrow`` from reset with eight lanes offered; ``core_reset``: ``rst_n`` pulse in wide mode with an eight-lane bundle in the first cycle after it
+   * - DR-04
+     - high
+     - A register port reset alone during wide traffic reset the control registers to narrow with isolation, and in-flight east instructions were clamped away.
+     - ``CTRL`` lives in the ``clk`` domain, changes only on a completed write and resets only with ``rst_n``.
+     - ``rp_reset``: ``rp_rst_n`` pulse during the wide stream, access in the first ``rp_clk`` cycle after it, mode read back unchanged
+   * - DR-05
+     - high
+     - sub rsp, 0x88, sub rsp, 0x1000 and ret 0x100 have deltas outside -128 to +127, so the absorbed update wraps the 8-bit offset.
+     - An update whose own delta is out of range is a read: sync ahead, ordinary micro-op, offset zero after.
+     - ``stack``: these encodings and sub rsp, -128 at offsets -128, 0 and +127, each followed by an RSP read
+   * - DR-06
+     - high
+     - add rsp, 16 was absorbed with no micro-op, but it writes the flags, so a later jb branches wrongly.
+     - An add or sub of RSP keeps a micro-op that writes only the flags, from RSP plus the folded offset and the immediate.
+     - ``stack``: a flag reader after every add or sub of RSP, checked against the model
+   * - DR-07
+     - medium
+     - lea rsp, [rbp-40] followed by seven pops and ret synced ahead of the write, so such epilogues ran at four a cycle.
+     - A full-width write of RSP that reads no register RSP clears the offset with no sync.
+     - ``stack``: a repeated alloca epilogue that must run at eight a cycle with correct pop displacements
+   * - DR-08
+     - medium
+     - ``test_mode`` forced isolation off, so a capture with VDD_SW off loaded unknowns into the always-on chains.
+     - ``test_mode`` forces only the lane enables, and the ISO bit stays out of the chains      e (second review, case 4).
+     - Four-state capture with ``test_mode`` high, ast tiles unknown and ``scan_iso`` high (the project's own script, with the scan shift simulation)
+   * - DR-09
+     - high
+     - The stack engine path from lane 7 through a nine-operand sum, the range check and a serial decision took about 1,125 ps against about 870 ps of stage time.
+     - S0 registers the offset-free segment sums, S1 adds the running offset and resolves the decisions by parallel prefix. Latency 7 of the 8 allowed.
+     - Placed timing at SS from the tile pins through ``dec_stack_engine`` to S1; bench ``stack``: eight pushes crossing -128 at lane 2
+   * - DR-10
+     - medium
+     - The band's 2,700 to 3,500 scan flops fill 54 to 70% of a 10 um band by themselves.
+     - The band is sized from its register count and the tiles reshaped to keep 3.5 to 1.
+     - First scan-inserted synthesis of ``dec_top``: flop count and area against the band at 52% (runs)
+   * - DR-11
+     - high
+     - A queue that any column can feed needs 1,350 to 1,540 wires at the band's middle against about 600 tracks.
+     - The queue keeps rows in slot columns and     G rename takes a whole row, so only the        c compaction network crosses the band.         o
+     - lobal route of the top floorplan with the rossbar and queue: zero overflow, M7 use ver columns 0 and 1 reported
+
+One concern came without a failing case: a die 100 um tall has 14 bump sites
+at 50 um pitch for three rails. It stays on the risk list, and the first IR
+drop run of the top reports the drop of each rail against its share.
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements found the cases below. They
+were settled in the specification before the RTL was written, and each has a
+bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SR-1
+     - high
+     - ``win_ready`` may arrive 531 ps after the edge while valid is due at 500 ps, so fetch uses last cycle's ready. A width change from 0xFF to 0x0F then lost lanes 4 to 7.
+     - Each lane transfers where valid and ready are both high. Fetch holds valid while ready is low with no error and presents the        f windows not taken again from lane 0.
+     - ``flush``: width change from 0xFF to 0x0F with eight valid windows; every run's etch forms bundles from the previous cycle's ready
+   * - SR-2
+     - high
+     - push rax then an EVEX load of [rsp]: the microcode sees RSP without the -8.
+     - Every microcode or malformed micro-op is a read of RSP: sync ahead, offset zero after.
+     - ``stack`` and ``ucode``: push then an EVEX load of [rsp]
+   * - SR-3
+     - high
+     - After a mispredicted branch the decoder      ` keeps the wrong path's offset, and no port restores it.
+     - `win_flush`` discards all in flight and      ` loads ``win_flush_offset``. ``uop_offset`` gives the offset after each micro-op.
+     - `flush``: flush with a restored offset in mid-traffic; ``random``
+   * - SR-4
+     - high
+     - During shift the ISO register's reset and write logic come from chain flops, so shifting can set or clear isolation.
+     - While ``test_mode`` is high the clamps follow ``scan_iso``.
+     - Four-state capture with ``test_mode`` high and ``scan_iso`` high (the project's own script)
+   * - SR-5
+     - medium
+     - pop rsp as a tracked update leaves RSP wrong by eight.
+     - pop rsp is a write with fold: its load address takes the offset, and the offset is zero after.
+     - ``stack``: pop rsp followed by an RSP read
+   * - SR-6
+     - medium
+     - A folded offset overflows a displacement near 0x7FFFFFFF.
+     - A memory operand with base RSP and a displacement within 128 of either 32-bit limit is a read.
+     - ``stack``: folded displacements near 0x7FFFFFFF and -2**31
+
+3 Review of the specification
+=============================
+
+The second review's fixes changed the architecture, so the specification was
+reviewed again by a reviewer who had only the requirements, the specification
+and the interface. The faults found are listed in the following table, with the
+fixes now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SP-1
+     - high
+     - With 4 credits in hand, a row of eight enters the head row, which drives ``uop_valid`` from its register although it cannot be sent, so rename takes it in every cycle until credits return.
+     - A row is loaded into the output register only when the credits cover it, so every row shown is taken in that cycle, and the register loads zeros otherwise.
+     - ``credits``: the bench's rename model fails on any row shown beyond the credits it has given
+   * - SP-2
+     - high
+     - ``66 48 6A 05`` (push 5 with REX.W) got a delta of -2 although REX.W makes the operand 64 bits, so the offset drifts by 6.
+     - The delta follows the operand size, 16 bits only with 0x66 and no REX.W. FF /2 and /4 with 0x66 go to microcode.
+     - ``stack``: push and pop with 0x66, with 0x66 and REX.W, and FF /6 with 0x66
+   * - SP-3
+     - medium
+     - The field table said that every tracked update carries its delta in ``disp``, while the stack rules gave 0 for pop and ret, so pop rax could load from RSP+8.
+     - Only push and call carry the delta. pop, ret and add or sub of RSP carry 0.
+     - ``stack``: pop, ret and add rsp displacements against the model
+   * - SP-4
+     - medium
+     - A core reset just after a read was performed cleared the acknowledge. The access was then performed again, and its second acknowledge completed the requester's next read with the old data.
+     - The core side's acknowledge and read data are held through a core reset while the synchronized request is high, and no access is performed during the reset.
+     - ``core_reset``: a register read whose acknowledge straddles the core reset, followed at once by a second read
+   * - SP-5
+     - medium
+     - ``CTRL`` = 0xA0 gave ``win_ready`` = 0xAF, which breaks program order, and ISO with lanes enabled clamped away micro-ops.
+     - ``win_ready`` is 0xFF only with NARROW 0, ISO 0 and all of LANE_EN set, else 0x0F. Setting ISO or clearing LANE_EN before EAST_IDLE is a programming error that loses the east lanes' instructions.
+     - ``power``: partial LANE_EN and ISO values read back with the mask 0x0F and no loss in lanes zero to three
+   * - SP-6
+     - medium
+     - Consecutive two-row groups reach the south edge 9 cycles after their input register, against a stated fixed 7.
+     - The fixed latency of 7 holds without contention. A two-row group ahead counts as contention for the output row and adds one cycle, since sixteen micro-ops need two cycles.
+     - ``workload`` asserts 7 on the sync-free stream; ``stack`` checks the added cycle behind two-row groups
+   * - SP-7
+     - medium
+     - A 13-byte microcode instruction lost its last byte, and the sequencer had no length.
+     - A microcode micro-op carries eleven bytes and the marked length, and the sequencer fetches longer instructions again.
+     - ``ucode``: 12- to 15-byte microcode instructions and their length field
+   * - SP-8
+     - low
+     - The tile's output budget and the band's did not close with setup, uncertainty and derate.
+     - The tile's outputs get 750 ps of output delay, leaving 361 ps in the tile.
+     - Placed timing of both levels, and flat timing across the hierarchy
+   * - SP-9
+     - low
+     - After a flush the head row's valid bits were cleared but its data stayed, against the rule that invalid slots carry zeros.
+     - The output register loads zeros in every cycle in which no row moves in, the flush cycle included.
+     - ``flush``: every field of invalid slots checked for zeros after the flush
+
+The same review listed readings of the specification that two careful
+engineers could build differently. Each is now settled in the specification:
+the idiom and REX register comparison, the VEX 0F 70 to 73 immediates, which
+REX prefix selects SPL to DIL, lengths over 15 bytes, the raw ModRM and SIB
+tests, the ``reg`` field of group opcodes, the flush cycle and offset, a
+request held through a register port reset, the cycle in which ``win_ready``
+follows ``CTRL``, and the size of a narrow-mode row.
