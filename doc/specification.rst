@@ -223,8 +223,8 @@ B0-B7                           i8 b       mov r8, imm8, register {REX.B, opcode
 B8-BF                           iz or i64  mov r, imm; i64 with REX.W
 C0                              M i8 b g   group 2, all eight
 C1                              M i8 g     group 2, all eight
-C2                              i16        ret imm16
-C3                              --         ret
+C2                              i16        ret imm16, not with 0x66
+C3                              --         ret, not with 0x66
 C6                              M i8 b g   /0 only (mov)
 C7                              M iz g     /0 only (mov)
 C9                              --         leave, not with 0x66
@@ -280,8 +280,8 @@ SIB base of 5 with mod = 0 means no base and a 32-bit displacement. A SIB index
 of 4 without REX.X means no index. The immediate follows the displacement.
 
 The instruction length is the count of prefix, map, opcode, ModRM, SIB,
-displacement and immediate bytes. The ModRM and SIB tests (rm = 4, rm = 5,
-base = 5, index = 4) use the raw 3-bit fields, whatever the REX bits.
+displacement and immediate bytes. The ModRM and SIB tests (rm = 4, rm = 5 and
+base = 5) use the raw 3-bit fields, whatever the REX bits.
 
 A byte operation without a REX prefix that names register 4 to 7 in a byte
 operand (AH, CH, DH, BH) is sent to the microcode sequencer. With a REX
@@ -330,7 +330,7 @@ An instruction sent to the microcode sequencer is emitted as one micro-op of
 kind microcode. Bits [87:0] hold the first eleven bytes from its start mark,
 byte 0 in bits [7:0], with zeros past the window's end. Bits [91:88] hold the
 marked length (end - start + 1), or 0 when the marks are malformed in count or
-order, and bits [95:92] are zero. The sequencer fetches the bytes of a longer
+order or mark all sixteen bytes, and bits [95:92] are zero. The sequencer fetches the bytes of a longer
 instruction again by the address that the core keeps. Its side band has stack
 class read, no idiom and no fold, so the running offset is synced ahead of it
 and is zero after it.
