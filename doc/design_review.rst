@@ -149,7 +149,7 @@ fixes now in the specification.
    * - SP-1
      - high
      - With 4 credits in hand, a row of eight enters the head row, which drives ``uop_valid`` from its register although it cannot be sent, so rename takes it in every cycle until credits return.
-     - A row is loaded into the output register only when the credits cover it, so every row shown is taken in that cycle, and the register loads zeros otherwise.
+     - A row is loaded into the head row, the output register, only when the credits cover it, so every row shown is taken in that cycle, and the head row loads zeros otherwise.
      - ``credits``: the bench's rename model fails on any row shown beyond the credits it has given
    * - SP-2
      - high
@@ -189,7 +189,7 @@ fixes now in the specification.
    * - SP-9
      - low
      - After a flush the head row's valid bits were cleared but its data stayed, against the rule that invalid slots carry zeros.
-     - The output register loads zeros in every cycle in which no row moves in, the flush cycle included.
+     - The head row loads zeros in every cycle in which no row moves in, the flush cycle included.
      - ``flush``: every field of invalid slots checked for zeros after the flush
 
 The same review listed readings of the specification that two careful

@@ -22,7 +22,7 @@ Port                  Dir  Width  Clock   Edge   Function
 ``win_flush``         in   1      clk     north  discard all instructions in flight
 ``win_flush_offset``  in   8      clk     north  running offset to load with ``win_flush``
 ``win_ready``         out  8      clk     north  lane k accepts a window this cycle
-``uop_valid``         out  8      clk     south  slot k of the output row holds a micro-op
+``uop_valid``         out  8      clk     south  slot k of the head row holds a micro-op
 ``uop_kind``          out  24     clk     south  slot k kind, 3 bits
 ``uop_data``          out  768    clk     south  slot k micro-op, 96 bits
 ``uop_offset``        out  64     clk     south  slot k running offset after the micro-op, 8 bits
@@ -107,14 +107,14 @@ or the counters.
 4 Micro-ops and credits
 =======================
 
-The output register of the queue drives ``uop_*``. Rename takes the whole row
+The head row of the queue drives ``uop_*``. Rename takes the whole row
 in every cycle in which ``uop_valid`` is not zero, and the block shows a row
 only when the credits in hand cover it, so each row is shown for exactly one
 cycle. The valid slots of a row are always
 slots 0 to n-1, and slot order is program order. Rows follow in program order.
 
 A row consumes one credit for each valid slot when it is loaded into the
-output register. Rename returns credits
+head row. Rename returns credits
 on ``crd_return``, at most 8 in one cycle and never more in total than it has
 taken. ``crd_return`` is registered on arrival and added to the credits in hand
 in the following cycle. A credit returned in the cycle in which a row is sent is

@@ -44,7 +44,7 @@ Edge  Stage            Where        Work
                                     idiom markers
 6     S2               band         slot positions, offset folding, compaction into one
                                     row of eight slots
-7     output register  band, south  row that rename takes, drives ``uop_*``
+7     queue head row   band, south  row that rename takes, drives ``uop_*``
 ====  ===============  ===========  ===================================================
 
 A window transferred at edge 0 gives micro-ops on ``uop_*`` after edge 7 when
@@ -69,12 +69,12 @@ The band's stages stop in place. In each cycle the band computes ``advance``
 from its own registers. When ``advance`` is low, S0, S1 and the take from the
 tile buffers hold. S2 has its own enable.
 
-* The queue moves its oldest row into the output register in a cycle when the
-  credits in hand cover the row's valid slots (``send``). With no row stored,
-  S2's row may move straight into the output register under the same rule.
-* S2 can move when it is empty, when its row goes straight to the output
-  register, or when a row of the queue's storage is free after this cycle's
-  send (``s2_moves``). An empty S2 row (no valid slot) never enters the queue.
+* The queue loads a row into its head row, the output register, in a cycle in
+  which the credits in hand cover the row's valid slots (``send``). The row is
+  the oldest waiting row, or S2's row when no row waits.
+* S2 can move when it is empty, when its row goes into the head row, or when a
+  waiting row is free after this cycle's send (``s2_moves``). An empty S2 row
+  (no valid slot) never enters the queue.
 * A group in S1 that needs more than eight slots is issued over two cycles. In
   the first, row one enters S2 and S0, S1 and the take hold. In the second, row
   two enters S2 and the band advances as usual.
@@ -109,19 +109,18 @@ No micro-op is lost or repeated, and the queue never holds more than
 3.2 Queue and credits
 ---------------------
 
-The queue's storage holds ``QUEUE_DEPTH / 8`` rows of eight slots, and the
-output register holds the row that rename takes in the current cycle. Slot k of
-every row lies in queue column k, under tile k, and the output register's slot
-k drives slot k's pins. A row is loaded into the output register only when the
-credits in hand cover it, so every row shown on ``uop_*`` is taken in the cycle
-in which it is shown, and the output register loads zeros in every cycle in
-which no row moves in. A row from S2 moves straight into the output register
-when the storage is empty and the credits cover it, and otherwise enters the
-next free storage row. ``QUEUE_DEPTH`` counts the storage and is set from the
-first synthesis to 8 or 16 (section 13).
+The queue holds ``QUEUE_DEPTH / 8`` rows of eight slots: the head row, which is
+the output register and drives ``uop_*``, and at depth 16 one waiting row
+behind it. Slot k of every row lies in queue column k, under tile k, and drives
+slot k's pins. A row is loaded into the head row only when the credits in hand
+cover it, so every row shown on ``uop_*`` is taken in the cycle in which it is
+shown, and the head row loads zeros in every cycle in which no row moves in.
+A row that the credits do not yet cover waits in the waiting row, or in S2 at
+depth 8. ``QUEUE_DEPTH`` is set from the first synthesis to 8 or 16 (section
+13).
 
 The credits in hand start at ``RENAME_CREDITS`` = 32. Each cycle they lose the
-valid slots of the row moved into the output register and gain the credits that
+valid slots of the row loaded into the head row and gain the credits that
 were registered from ``crd_return`` in the previous cycle. The decision to load
 a row, the cycle in which rename takes it, the cycle in which rename returns its
 credits (at the latest the next one), their registration and their use in the
@@ -134,8 +133,8 @@ eight.
 ``win_flush`` and ``win_flush_offset`` are registered together in the cycle in
 which the ``win_flush`` pin is high (the flush cycle), giving ``flush``. In the
 cycle in which ``flush`` is high, every valid bit of decode A, decode B, the
-output buffers, S0, S1, S2 and the queue's storage rows is cleared at the next
-edge, the output register loads zeros, the second-row state is cleared, and the
+output buffers, S0, S1, S2 and the waiting row is cleared at the next edge, the
+head row loads zeros, the second-row state is cleared, and the
 running offset loads the registered ``win_flush_offset``. The input register is
 not cleared. It loads as usual, and its entry of the flush cycle is dropped on
 its way into decode A. When the input register holds (``hold`` high), its
