@@ -1,0 +1,93 @@
+# ============================================================================
+# dec_lane.toml : lane tile sign-off configuration
+# ============================================================================
+
+include = "signoff/dec_lane.limits.toml"
+design  = "designs/dec_lane.json"
+
+[files]
+synth = "build/dec_lane/1_synth.v"
+def   = "build/dec_lane/6_final.def"
+gds   = "build/dec_lane/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The tile has no port that differs between modes, so narrow uses the
+# functional constraints.
+[[mode]]
+name = "func"
+sdc  = ["constraints/dec_lane_func.sdc"]
+
+[[mode]]
+name = "narrow"
+sdc  = ["constraints/dec_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dec_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the top's
+# ----------------------------------------------------------------------------
+
+# Windows from the north edge through one port buffer
+[[timing.port]]
+name      = ["win_*"]
+modes     = ["func", "narrow"]
+input_ns  = [0.0, 0.55]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Registered band controls
+[[timing.port]]
+name      = ["hold", "flush", "rst_n"]
+modes     = ["func", "narrow"]
+input_ns  = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Take, formed from band registers
+[[timing.port]]
+name      = ["take"]
+modes     = ["func", "narrow"]
+input_ns  = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Output buffer to the band's S0 logic
+[[timing.port]]
+name      = ["out_*", "busy"]
+modes     = ["func", "narrow"]
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan ports in the functional modes
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "narrow"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the chain is stitched by location after placement; the RTL ties scan_out low"

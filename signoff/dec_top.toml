@@ -1,0 +1,49 @@
+# ============================================================================
+# dec_top.toml : decode stage sign-off configuration
+# ============================================================================
+
+include  = "signoff/dec_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/dec_top/1_synth.v"
+def   = "build/dec_top/6_final.def"
+gds   = "build/dec_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dec_top_func.sdc"]
+
+# VDD_SW off: the isolation enable and narrow mode held asserted
+[[mode]]
+name = "narrow"
+sdc  = ["constraints/dec_top_narrow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dec_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened lane tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "dec_lane"
+lef  = "build/dec_lane/dec_lane.lef"
+gds  = "build/dec_lane/6_final.gds"
+lib  = { slow = "build/dec_lane/dec_lane_ss.lib", typical = "build/dec_lane/dec_lane_tt.lib", fast = "build/dec_lane/dec_lane_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after placement; the RTL ties scan_out low"
