@@ -1,0 +1,78 @@
+# ============================================================================
+# floorplan.tcl : lane tile outline, scan swap, taps, grid and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/dec_lane/setup.tcl
+source $::env(FLOW_DIR)/scan_swap.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core holds the cells with their scan twins at the target utilization, in
+# the shape of the planned tile. The margin leaves room for the edge pins.
+set site        [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
+set row_height  [ord::dbu_to_microns [$site getHeight]]
+set site_width  [ord::dbu_to_microns [$site getWidth]]
+set margin      [expr {2 * $row_height}]
+set cell_area   [scan_cell_area {}]
+set core_area   [expr {$cell_area / $utilization}]
+set rows        [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
+set sites       [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+puts [format "outline: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+
+swap_scan_flops scan_en {}
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+source $::env(FLOW_DIR)/dec_lane/power.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Windows enter on the north edge in byte order west to east, each byte beside
+# its marks, so that the rotation of decode A starts under its own bytes.
+set north {}
+for {set byte 0} {$byte < 16} {incr byte} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend north "win_bytes\[[expr {8 * $byte + $bit}]\]"
+  }
+  lappend north "win_start\[$byte\]" "win_end\[$byte\]"
+  if {$byte == 7} {
+    lappend north win_valid win_ready
+  }
+}
+
+# Results leave on the south edge over the width, with the clock and the band
+# controls at its middle.
+set south [concat \
+  [bus_bits out_uop 0 55] \
+  {out_valid hold take rst_n clk flush scan_en scan_in scan_out busy} \
+  [bus_bits out_uop 56 95] \
+  [bus_bits out_side 0 14]]
+
+spread_pins $north north $pin_layer $margin [expr {$margin + $core_width}]
+spread_pins $south south $pin_layer $margin [expr {$margin + $core_width}]
+
+write_stage 2_floorplan

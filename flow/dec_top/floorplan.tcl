@@ -1,0 +1,167 @@
+# ============================================================================
+# floorplan.tcl : decode stage outline, tiles, band, grid and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/dec_top/setup.tcl
+source $::env(FLOW_DIR)/scan_swap.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+set block       [ord::get_db_block]
+set site        [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
+set row_height  [ord::dbu_to_microns [$site getHeight]]
+set site_width  [ord::dbu_to_microns [$site getWidth]]
+set margin      [expr {2 * $row_height}]
+
+proc master_area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# ----------------------------------------------------------------------------
+# Sizes from the netlist
+# ----------------------------------------------------------------------------
+
+set tile        [[ord::get_db] findMaster dec_lane]
+set tile_width  [ord::dbu_to_microns [$tile getWidth]]
+set tile_height [ord::dbu_to_microns [$tile getHeight]]
+set tiles       {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tile} {
+    lappend tiles [$inst getName]
+  }
+}
+set tiles       [lsort $tiles]
+
+# Tile origins step by a multiple of both the site and the M5 pitch, so that
+# every tile's pins lie on the top's tracks. The channels come out at 3 um or
+# a little more.
+set grid_step   [expr {8 * $site_width}]
+set tile_step   [expr {ceil(($tile_width + $channel) / $grid_step) * $grid_step}]
+set core_width  [expr {7 * $tile_step + ceil($tile_width / $grid_step) * $grid_step}]
+
+# The north strip holds a buffer for each window input and the win_ready
+# registers. The band holds every other cell and the buffers of the other
+# ports.
+set buffer      [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set window_bits 0
+set other_bits  0
+foreach bterm [$block getBTerms] {
+  if {[string match win_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    incr window_bits
+  } else {
+    incr other_bits
+  }
+}
+set ready_area 0.0
+foreach bterm [$block getBTerms] {
+  if {[string match win_ready* [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        set twin [scan_twin $master]
+        set ready_area [expr {$ready_area + [master_area [expr {$twin ne "" ? $twin : $master}]]}]
+      }
+    }
+  }
+}
+set strip_area  [expr {($window_bits * [master_area $buffer] + $ready_area) / $strip_utilization}]
+set strip_rows  [expr {max(4, int(ceil($strip_area / $core_width / $row_height)))}]
+
+set scan_keep_out {*ctrl_iso*}
+set band_cells  [expr {[scan_cell_area $scan_keep_out] - [llength $tiles] * [master_area $tile] - $ready_area + $other_bits * [master_area $buffer]}]
+set band_rows   [expr {int(ceil($band_cells / $band_utilization / $core_width / $row_height))}]
+
+set band_height  [expr {$band_rows * $row_height}]
+set strip_height [expr {$strip_rows * $row_height}]
+set tile_bottom  [expr {$margin + $band_height + $tile_halo}]
+set tile_top     [expr {$tile_bottom + $tile_height}]
+set core_height  [expr {$band_height + 2 * $tile_halo + $tile_height + $strip_height}]
+set die_width    [expr {$core_width + 2 * $margin}]
+set die_height   [expr {$core_height + 2 * $margin}]
+set middle       [expr {$margin + 3 * $tile_step + $tile_width + ($tile_step - $tile_width) / 2}]
+puts [format "outline: die %.3f x %.3f um (%.2f to 1), band %d rows for %.1f um2, strip %d rows, tiles %.3f x %.3f um at a step of %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $band_rows $band_cells $strip_rows $tile_width $tile_height $tile_step]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# One row, lane order west to east, all in the same orientation. The channels
+# between them carry the domain boundary and hold no cells.
+set lane 0
+foreach name $tiles {
+  set x [expr {$margin + $lane * $tile_step}]
+  place_macro -macro_name $name -location [list $x $tile_bottom] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  if {$lane > 0} {
+    create_blockage -region [list [expr {$x - $tile_step + $tile_width}] [expr {$tile_bottom - $tile_halo}] $x [expr {$tile_top + $tile_halo}]]
+  }
+  incr lane
+}
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+
+# The ISO bit of CTRL stays a plain flip-flop, so that isolation holds
+# through test while VDD_SW is off.
+swap_scan_flops scan_en $scan_keep_out
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+# The rows stop at the tiles' halos and leave the channels empty.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x [expr {$tile_step - $tile_width}] -halo_width_y $tile_halo
+source $::env(FLOW_DIR)/dec_top/power.tcl
+source $::env(FLOW_DIR)/dec_top/bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Band by lane
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/dec_top/band.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each lane's window enters on the north edge above its own tile, in byte
+# order, and each slot's micro-op leaves on the south edge under its tile.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set west [expr {$margin + $lane * $tile_step}]
+  set east [expr {$west + $tile_width}]
+  set north [list "win_valid\[$lane\]" "win_ready\[$lane\]"]
+  for {set byte 0} {$byte < 16} {incr byte} {
+    set bit [expr {128 * $lane + 8 * $byte}]
+    set mark [expr {16 * $lane + $byte}]
+    lappend north {*}[bus_bits win_bytes $bit [expr {$bit + 7}]] "win_start\[$mark\]" "win_end\[$mark\]"
+  }
+  spread_pins $north north M5 $west $east
+  set south [concat [list "uop_valid\[$lane\]"] \
+    [bus_bits uop_kind [expr {3 * $lane}] [expr {3 * $lane + 2}]] \
+    [bus_bits uop_data [expr {96 * $lane}] [expr {96 * $lane + 95}]] \
+    [bus_bits uop_offset [expr {8 * $lane}] [expr {8 * $lane + 7}]]]
+  spread_pins $south south M5 $west $east
+}
+
+# The flush and its offset reach the running offset at the band's middle
+# through the channel between lanes three and four, and the clock, reset and
+# credits enter at the middle of the south edge.
+spread_pins [concat win_flush [bus_bits win_flush_offset 0 7]] north M5 [expr {$middle - 1}] [expr {$middle + 1}]
+spread_pins [concat crd_return[0] crd_return[1] clk rst_n crd_return[2] crd_return[3]] south M5 [expr {$middle - 1}] [expr {$middle + 1}]
+
+# The register port and the test ports enter on the west edge beside the
+# band's west end.
+set west_pins [concat rp_clk rp_rst_n rp_req rp_write [bus_bits rp_addr 0 3] [bus_bits rp_wdata 0 31] \
+  rp_ack [bus_bits rp_rdata 0 31] test_mode scan_en scan_iso [bus_bits scan_in 0 8] [bus_bits scan_out 0 8]]
+spread_pins $west_pins west M4 $margin [expr {$margin + $band_height}]
+
+write_stage 2_floorplan

@@ -1,0 +1,63 @@
+# ============================================================================
+# power.tcl : decode stage grid, VDD_SW region and M8/M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# Lanes four to seven take VDD_SW. The band, the strip and lanes zero to three
+# stay on VDD.
+add_global_connection -net VDD    -inst_pattern {^(?!u_lane[4-7]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {^u_lane[4-7]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS    -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# The switched region starts at the middle of the channel between lanes three
+# and four.
+set switched_west [expr {$margin + 4 * $tile_step - ($tile_step - $tile_width) / 2}]
+
+# ----------------------------------------------------------------------------
+# Always-on grid and mesh
+# ----------------------------------------------------------------------------
+
+# The M8/M9 mesh carries all three supplies over the whole die, so that it
+# joins the switched tiles' grids to each other and to their bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 12.5 -offset 1.0   -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 1.0   -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 2.0   -nets {VDD VSS VDD_SW}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Each tile's M5 straps, its supply pins, join the M6 straps above it.
+define_pdn_grid -name tiles_on -macro -instances {^u_lane[0-3]$} -voltage_domains CORE
+add_pdn_connect -grid tiles_on -layers {M5 M6}
+
+# Over lanes four to seven the grid carries VDD_SW from M6 to M8 and meets
+# the east half's VDD_SW straps on M9. Its halo ends it at the middle of
+# the channel between lanes three and four.
+define_pdn_grid -name tiles_switched -macro -instances {^u_lane[4-7]$} -voltage_domains CORE \
+  -halo [list [expr {($tile_step - $tile_width) / 2}] 0 [expr {($tile_step - $tile_width) / 2}] 0]
+add_pdn_stripe -grid tiles_switched -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD_SW VSS}
+add_pdn_stripe -grid tiles_switched -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4  -offset 1.0   -nets {VDD_SW VSS}
+add_pdn_connect -grid tiles_switched -layers {M5 M6}
+add_pdn_connect -grid tiles_switched -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles_switched -layers {M7 M8}
+
+pdngen

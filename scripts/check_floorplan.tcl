@@ -1,0 +1,326 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+set design   $::env(CHECK_DESIGN)
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set faults 0
+set checked 0
+
+proc expect {condition text} {
+  upvar #0 faults faults checked checked
+  incr checked
+  if {![uplevel 1 [list expr $condition]]} {
+    puts "FAIL $text"
+    incr faults
+  }
+}
+
+proc um {value} { ord::dbu_to_microns $value }
+
+proc area {inst} {
+  set master [$inst getMaster]
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+proc is_flop {inst} { regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName] }
+proc is_tile {inst} { expr {[[$inst getMaster] getType] eq "BLOCK"} }
+proc is_cell {inst} { expr {[[$inst getMaster] getType] eq "CORE"} }
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# Port side and layer: the edge that the pin touches.
+proc pin_place {name} {
+  upvar #0 die die
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box yMax] >= [$die yMax]} { return [list north $layer [um $x]] }
+      if {[$box yMin] <= [$die yMin]} { return [list south $layer [um $x]] }
+      if {[$box xMin] <= [$die xMin]} { return [list west $layer [um $y]] }
+      return [list east $layer [um $y]]
+    }
+  }
+  return {none none 0}
+}
+
+# The flip-flop or tile whose SI or scan_in pin the net feeds, also through
+# the buffers that repair puts on the way.
+proc chain_next {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {SI scan_in}} {
+          return $iterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# The scan output port that a chain's last net reaches through buffers and
+# clamps, which synthesis may build as any gate of two inputs.
+proc scan_port_after {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|AND2|NAND2|OR2|NOR2)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# Follows a chain from a scan input port to its output port, through
+# flip-flops (SI to QN) and tiles (scan_in to scan_out), and through the
+# clamps of the switched lanes, and through the port buffers at both ends.
+proc trace_chain {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set members {}
+  while {$net ne "NULL" && [llength $members] < 100000} {
+    set iterm [chain_next $net]
+    if {$iterm eq ""} {
+      return [list $members [scan_port_after $net]]
+    }
+    set inst [$iterm getInst]
+    lappend members $inst
+    set net [[$inst findITerm [expr {[is_tile $inst] ? "scan_out" : "QN"}]] getNet]
+  }
+  return [list $members ""]
+}
+
+# The clock port that reaches a flip-flop, through gates and buffers.
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach pin {CLK A} {
+          if {[$driver findITerm $pin] ne "NULL"} {
+            set next [[$driver findITerm $pin] getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# The highest routing layer allowed, from the level's locked limits.
+set limits [open signoff/$design.limits.toml]
+regexp {top_layer\s*=\s*"(M[0-9])"} [read $limits] -> top_layer
+close $limits
+set top_level [string range $top_layer 1 end]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set setup [open flow/$design/setup.tcl]
+regexp {set signal_layers\s+M([0-9])-M([0-9])} [read $setup] -> low high
+close $setup
+expect {$high <= $top_level} "signal layers reach M$high, above $top_layer"
+foreach bterm [$block getBTerms] {
+  lassign [pin_place [$bterm getName]] side layer
+  expect {[string range $layer 1 end] <= $top_level} "pin [$bterm getName] on $layer, above $top_layer"
+}
+
+# ----------------------------------------------------------------------------
+# Cells inside the core and clear of the keep-outs
+# ----------------------------------------------------------------------------
+
+set blockages {}
+foreach blockage [$block getBlockages] {
+  lappend blockages [$blockage getBBox]
+}
+set outside 0
+set kept_out 0
+foreach inst [$block getInsts] {
+  if {![is_cell $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < [$core xMin] || $y < [$core yMin] || $x >= [$core xMax] || $y >= [$core yMax]} {
+    incr outside
+  }
+  foreach box $blockages {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      incr kept_out
+    }
+  }
+}
+expect {$outside == 0} "$outside cells outside the core"
+expect {$kept_out == 0} "$kept_out cells in placement blockages"
+
+# ----------------------------------------------------------------------------
+# Level targets
+# ----------------------------------------------------------------------------
+
+# The outlines are sized for 60 % in the tile and 52 % in the band, and
+# placement and repair may add up to 12 points.
+set flops [lmap inst [$block getInsts] { expr {[is_flop $inst] ? $inst : [continue]} }]
+set tiles [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
+  [lmap inst [$block getInsts] { expr {[is_tile $inst] ? $inst : [continue]} }]]
+
+if {$design eq "dec_lane"} {
+  set cells [expr {[tcl::mathop::+ 0.0 {*}[lmap inst [$block getInsts] { expr {[is_cell $inst] ? [area $inst] : [continue]} }]]}]
+  set utilization [expr {100.0 * $cells / ([um [$core dx]] * [um [$core dy]])}]
+  puts [format "utilization %.1f %%" $utilization]
+  expect {$utilization >= 57.0 && $utilization <= 72.0} [format "utilization %.1f %%, not 60 %% with room for repair" $utilization]
+
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    lassign [pin_place $name] side layer
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wanted [expr {[string match win_* $name] ? "north" : "south"}]
+    expect {$side eq $wanted && $layer eq "M5"} "pin $name on $side $layer, not $wanted M5"
+  }
+
+  lassign [trace_chain scan_in] chain end
+  puts "chain lane: [llength $chain] flip-flops of [llength $flops], to $end"
+  expect {$end eq "scan_out" && [llength $chain] == [llength $flops]} "the chain from scan_in misses flip-flops or scan_out"
+}
+
+if {$design eq "dec_top"} {
+  set names [lmap tile $tiles { $tile getName }]
+  expect {$names eq {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}} "tiles west to east are $names"
+  foreach tile $tiles {
+    expect {[$tile getOrient] eq "R0"} "[$tile getName] is turned to [$tile getOrient]"
+  }
+  for {set lane 1} {$lane < [llength $tiles]} {incr lane} {
+    set gap [um [expr {[[[lindex $tiles $lane] getBBox] xMin] - [[[lindex $tiles $lane-1] getBBox] xMax]}]]
+    expect {$gap >= 3.0 && $gap <= 10.0} [format "channel %d is %.2f um" $lane $gap]
+  }
+  set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
+  puts [format "outline %.1f x %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]
+  expect {$aspect >= 3.0 && $aspect <= 4.0} [format "outline %.2f to 1, not about 3.5 to 1" $aspect]
+
+  # Band: the cells below the tiles, over the rows there.
+  set band_top [[[lindex $tiles 0] getBBox] yMin]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    if {[is_cell $inst] && [lindex [$inst getLocation] 1] < $band_top} {
+      set cells [expr {$cells + [area $inst]}]
+    }
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $band_top} {
+      set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
+    }
+  }
+  set utilization [expr {100.0 * $cells / $rows}]
+  puts [format "band utilization %.1f %%" $utilization]
+  expect {$utilization >= 49.0 && $utilization <= 64.0} [format "band utilization %.1f %%, not 52 %% with room for repair" $utilization]
+
+  # Pins: windows above their lane, slots below it, shared core ports at the
+  # south edge's middle, register port and test on the west edge.
+  set middle [expr {([um [$die xMin]] + [um [$die xMax]]) / 2}]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    lassign [pin_place $name] side layer along
+    set lane -1
+    if {[regexp {^win_(valid|ready)\[([0-9]+)\]} $name -> field bit]} { set lane $bit }
+    if {[regexp {^win_bytes\[([0-9]+)\]} $name -> bit]} { set lane [expr {$bit / 128}] }
+    if {[regexp {^win_(start|end)\[([0-9]+)\]} $name -> field bit]} { set lane [expr {$bit / 16}] }
+    if {[regexp {^uop_(valid)\[([0-9]+)\]} $name -> field bit]} { set lane $bit }
+    if {[regexp {^uop_kind\[([0-9]+)\]} $name -> bit]} { set lane [expr {$bit / 3}] }
+    if {[regexp {^uop_data\[([0-9]+)\]} $name -> bit]} { set lane [expr {$bit / 96}] }
+    if {[regexp {^uop_offset\[([0-9]+)\]} $name -> bit]} { set lane [expr {$bit / 8}] }
+    if {$lane >= 0} {
+      set box [[lindex $tiles $lane] getBBox]
+      set wanted [expr {[string match win_* $name] ? "north" : "south"}]
+      expect {$side eq $wanted && $along >= [um [$box xMin]] && $along <= [um [$box xMax]]} "pin $name is not on the $wanted edge over lane $lane"
+    } elseif {[regexp {^(crd_|clk$|rst_n$)} $name]} {
+      expect {$side eq "south" && abs($along - $middle) <= 5.0} "pin $name is not at the middle of the south edge"
+    } elseif {[regexp {^win_flush} $name]} {
+      expect {$side eq "north" && abs($along - $middle) <= 5.0} "pin $name is not at the middle of the north edge"
+    } elseif {[regexp {^(rp_|scan_|test_mode)} $name]} {
+      expect {$side eq "west"} "pin $name is not on the west edge"
+    }
+  }
+
+  # Chains: nine, each within one clock and one supply, none ending on a
+  # synchronizer's first stage, and the ISO bit of CTRL in none.
+  set chained 0
+  for {set chain 0} {$chain < 9} {incr chain} {
+    lassign [trace_chain "scan_in\[$chain\]"] members end
+    set clocks [lsort -unique [lmap inst $members { expr {[is_tile $inst] ? "clk" : [clock_of $inst]} }]]
+    set chain_tiles [lmap inst $members { expr {[is_tile $inst] ? [$inst getName] : [continue]} }]
+    set band [llength [lmap inst $members { expr {[is_tile $inst] ? [continue] : $inst} }]]
+    incr chained $band
+    puts "chain $chain: tiles {$chain_tiles}, $band flip-flops, clocks {$clocks}, to $end"
+    expect {$end eq "scan_out\[$chain\]"} "chain $chain ends at '$end'"
+    expect {[llength $clocks] == 1} "chain $chain crosses clocks $clocks"
+    if {$chain < 4} {
+      expect {$chain_tiles eq "u_lane$chain" && $clocks eq "clk"} "chain $chain is not lane $chain and clk flip-flops"
+    } elseif {$chain < 8} {
+      expect {$chain_tiles eq "u_lane$chain" && $band == 0} "chain $chain is not lane $chain alone"
+    } else {
+      expect {$chain_tiles eq "" && $clocks eq "rp_clk"} "chain 8 is not the rp_clk flip-flops"
+    }
+    if {[llength $members]} {
+      expect {![string match *stage1* [[lindex $members end] getName]]} "chain $chain ends on a synchronizer's first stage"
+    }
+  }
+  set plain [lmap inst $flops { expr {[string match DFFHQN* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
+  expect {[llength $plain] == 1 && [string match *ctrl_iso* [lindex $plain 0]]} "flip-flops without scan: $plain"
+  expect {$chained == [llength $flops] - [llength $plain]} "$chained of [expr {[llength $flops] - [llength $plain]}] scan flip-flops are chained"
+}
+
+puts "$checked checked, $faults failed"
+exit [expr {$faults ? 1 : 0}]
