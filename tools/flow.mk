@@ -1,0 +1,103 @@
+# ============================================================================
+# flow.mk : rules that run gatesyn, laypnr and eqcheck
+# ============================================================================
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr -exit
+EQUIVALENCE := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.SECONDEXPANSION:
+
+$(BUILD)/%/1_synth.v: $$($$*_RTL) $$($$*_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	$(call keyed,DESIGN=$* RESULTS=$(@D) RTL_FILES="$($*_RTL)" SDC_FILE=$($*_SDC) \
+	  BLACKBOXES="$($*_BOXES)" KEEP_MODULES="$($*_KEEP)" RESET_INPUTS="$($*_RESETS)" \
+	  $(SYNTHESIS) tools/synth.tcl > $(@D)/1_synth.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement stages
+# ----------------------------------------------------------------------------
+
+layout_env = FLOW_DIR=flow DESIGN=$(1) BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+  TILE_LEF=$(BUILD)/dec_lane/dec_lane.lef TILE_LIB=$(BUILD)/dec_lane/dec_lane_ss.lib \
+  $(if $(wildcard tools/laypnr_stage.tcl),STAGE_HOOK=tools/laypnr_stage.tcl)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_VIEWS) $(FLOW_COMMON) $$(wildcard flow/$$*/*.tcl)
+	$(call keyed,$(call layout_env,$*) NETLIST=$< \
+	  $(LAYOUT) flow/$*/floorplan.tcl > $(@D)/2_floorplan.log 2>&1)
+
+# Each placement stage goes on from the database of the one before.
+define placement_stage
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $(FLOW_COMMON) $$$$(wildcard flow/$$$$*/*.tcl) tools/laypnr_stage.tcl
+	$$(call keyed,$$(call layout_env,$$*) INPUT_DB=$$< STAGE=$(1) \
+	  $(LAYOUT) flow/place.tcl > $$(@D)/$(1).log 2>&1)
+endef
+$(eval $(call placement_stage,3_1_global,2_floorplan))
+$(eval $(call placement_stage,3_2_resized,3_1_global))
+$(eval $(call placement_stage,3_3_detailed,3_2_resized))
+$(eval $(call placement_stage,3_4_repaired,3_3_detailed))
+
+# The run's own checks: every endpoint timed, no constraint that matches
+# nothing (laypnr's STA-0349, STA-0366 and kin), legal macros and connected
+# supplies.
+$(BUILD)/%/3_1_global.checked: $(BUILD)/%/3_1_global.odb flow/checks.tcl
+	@echo $@
+	@$(call layout_env,$*) INPUT_DB=$< $(LAYOUT) flow/checks.tcl > $(@D)/3_1_checks.log 2>&1 || \
+	  { grep '^check' $(@D)/3_1_checks.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(@D)/3_1_checks.log; then \
+	  echo "$*: a constraint matches nothing"; exit 1; fi
+	@grep '^checks' $(@D)/3_1_checks.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Tile views for the top
+# ----------------------------------------------------------------------------
+
+$(BUILD)/dec_lane/dec_lane.lef $(BUILD)/dec_lane/dec_lane_ss.lib &: $(BUILD)/dec_lane/3_4_repaired.odb constraints/dec_lane_view.sdc flow/views.tcl flow/kit.tcl
+	$(call keyed,for corner in SS TT FF; do \
+	  FLOW_DIR=flow DESIGN=dec_lane BLOCK_DIR=$(BUILD)/dec_lane INPUT_DB=$< VIEW_SDC=constraints/dec_lane_view.sdc KIT_CORNER=$$corner \
+	    $(LAYOUT) flow/views.tcl > $(BUILD)/dec_lane/views_$$corner.log 2>&1 || exit 1; \
+	done)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the netlist after global placement
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the build folder's real path with its inputs in in/. The scan
+# outputs leave both sides and the scan enable is held at 0.
+EQ_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach kind,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
+  OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)))
+
+$(BUILD)/%/eq/equivalent: $(BUILD)/%/3_1_global.odb $(BUILD)/%/1_synth.v $$($$*_RTL)
+	@echo $@
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@$(SYNTHESIS) ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$($*_BOXES)) \
+	  --remove-port scan_out --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1
+	@FLOW_DIR=flow INPUT_DB=$< NETLIST_OUT=$(@D)/in/placed.v $(LAYOUT) tools/write_netlist.tcl > $(@D)/netlist.log 2>&1
+	@perl -0pe 's/\n\s*output (\[[0-9:]+\] )?scan_out;//; s/\n\s*assign scan_out(\[[0-9]+\])? = [^;]*;//g; \
+	  s/,(\s*)scan_out(\s*)\)/$$1$$2)/; s/(\(|,)(\s*)scan_out,/$$1$$2/' $(@D)/in/placed.v > $(@D)/in/net.v
+	@cp -r $(BUILD)/$*/1_synth_stages $(@D)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$($*_CLOCKS),'$(clock)'))]"; \
+	  $(if $(word 2,$($*_CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; } > $(@D)/job.yaml
+	@cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $(@D)/eqcheck.log
+	@touch $@

@@ -1,0 +1,15 @@
+# ============================================================================
+# laypnr_stage.tcl : laypnr settings and reports for each layout stage
+# ============================================================================
+
+# The effort is not kept in the database, so each stage sets it again.
+set_effort normal
+
+# Repair goes on where the worst end stays out of reach, and closes the ends
+# that it can, since area counts for little in a band sized at 52 %.
+set_opt_config -close_reachable 1 -area_per_period 10
+
+# Late ends of the stage by register, with the share of logic, wire and skew.
+proc stage_finish {stage} {
+  report_failing_paths -format tsv -max_count 50 -file $::env(BLOCK_DIR)/$stage.failing.tsv
+}
