@@ -540,9 +540,28 @@ scan ports use the west edge. The band is laid out by lane: the clamps, the
 stack engine slices, crossbar slot k and queue column k sit under tile k, and
 the running offset sits at the middle.
 
-The sizes follow from the measured cell areas of the first synthesis, at 60%
-utilization in each tile and 52% in the band. They are recorded in the run
-records with the cell counts.
+The sizes follow from the measured cell areas, at 60% utilization in each tile
+and 52% in the band. The plan estimated 20,000 cells for a tile, but the tile's
+complete function synthesizes to about 4,200 cells and 586 um2, a quarter of
+the estimate, while the band (about 17,200 cells at ``QUEUE_DEPTH`` 16) is
+close to its 18,000. The tile was therefore reshaped so that the outline keeps
+its 3.5 to 1, and the sizes below replace the plan's first estimate (42 x 80 um
+tiles on a die of about 360 x 100 um). They come from the first placement runs
+(runs 01, 02 and 06).
+
+The floorplan's sizes are given in the following table.
+
+==============  ========================  ==========================================
+Region          Size (um)                 Derivation
+==============  ========================  ==========================================
+tile die        27.92 x 40.77             638.6 um2 of cells with scan flops at 60%,
+                                          aspect chosen for the top's 3.5 to 1
+channel         3.19                      tile step of 31.104 um, a multiple of the
+                                          site and the M5 pitch
+north strip     1.08 (4 rows)             the window port buffers and ``win_ready``
+band            245.8 x 25.38 (94 rows)   3,239 um2 of band cells at 52%
+die             246.89 x 70.47            3.50 to 1
+==============  ========================  ==========================================
 
 14 Clocks
 =========
