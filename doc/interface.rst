@@ -43,7 +43,8 @@ Port                  Dir  Width  Clock   Edge   Function
 ====================  ===  =====  ======  =====  ==================================================
 
 The tile ``dec_lane`` has the ports below. Its ``win_*`` pins are on the north
-edge and all others on the south edge, on M5.
+edge and all others on the south edge, on M5. ``out_uop`` and ``out_side`` are
+zero whenever ``out_valid`` is low after reset, which the band relies on.
 
 =============  ===  =====  ===========================================================
 Port           Dir  Width  Function

@@ -488,8 +488,12 @@ to seven disabled.
 11 Resets
 =========
 
-Each clock domain has its own reset, which enters through a synchronizer, and
-every flop has a synchronous reset (no ASAP7 scan flop has an asynchronous one).
+Each clock domain has its own reset, which enters through a synchronizer. Every
+control flop has a synchronous reset (no ASAP7 scan flop has an asynchronous
+one). Data registers that a valid bit qualifies have none. The core side's
+request synchronizer, acknowledge and read data have none either, so that a
+core reset cannot cut a register access short (section 10). The synchronizer
+follows the request flop, which the register port reset clears.
 ``dec_lane_ctrl`` drives each tile's ``rst_n`` from a register. A lane is in
 reset while the core reset is active, while it is disabled, and for 16 cycles
 after it is enabled. Lanes zero to three are always enabled. ``test_mode``

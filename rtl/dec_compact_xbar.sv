@@ -104,12 +104,32 @@ module dec_compact_xbar (
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
 
-    logic [31:0] folded;
+    logic [31:0] disp_in;
+    logic [7:0]  offset;
+    logic [8:0]  low_sum;
+    logic [23:0] high_up;
+    logic [23:0] high_down;
+    logic [23:0] high_sum;
     logic [31:0] disp;
 
-    // The instruction behind a sync folds zero, so the sum is chosen after the adder
-    assign folded = s1_uop[lane][63:32] + {{24{s1_offset_before[lane][7]}}, s1_offset_before[lane]};
-    assign disp   = (s1_fold[lane] && !s1_sync[lane]) ? folded : s1_uop[lane][63:32];
+    assign disp_in = s1_uop[lane][63:32];
+    assign offset  = s1_offset_before[lane];
+
+    // The upper bits only step by one, so both steps are formed from the
+    // register and chosen by the carry of the low byte
+    assign low_sum   = {1'b0, disp_in[7:0]} + {1'b0, offset};
+    assign high_up   = disp_in[31:8] + 24'd1;
+    assign high_down = disp_in[31:8] - 24'd1;
+
+    always_comb begin
+      case ({low_sum[8], offset[7]})
+        2'b10:   high_sum = high_up;
+        2'b01:   high_sum = high_down;
+        default: high_sum = disp_in[31:8];
+      endcase
+    end
+
+    assign disp = s1_fold[lane] ? {high_sum, low_sum[7:0]} : disp_in;
 
     assign inst_data[lane] = {s1_uop[lane][95:64], disp, s1_uop[lane][31:0]};
     assign sync_data[lane] = {32'd0, {24{s1_offset_before[lane][7]}}, s1_offset_before[lane], 32'd0};

@@ -80,9 +80,10 @@ module dec_lane_ctrl (
   // An enabled lane in reset stops every lane
   assign decoder_stopped = ~rst_n | ~(&lane_rst_n[3:0]) | (|(east_enabled & east_in_reset));
 
-  // East lanes are taken together, so the mask is only ever 0x00, 0x0F or 0xFF
+  // Wide only with every east lane enabled and not isolated, so the mask is
+  // only ever 0x00, 0x0F or 0xFF
   assign west_ready = ~decoder_stopped;
-  assign east_ready = west_ready & ~narrow & (&(east_enabled & lane_rst_n[7:4]));
+  assign east_ready = west_ready & ~narrow & ~iso_enable & (&east_enabled);
 
   assign lane_ready = {{4{east_ready}}, {4{west_ready}}};
 

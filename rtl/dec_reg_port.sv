@@ -85,23 +85,23 @@ module dec_reg_port (
   logic access;
   logic write_access;
 
+  // The core reset leaves the synchronized request, the acknowledge and the
+  // read data alone, so that an access performed before a core reset still
+  // completes. All three follow the request flop, which the register port
+  // reset clears.
   dec_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_sync)
   );
 
-  // One access on each rising request
-  assign access       = request_sync & ~core_ack;
+  // One access on each rising request, none during the core reset
+  assign access       = request_sync & ~core_ack & rst_n;
   assign write_access = access & request_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_ack <= 1'b0;
-    end else begin
-      core_ack <= request_sync;
-    end
+    core_ack <= request_sync & (core_ack | access);
   end
 
   // CTRL

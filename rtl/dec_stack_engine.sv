@@ -13,8 +13,10 @@ module dec_stack_engine (
   input  logic [7:0][1:0] lane_stack,
   input  logic [7:0][7:0] lane_delta,
   input  logic [7:0]      s0_valid,
+  input  logic [7:0]      s0_fold,
   output logic [7:0]      s0_update,
   output logic [7:0]      s1_sync,
+  output logic [7:0]      s1_fold,
   output logic [7:0][7:0] s1_offset_before,
   output logic [7:0][7:0] s1_offset_after,
   output logic [7:0]      running_offset
@@ -27,8 +29,31 @@ module dec_stack_engine (
   // Spans of lanes first..last, in a triangle
   localparam int SPANS = 36;
 
+  // Spans of LONG_LENGTH lanes and more leave S0 as a sum word and a carry
+  // word, and S1 ends their carry chains, because a carry chain behind the
+  // full adders does not fit after the tile's output time.
+  localparam int LONG_LENGTH = 3;
+  localparam int LONG_SPANS  = (9 - LONG_LENGTH) * (10 - LONG_LENGTH) / 2;
+
   function automatic int span_index(int first, int last);
     return last * (last + 1) / 2 + first;
+  endfunction
+
+  function automatic bit is_long(int first, int last);
+    return last - first + 1 >= LONG_LENGTH;
+  endfunction
+
+  function automatic int long_index(int first, int last);
+    int count;
+    count = 0;
+    for (int end_lane = 0; end_lane < 8; end_lane++) begin
+      for (int start_lane = 0; start_lane <= end_lane; start_lane++) begin
+        if (is_long(start_lane, end_lane) && (span_index(start_lane, end_lane) < span_index(first, last))) begin
+          count++;
+        end
+      end
+    end
+    return count;
   endfunction
 
   // Signed overflow of an 8-bit sum. Offsets and spans are kept modulo 256,
@@ -38,45 +63,115 @@ module dec_stack_engine (
     return (sum_sign == delta_sign) && (next_sign != sum_sign);
   endfunction
 
+  // Three words to two, modulo 256
+  function automatic logic [15:0] compress(logic [7:0] a, logic [7:0] b, logic [7:0] c);
+    logic [7:0] sum;
+    logic [7:0] carry;
+    sum   = a ^ b ^ c;
+    carry = {(a[6:0] & b[6:0]) | (a[6:0] & c[6:0]) | (b[6:0] & c[6:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  // Sum modulo 256 with a three-level carry prefix
+  function automatic logic [7:0] prefix_add(logic [7:0] a, logic [7:0] b);
+    logic [7:0] generate_bits;
+    logic [7:0] propagate_bits;
+    logic [7:0] group_generate;
+    logic [7:0] group_propagate;
+    logic [7:0] next_generate;
+    logic [7:0] next_propagate;
+    generate_bits   = a & b;
+    propagate_bits  = a ^ b;
+    group_generate  = generate_bits;
+    group_propagate = propagate_bits;
+    for (int step = 1; step < 8; step = step * 2) begin
+      next_generate  = group_generate;
+      next_propagate = group_propagate;
+      for (int bit_index = step; bit_index < 8; bit_index++) begin
+        next_generate[bit_index]  = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index - step]);
+        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - step];
+      end
+      group_generate  = next_generate;
+      group_propagate = next_propagate;
+    end
+    return propagate_bits ^ {group_generate[6:0], 1'b0};
+  endfunction
+
   // ==========================================================================
   // S0 classes and offset-free segment sums
   // ==========================================================================
 
-  logic [7:0]            update_in;
-  logic [7:0]            read_in;
-  logic [7:0]            write_in;
-  logic [7:0][7:0]       delta_in;
-  logic [SPANS-1:0][7:0] span_in;
+  logic [7:0]                 update_in;
+  logic [7:0]                 read_in;
+  logic [7:0]                 write_in;
+  logic [SPANS-1:0][7:0]      save_sum;
+  logic [SPANS-1:0][7:0]      save_carry;
+  logic [SPANS-1:0][7:0]      span_in;
+  logic [LONG_SPANS-1:0][7:1] long_carry_in;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       update_in[lane] = lane_valid[lane] && (lane_stack[lane] == STACK_UPDATE);
       read_in[lane]   = lane_valid[lane] && (lane_stack[lane] == STACK_READ);
       write_in[lane]  = lane_valid[lane] && (lane_stack[lane] == STACK_WRITE);
-      // The tile sends a delta of zero unless the class is a tracked update
-      delta_in[lane]  = lane_valid[lane] ? lane_delta[lane] : 8'd0;
     end
   end
 
-  // Each span adds its two halves, so no span waits for more than three adders
+  // The deltas go into the sums unmasked, to keep the tile's output time for
+  // the adders. The tile's head entry reads zero while it is empty, and its
+  // delta is zero unless the class is a tracked update.
+  //
+  // Spans are built in carry-save form from their two halves, so that no
+  // span waits for more than four full adders.
   always_comb begin
+    logic [7:0] part_sum;
+    logic [7:0] part_carry;
+    int         low;
+    int         high;
+    int         span;
     for (int length = 1; length <= 8; length++) begin
       for (int first = 0; first + length <= 8; first++) begin
+        span = span_index(first, first + length - 1);
+        low  = span_index(first, first + length / 2 - 1);
+        high = span_index(first + length / 2, first + length - 1);
         if (length == 1) begin
-          span_in[span_index(first, first)] = delta_in[first];
+          save_sum[span]   = lane_delta[first];
+          save_carry[span] = 8'd0;
+        end else if (length == 2) begin
+          save_sum[span]   = lane_delta[first];
+          save_carry[span] = lane_delta[first + 1];
+        end else if (length == 3) begin
+          {save_carry[span], save_sum[span]} = compress(lane_delta[first], lane_delta[first + 1], lane_delta[first + 2]);
         end else begin
-          span_in[span_index(first, first + length - 1)] = span_in[span_index(first, first + length / 2 - 1)]
-                                                         + span_in[span_index(first + length / 2, first + length - 1)];
+          {part_carry, part_sum}             = compress(save_sum[low], save_carry[low], save_sum[high]);
+          {save_carry[span], save_sum[span]} = compress(part_sum, part_carry, save_carry[high]);
+        end
+      end
+    end
+  end
+
+  // Short spans in full, long spans as both words
+  always_comb begin
+    long_carry_in = '0;
+    for (int last = 0; last < 8; last++) begin
+      for (int first = 0; first <= last; first++) begin
+        if (is_long(first, last)) begin
+          span_in[span_index(first, last)]        = save_sum[span_index(first, last)];
+          long_carry_in[long_index(first, last)] = save_carry[span_index(first, last)][7:1];
+        end else begin
+          span_in[span_index(first, last)] = prefix_add(save_sum[span_index(first, last)],
+                                                        save_carry[span_index(first, last)]);
         end
       end
     end
   end
 
   // S0 registers
-  logic                  s0_clk;
-  logic [7:0]            s0_read;
-  logic [7:0]            s0_write;
-  logic [SPANS-1:0][7:0] s0_span;
+  logic                       s0_clk;
+  logic [7:0]                 s0_read;
+  logic [7:0]                 s0_write;
+  logic [SPANS-1:0][7:0]      s0_span;
+  logic [LONG_SPANS-1:0][7:1] s0_long_carry;
 
   dec_clock_gate u_s0_gate (
     .clk         (clk),
@@ -86,41 +181,61 @@ module dec_stack_engine (
   );
 
   always_ff @(posedge s0_clk) begin
-    s0_update <= update_in;
-    s0_read   <= read_in;
-    s0_write  <= write_in;
-    s0_span   <= span_in;
+    s0_update     <= update_in;
+    s0_read       <= read_in;
+    s0_write      <= write_in;
+    s0_span       <= span_in;
+    s0_long_carry <= long_carry_in;
   end
 
   // ==========================================================================
   // S1 running offset, breaks by parallel prefix and lane offsets
   // ==========================================================================
 
-  logic [7:0]      stop;
-  logic [7:0][7:0] running_sum;
-  logic [7:0]      running_break;
-  logic [7:0]      first_break;
-  logic [7:0][7:0] link;
-  logic [7:0][7:0] chain2;
-  logic [7:0][7:0] chain4;
-  logic [7:0][7:0] chain8;
-  logic [7:0]      breaks;
-  logic [8:0][7:0] offset;
-  logic [7:0]      sync;
+  logic [SPANS-1:0][7:0] span;
+  logic [7:0]            stop;
+  logic [7:0][7:0]       running_sum;
+  logic [7:0]            running_break;
+  logic [7:0]            first_break;
+  logic [7:0][7:0]       link;
+  logic [7:0][7:0]       chain2;
+  logic [7:0][7:0]       chain4;
+  logic [7:0][7:0]       chain8;
+  logic [7:0]            breaks;
+  logic [8:0][7:0]       offset;
+  logic [7:0]            sync;
 
   // Reads and writes always leave the offset at zero
   assign stop = s0_read | s0_write;
 
+  // Spans in full, and R added to those from lane 0
+  always_comb begin
+    for (int last = 0; last < 8; last++) begin
+      for (int first = 0; first <= last; first++) begin
+        if (is_long(first, last)) begin
+          span[span_index(first, last)] = prefix_add(s0_span[span_index(first, last)],
+                                                     {s0_long_carry[long_index(first, last)], 1'b0});
+        end else begin
+          span[span_index(first, last)] = s0_span[span_index(first, last)];
+        end
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (is_long(0, lane)) begin
+        running_sum[lane] = running_offset + s0_span[span_index(0, lane)] + {s0_long_carry[long_index(0, lane)], 1'b0};
+      end else begin
+        running_sum[lane] = running_offset + s0_span[span_index(0, lane)];
+      end
+    end
+  end
+
   // Break at each lane when no earlier lane of the group breaks
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      running_sum[lane] = running_offset + s0_span[span_index(0, lane)];
-    end
     running_break[0] = stop[0] | (s0_update[0] &
-                       overflows(running_offset[7], s0_span[span_index(0, 0)][7], running_sum[0][7]));
+                       overflows(running_offset[7], span[span_index(0, 0)][7], running_sum[0][7]));
     for (int lane = 1; lane < 8; lane++) begin
       running_break[lane] = stop[lane] | (s0_update[lane] &
-                            overflows(running_sum[lane - 1][7], s0_span[span_index(lane, lane)][7], running_sum[lane][7]));
+                            overflows(running_sum[lane - 1][7], span[span_index(lane, lane)][7], running_sum[lane][7]));
     end
     for (int lane = 0; lane < 8; lane++) begin
       first_break[lane] = running_break[lane] && ((running_break & ((8'd1 << lane) - 8'd1)) == 8'd0);
@@ -135,9 +250,9 @@ module dec_stack_engine (
     for (int from = 0; from < 7; from++) begin
       seen = 1'b0;
       for (int lane = from + 1; lane < 8; lane++) begin
-        candidate        = stop[lane] | (s0_update[lane] & overflows(s0_span[span_index(from, lane - 1)][7],
-                                                                      s0_span[span_index(lane, lane)][7],
-                                                                      s0_span[span_index(from, lane)][7]));
+        candidate        = stop[lane] | (s0_update[lane] & overflows(span[span_index(from, lane - 1)][7],
+                                                                      span[span_index(lane, lane)][7],
+                                                                      span[span_index(from, lane)][7]));
         link[from][lane] = candidate & ~seen;
         seen             = seen | candidate;
       end
@@ -177,8 +292,8 @@ module dec_stack_engine (
   logic [8:0]       offset_zero;
 
   always_comb begin
-    for (int span = 0; span < SPANS; span++) begin
-      span_zero[span] = s0_span[span] == 8'd0;
+    for (int index = 0; index < SPANS; index++) begin
+      span_zero[index] = span[index] == 8'd0;
     end
   end
 
@@ -193,7 +308,7 @@ module dec_stack_engine (
       value = 8'd0;
       zero  = 1'b0;
       for (int from = lane - 1; from >= 0; from--) begin
-        value = value | ({8{breaks[from] & ~seen}} & s0_span[span_index(from, lane - 1)]);
+        value = value | ({8{breaks[from] & ~seen}} & span[span_index(from, lane - 1)]);
         zero  = zero | (breaks[from] & ~seen & span_zero[span_index(from, lane - 1)]);
         seen  = seen | breaks[from];
       end
@@ -202,10 +317,14 @@ module dec_stack_engine (
     end
   end
 
-  // Overflowing updates always sync, and reads sync a nonzero offset
+  // Overflowing updates always sync, and reads sync a nonzero offset. Only
+  // those two fold zero, so the fold flag needs no offset compare.
+  logic [7:0] fold;
+
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       sync[lane] = (s0_update[lane] & breaks[lane]) | (s0_read[lane] & ~offset_zero[lane]);
+      fold[lane] = s0_fold[lane] & ~s0_read[lane] & ~(s0_update[lane] & breaks[lane]);
     end
   end
 
@@ -228,9 +347,10 @@ module dec_stack_engine (
     end
   end
 
-  // The offset ahead of a lane is also the value of its sync, and an
-  // instruction behind a sync folds zero
+  // The offset ahead of a lane is the value of its sync, and o_in where the
+  // fold flag is set
   always_ff @(posedge s1_clk) begin
+    s1_fold          <= fold;
     s1_offset_before <= offset[7:0];
     s1_offset_after  <= offset[8:1];
   end

@@ -311,6 +311,7 @@ module dec_top #(
   logic [7:0]       s0_valid;
   logic [7:0][1:0]  s0_idiom;
   logic [7:0]       s0_ucode;
+  logic [7:0]       s0_fold;
   logic [7:0]       s0_update;
   logic [7:0]       s1_valid;
   logic [7:0][95:0] s1_uop;
@@ -336,9 +337,9 @@ module dec_top #(
     .s0_valid   (s0_valid),
     .s0_idiom   (s0_idiom),
     .s0_ucode   (s0_ucode),
+    .s0_fold    (s0_fold),
     .s1_valid   (s1_valid),
-    .s1_uop     (s1_uop),
-    .s1_fold    (s1_fold)
+    .s1_uop     (s1_uop)
   );
 
   dec_stack_engine u_stack_engine (
@@ -352,8 +353,10 @@ module dec_top #(
     .lane_stack       (lane_stack),
     .lane_delta       (lane_delta),
     .s0_valid         (s0_valid),
+    .s0_fold          (s0_fold),
     .s0_update        (s0_update),
     .s1_sync          (s1_sync),
+    .s1_fold          (s1_fold),
     .s1_offset_before (s1_offset_before),
     .s1_offset_after  (s1_offset_after),
     .running_offset   (running_offset)

@@ -16,9 +16,9 @@ module dec_uop_delay (
   output logic [7:0]       s0_valid,
   output logic [7:0][1:0]  s0_idiom,
   output logic [7:0]       s0_ucode,
+  output logic [7:0]       s0_fold,
   output logic [7:0]       s1_valid,
-  output logic [7:0][95:0] s1_uop,
-  output logic [7:0]       s1_fold
+  output logic [7:0][95:0] s1_uop
 );
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -26,11 +26,10 @@ module dec_uop_delay (
     logic        s0_clk;
     logic        s1_clk;
     logic [95:0] s0_uop;
-    logic        s0_fold;
+    logic        s0_fold_q;
     logic [1:0]  s0_idiom_q;
     logic        s0_ucode_q;
     logic [95:0] s1_uop_q;
-    logic        s1_fold_q;
 
     // Valid bits
     always_ff @(posedge clk) begin
@@ -52,12 +51,13 @@ module dec_uop_delay (
     );
 
     always_ff @(posedge s0_clk) begin
-      s0_uop         <= lane_uop[lane];
-      s0_fold        <= lane_fold[lane];
-      s0_idiom_q     <= lane_idiom[lane];
-      s0_ucode_q     <= lane_ucode[lane];
+      s0_uop     <= lane_uop[lane];
+      s0_fold_q  <= lane_fold[lane];
+      s0_idiom_q <= lane_idiom[lane];
+      s0_ucode_q <= lane_ucode[lane];
     end
 
+    assign s0_fold[lane]  = s0_fold_q;
     assign s0_idiom[lane] = s0_idiom_q;
     assign s0_ucode[lane] = s0_ucode_q;
 
@@ -70,12 +70,10 @@ module dec_uop_delay (
     );
 
     always_ff @(posedge s1_clk) begin
-      s1_uop_q  <= s0_uop;
-      s1_fold_q <= s0_fold;
+      s1_uop_q <= s0_uop;
     end
 
-    assign s1_uop[lane]  = s1_uop_q;
-    assign s1_fold[lane] = s1_fold_q;
+    assign s1_uop[lane] = s1_uop_q;
 
   end
 

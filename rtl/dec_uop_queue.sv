@@ -43,7 +43,6 @@ module dec_uop_queue #(
   // ==========================================================================
 
   logic [3:0] returned;
-  logic [6:0] available;
   logic [3:0] s2_count;
   logic [3:0] s2_syncs;
   logic [3:0] s2_elims;
@@ -57,10 +56,10 @@ module dec_uop_queue #(
     end
   end
 
-  // Returns of the previous cycle count at once
-  assign available  = {1'b0, credits} + {3'd0, returned};
+  // Only the credits in hand cover a row. The returns registered last cycle
+  // join them at this edge, after the decision.
   assign s2_count   = count_ones(s2_valid);
-  assign s2_covered = {3'd0, s2_count} <= available;
+  assign s2_covered = {2'd0, s2_count} <= credits;
 
   // Syncs and eliminated micro-ops of the S2 row, for the counters
   always_comb begin
@@ -104,7 +103,7 @@ module dec_uop_queue #(
     logic             wait_clk;
 
     assign waiting      = |wait_valid;
-    assign wait_covered = {3'd0, wait_count} <= available;
+    assign wait_covered = {2'd0, wait_count} <= credits;
 
     assign send      = ~flush & (waiting ? wait_covered : ((|s2_valid) & s2_covered));
     assign s2_accept = ~waiting | send;
@@ -175,7 +174,7 @@ module dec_uop_queue #(
     if (!rst_n) begin
       credits <= 6'(RENAME_CREDITS);
     end else begin
-      credits <= 6'(available - (send ? {3'd0, source_count} : 7'd0));
+      credits <= credits - (send ? {2'd0, source_count} : 6'd0) + {2'd0, returned};
     end
   end
 
