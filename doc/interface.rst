@@ -213,6 +213,12 @@ through a two-stage synchronizer and resets that domain's flops synchronously.
 Each must be held low for at least four cycles of its clock, with the clock
 running.
 
+At power-on both resets are asserted, and ``rst_n`` must be released no
+earlier than the fourth rising edge of ``rp_clk`` after ``rp_rst_n`` went low.
+The register port's request flop is then defined before the core side samples
+it. Released earlier, a request flop that powers up high could perform an
+access with an undefined address and data, and change ``CTRL``.
+
 A core reset alone empties the tiles, the band and the queue, sets the credits
 in hand to ``RENAME_CREDITS``, clears the counters and the running offset, and
 returns ``CTRL`` to narrow mode with isolation on and lanes four to seven

@@ -1,0 +1,141 @@
+# ============================================================================
+# flat_timing.tcl : flat setup and hold across both levels
+# ============================================================================
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set tile    dec_lane
+set inputs  [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)]
+set sdc     [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/dec_top_$mode.sdc"}]
+
+foreach path [concat $inputs [list $sdc]] {
+  if {![file readable $path]} {
+    puts "FAIL $mode $corner: $path is missing"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cells of the corner, every Vt
+# ----------------------------------------------------------------------------
+
+# The sequential views come from FLAT_LIBERTY, whose clock gates carry no
+# enable condition on their clock arc. With the kit's own, OpenSTA leaves the
+# gated registers untimed in shift.
+suppress_msg 1212
+set library $::env(PLATFORM_DIR)/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+  read_liberty $library/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+  read_liberty $library/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+  read_liberty $library/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+  read_liberty $library/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+  read_liberty $::env(FLAT_LIBERTY)/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+
+# ----------------------------------------------------------------------------
+# Both netlists, linked through the tile instances
+# ----------------------------------------------------------------------------
+
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design dec_top
+
+set instances [lsort [lmap cell [get_cells -filter "ref_name == $tile" *] { get_full_name $cell }]]
+if {![llength $instances]} {
+  puts "FAIL $mode $corner: the top holds no $tile instance"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of each level
+# ----------------------------------------------------------------------------
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $::env(FLAT_TILE_SPEF)
+}
+
+# A net that no SPEF annotates would be timed as a bare pin load. Drivers of
+# unused outputs (a full adder's CON) have no net in the SPEF and are skipped.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers.\n(.*?)Found} $annotation -> listed]} {
+  puts $annotation
+  puts "FAIL $mode $corner: the parasitic annotation cannot be read"
+  exit 1
+}
+set bare {}
+foreach name $listed {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net in {"" NULL}} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  puts "nets without parasitics, by driver: $bare"
+  puts "FAIL $mode $corner: [llength $bare] nets carry no parasitics"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Every register of both levels must see a clock, unless the mode's case
+# analysis stops it (the S0 registers of lanes four to seven in narrow mode).
+set stopped 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr stopped
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "$stopped register clock pins stopped by case analysis"
+if {[llength $unclocked]} {
+  puts "registers without a clock: [lrange $unclocked 0 19]"
+  puts "FAIL $mode $corner: [llength $unclocked] registers see no clock"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set prefix $::env(FLAT_PREFIX)
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input} -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap input} -digits 1 > $prefix.hold.rpt
+
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+set verdict   [expr {$setup_wns < 0 || $hold_wns < 0 ? "FAIL" : "PASS"}]
+
+# Paths through the tiles' pins, which neither level's own sign-off sees
+# whole.
+set boundary [get_pins -of_objects [get_cells $instances] -filter "direction != input || name != clk"]
+foreach side {max min} {
+  set worst [lindex [find_timing_paths -path_delay $side -through $boundary -sort_by_slack] 0]
+  set crossing($side) [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
+}
+
+set line [format "%-6s  %-6s  %9.1f  %9.1f  %9.1f  %9.1f  %10s  %10s  %s" $mode $corner \
+  $setup_wns $setup_tns $hold_wns $hold_tns $crossing(max) $crossing(min) $verdict]
+set out [open $prefix.txt w]
+puts $out $line
+close $out
+puts $line
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
