@@ -1,0 +1,195 @@
+# ============================================================================
+# checks.mk : netlist simulations of scan, reset and power-down in poppy
+# ============================================================================
+
+# The final netlists of both levels, or before they exist, netlists written
+# from a placed or routed DEF named by NETLIST_TOP_DEF and NETLIST_LANE_DEF
+NETLIST_DIR      := $(BUILD)/checks
+NETLIST_TOP_DEF  ?=
+NETLIST_LANE_DEF ?=
+NETLIST_TOP      ?= $(if $(NETLIST_TOP_DEF),$(NETLIST_DIR)/def/dec_top.v,$(BUILD)/dec_top/6_final.v)
+NETLIST_LANE     ?= $(if $(NETLIST_LANE_DEF),$(NETLIST_DIR)/def/dec_lane.v,$(BUILD)/dec_lane/6_final.v)
+
+NETLIST_THREADS  ?= $(or $(THREADS),4)
+NETLIST_SEED     ?= 1
+NETLIST_PERIOD   ?= $(or $(BENCH_PERIOD),1.111)
+NETLIST_BENCH    ?= $(or $(BENCH_FILES),model/dec_model_pkg.sv tb/dec_tb_pkg.sv tb/dec_tb.sv)
+
+# The interface's power-on order releases the core reset only after the
+# register port reset has acted; empty releases both together
+NETLIST_RESET_ARGS ?= +core_after_port
+
+NETLIST_PREPARE := python3 tests/netlist/prepare.py --cells $(NETLIST_DIR)/cells
+NETLIST_SIM     := poppy sim -nospecify --timescale 1ns/1ps --threads $(NETLIST_THREADS) \
+  --build-threads $(NETLIST_THREADS) -f $(NETLIST_DIR)/cells.f
+NETLIST_PKG     := tests/netlist/netlist_check_pkg.sv
+NETLIST_OFF     := $(NETLIST_PKG) tests/netlist/dec_lane_switched.sv
+
+.PHONY: netlist-checks netlist-checks-demos check-scan check-reset check-power-down check-capture \
+  demo-scan-broken demo-reset-skipped demo-power-unclamped demo-capture-iso-off \
+  $(NETLIST_DIR)/chains_lane.f $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/dec_top_switched.v \
+  $(NETLIST_DIR)/flop_binds.sv $(NETLIST_DIR)/bad/dec_top_broken.v $(NETLIST_DIR)/bad/dec_top_unclamped.v
+
+netlist-checks: check-scan check-reset check-power-down check-capture
+
+netlist-checks-demos: demo-scan-broken demo-reset-skipped demo-power-unclamped demo-capture-iso-off
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit has models of its RVT cells only. The LVT and SLVT cells have the
+# same function, so their models are the RVT ones renamed, without the
+# primitives that the RVT files already define.
+NETLIST_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+$(NETLIST_DIR)/cells.f: $(NETLIST_KIT_MODELS)
+	@mkdir -p $(NETLIST_DIR)/cells
+	@for model in $^; do \
+	  name=$$(basename $$model .v); \
+	  cp $$model $(NETLIST_DIR)/cells/$$name.v; \
+	  for flavour in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
+	      > $(NETLIST_DIR)/cells/$${name}_$$flavour.v; \
+	  done; \
+	done
+	@ls $(NETLIST_DIR)/cells/*.v | sed 's/^/-v /' > $@
+
+# ----------------------------------------------------------------------------
+# Netlists from a DEF
+# ----------------------------------------------------------------------------
+
+$(NETLIST_DIR)/def/dec_lane.v: $(NETLIST_LANE_DEF) tests/netlist/def_netlist.tcl
+	@mkdir -p $(@D)
+	@EXTRA_LEFS= EXTRA_LIBS= NETLIST_DEF=$(NETLIST_LANE_DEF) NETLIST_OUT=$@ \
+	  openroad -no_splash -threads $(NETLIST_THREADS) -exit tests/netlist/def_netlist.tcl > $(@D)/dec_lane.log 2>&1
+
+$(NETLIST_DIR)/def/dec_top.v: $(NETLIST_TOP_DEF) $(BUILD)/dec_lane/dec_lane.lef $(BUILD)/dec_lane/dec_lane_ss.lib \
+  tests/netlist/def_netlist.tcl
+	@mkdir -p $(@D)
+	@EXTRA_LEFS=$(BUILD)/dec_lane/dec_lane.lef EXTRA_LIBS=$(BUILD)/dec_lane/dec_lane_ss.lib \
+	  NETLIST_DEF=$(NETLIST_TOP_DEF) NETLIST_OUT=$@ \
+	  openroad -no_splash -threads $(NETLIST_THREADS) -exit tests/netlist/def_netlist.tcl > $(@D)/dec_top.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Inputs prepared from the netlists
+# ----------------------------------------------------------------------------
+
+# These run on every call, since the netlists may be named anew each time.
+$(NETLIST_DIR)/chains_lane.f: $(NETLIST_DIR)/cells.f $(NETLIST_LANE)
+	@$(NETLIST_PREPARE) chains --tile $(NETLIST_LANE) --report $(NETLIST_DIR)/chains_lane.txt --output $@ > /dev/null \
+	  || { cat $(NETLIST_DIR)/chains_lane.txt; exit 1; }
+
+$(NETLIST_DIR)/chains_top.f: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
+	@$(NETLIST_PREPARE) chains --tile $(NETLIST_LANE) --top $(NETLIST_TOP) --report $(NETLIST_DIR)/chains_top.txt \
+	  --output $@ > /dev/null || { cat $(NETLIST_DIR)/chains_top.txt; exit 1; }
+
+$(NETLIST_DIR)/dec_top_switched.v: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
+	@$(NETLIST_PREPARE) switch --top $(NETLIST_TOP) --tile $(NETLIST_LANE) --output $@ > $(NETLIST_DIR)/switch.log
+
+$(NETLIST_DIR)/flop_binds.sv: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
+	@$(NETLIST_PREPARE) watch --netlists $(NETLIST_TOP) $(NETLIST_LANE) --output $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The tile's chain on the tile's netlist, then the top's nine chains.
+check-scan: $(NETLIST_DIR)/chains_lane.f $(NETLIST_DIR)/chains_top.f
+	@echo $@
+	@cat $(NETLIST_DIR)/chains_top.txt
+	@$(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_PKG) tests/netlist/scan_lane_tb.sv --top scan_lane_tb \
+	  -f $(NETLIST_DIR)/chains_lane.f > $(NETLIST_DIR)/scan_lane.log 2>&1 || { tail -4 $(NETLIST_DIR)/scan_lane.log; exit 1; }
+	@grep 'SCAN PASS' $(NETLIST_DIR)/scan_lane.log
+	@$(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_TOP) $(NETLIST_PKG) tests/netlist/scan_top_tb.sv --top scan_top_tb \
+	  -f $(NETLIST_DIR)/chains_top.f > $(NETLIST_DIR)/scan_top.log 2>&1 || { tail -12 $(NETLIST_DIR)/scan_top.log; exit 1; }
+	@grep 'SCAN PASS' $(NETLIST_DIR)/scan_top.log
+
+# One band flip-flop of chain 2 with its scan enable tied low. Its SI and QN
+# are still in place, so only the simulation can see it.
+$(NETLIST_DIR)/bad/dec_top_broken.v: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
+	@mkdir -p $(@D)
+	@$(NETLIST_PREPARE) break --top $(NETLIST_TOP) --tile $(NETLIST_LANE) --chain 2 --output $@
+
+demo-scan-broken: $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/bad/dec_top_broken.v
+	@! $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_DIR)/bad/dec_top_broken.v $(NETLIST_PKG) tests/netlist/scan_top_tb.sv \
+	  --top scan_top_tb -f $(NETLIST_DIR)/chains_top.f > $(NETLIST_DIR)/bad/scan_broken.log 2>&1
+	@grep 'chain 2: .*FAIL' $(NETLIST_DIR)/bad/scan_broken.log
+	@grep -q 'SCAN FAIL' $(NETLIST_DIR)/bad/scan_broken.log
+	@echo "$@: the check failed as it should"
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+check-reset: $(NETLIST_DIR)/cells.f
+	@echo $@
+	@$(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_TOP) tests/netlist/reset_tb.sv --top reset_tb $(NETLIST_RESET_ARGS) \
+	  > $(NETLIST_DIR)/reset.log 2>&1 || { grep -v '^ *Time:' $(NETLIST_DIR)/reset.log | tail -6; exit 1; }
+	@tail -4 $(NETLIST_DIR)/reset.log | grep -v 'RESET PASS'
+	@grep 'RESET PASS' $(NETLIST_DIR)/reset.log
+
+# The core reset never asserted, in the order that otherwise passes
+demo-reset-skipped: $(NETLIST_DIR)/cells.f
+	@mkdir -p $(NETLIST_DIR)/bad
+	@! $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_TOP) tests/netlist/reset_tb.sv --top reset_tb +core_after_port \
+	  +skip_core_reset > $(NETLIST_DIR)/bad/reset_skipped.log 2>&1
+	@grep 'uop_valid unknown' $(NETLIST_DIR)/bad/reset_skipped.log
+	@grep -q 'RESET FAIL' $(NETLIST_DIR)/bad/reset_skipped.log
+	@echo "$@: the check failed as it should"
+
+# ----------------------------------------------------------------------------
+# Power-down
+# ----------------------------------------------------------------------------
+
+# The bench's narrow run on the netlists, from a random start so that every
+# unknown comes from the switched tiles. $(1) top netlist, $(2) log.
+power_down_run = $(NETLIST_SIM) -initreg random:$(NETLIST_SEED) $(NETLIST_LANE) $(1) $(NETLIST_OFF) \
+  tests/netlist/flop_watch.sv $(NETLIST_DIR)/flop_binds.sv $(NETLIST_BENCH) tests/netlist/power_down_tb.sv \
+  --top power_down_tb +test=narrow +seed=$(NETLIST_SEED) +period_ns=$(NETLIST_PERIOD) > $(2) 2>&1
+
+# The simulation alone misses a data bit left unclamped whose register never
+# loads in narrow mode, so the clamps are also traced in the netlist.
+check-power-down: $(NETLIST_DIR)/dec_top_switched.v $(NETLIST_DIR)/flop_binds.sv
+	@echo $@
+	@status=0; \
+	$(NETLIST_PREPARE) clamps --top $(NETLIST_TOP) --tile $(NETLIST_LANE) --report $(NETLIST_DIR)/clamps.txt || status=1; \
+	$(call power_down_run,$(NETLIST_DIR)/dec_top_switched.v,$(NETLIST_DIR)/power_down.log) || status=1; \
+	grep -x 'BENCH PASS' $(NETLIST_DIR)/power_down.log || { grep 'BENCH' $(NETLIST_DIR)/power_down.log | tail -4; status=1; }; \
+	grep 'POWER-DOWN' $(NETLIST_DIR)/power_down.log | tail -2; \
+	grep -q 'POWER-DOWN PASS' $(NETLIST_DIR)/power_down.log || status=1; \
+	exit $$status
+
+# The clamp of lane 5's out_valid replaced by a buffer
+$(NETLIST_DIR)/bad/dec_top_unclamped.v: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
+	@mkdir -p $(@D)
+	@$(NETLIST_PREPARE) switch --top $(NETLIST_TOP) --tile $(NETLIST_LANE) --unclamp u_lane5.out_valid --output $@
+
+demo-power-unclamped: $(NETLIST_DIR)/bad/dec_top_unclamped.v $(NETLIST_DIR)/flop_binds.sv
+	@! $(NETLIST_PREPARE) clamps --top $(NETLIST_DIR)/bad/dec_top_unclamped.v --tile $(NETLIST_LANE) \
+	  --report $(NETLIST_DIR)/bad/clamps_unclamped.txt > /dev/null
+	@grep 'problem: u_lane5.out_valid' $(NETLIST_DIR)/bad/clamps_unclamped.txt
+	@! $(call power_down_run,$(NETLIST_DIR)/bad/dec_top_unclamped.v,$(NETLIST_DIR)/bad/power_unclamped.log)
+	@grep 'POWER-DOWN FAIL' $(NETLIST_DIR)/bad/power_unclamped.log
+	@echo "$@: the check failed as it should"
+
+# ----------------------------------------------------------------------------
+# Test capture
+# ----------------------------------------------------------------------------
+
+check-capture: $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/dec_top_switched.v
+	@echo $@
+	@$(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_DIR)/dec_top_switched.v $(NETLIST_OFF) tests/netlist/capture_tb.sv \
+	  --top capture_tb -f $(NETLIST_DIR)/chains_top.f > $(NETLIST_DIR)/capture.log 2>&1 \
+	  || { grep -v '^ *Time:' $(NETLIST_DIR)/capture.log | tail -7; exit 1; }
+	@tail -6 $(NETLIST_DIR)/capture.log | grep -v 'CAPTURE PASS'
+	@grep 'CAPTURE PASS' $(NETLIST_DIR)/capture.log
+
+# The clamps opened by scan_iso low
+demo-capture-iso-off: $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/dec_top_switched.v
+	@mkdir -p $(NETLIST_DIR)/bad
+	@! $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_DIR)/dec_top_switched.v $(NETLIST_OFF) tests/netlist/capture_tb.sv \
+	  --top capture_tb -f $(NETLIST_DIR)/chains_top.f +scan_iso=0 > $(NETLIST_DIR)/bad/capture_iso_off.log 2>&1
+	@grep 'CAPTURE FAIL' $(NETLIST_DIR)/bad/capture_iso_off.log
+	@echo "$@: the check failed as it should"
