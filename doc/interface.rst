@@ -82,7 +82,9 @@ is lane order within a bundle and bundle order across bundles.
 form the bundle of the next. The mask takes only the values 0x00, 0x0F and
 0xFF. It is 0x00 during a core reset, while an enabled lane is held in reset,
 and in the cycle after the band stops. Otherwise it is 0xFF when NARROW is 0,
-ISO is 0 and all of LANE_EN are 1, and 0x0F in every other state. It follows
+the isolation enable is low (ISO, or ``scan_iso`` while ``test_mode`` is
+high) and every east lane is enabled (LANE_EN all 1, or ``test_mode`` high),
+and 0x0F in every other state. It follows
 ``CTRL`` from the core cycle after the one in which a write changes ``CTRL``.
 
 Each window holds exactly one instruction, with one start mark and one end mark

@@ -100,8 +100,10 @@ lane transfers a window where ``win_valid`` and ``win_ready`` are both high.
 ``win_ready`` is 0x00 while ``hold`` is high, during the core reset, and while
 an enabled lane is held in reset. Only the core reset and the reset of an
 enabled lane stop the decoder. Otherwise ``win_ready`` is 0xFF when NARROW is
-0, ISO is 0 and all of LANE_EN are 1 (wide mode), and 0x0F in every other
-state. It follows ``CTRL`` from the cycle after ``CTRL`` changes.
+0, the isolation enable is low and every east lane is enabled (wide mode), and
+0x0F in every other state. The isolation enable is ISO, or ``scan_iso`` while
+``test_mode`` is high, and ``test_mode`` enables every lane, so that no window
+is sent to a clamped lane. It follows ``CTRL`` from the cycle after ``CTRL`` changes.
 
 No micro-op is lost or repeated, and the queue never holds more than
 ``QUEUE_DEPTH`` micro-ops.

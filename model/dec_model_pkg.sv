@@ -178,8 +178,8 @@ package dec_model_pkg;
         info.rm_byte = 1;
       end
       8'hC1: info = info_of(1, IMM_8, 1);
-      8'hC2: info = info_of(0, IMM_16, 0);
-      8'hC3: info = info_of(0, IMM_NONE, 0);
+      8'hC2: if (!op66) info = info_of(0, IMM_16, 0);
+      8'hC3: if (!op66) info = info_of(0, IMM_NONE, 0);
       8'hC6: if (ext == 3'd0) begin
         info = info_of(1, IMM_8, 1);
         info.rm_byte = 1;
@@ -203,7 +203,8 @@ package dec_model_pkg;
         info = info_of(1, IMM_NONE, 1);
         info.rm_byte = 1;
       end
-      8'hFF: if (ext inside {3'd0, 3'd1, 3'd2, 3'd4, 3'd6}) info = info_of(1, IMM_NONE, 1);
+      8'hFF: if (ext inside {3'd0, 3'd1, 3'd6} || (ext inside {3'd2, 3'd4} && !op66))
+        info = info_of(1, IMM_NONE, 1);
       default: info = info_none();
     endcase
     return info;
@@ -284,13 +285,14 @@ package dec_model_pkg;
     return {{24{value[7]}}, value};
   endfunction
 
-  // microcode form: first twelve bytes from the start mark
-  function automatic lane_t ucode_lane(logic [7:0] text [32], bit malformed, int length);
+  // microcode form: eleven bytes from the start mark and the marked length
+  function automatic lane_t ucode_lane(logic [7:0] text [32], int marked, bit malformed, int length);
     lane_t lane;
     lane = '0;
     lane.length = 5'((length > 31) ? 31 : length);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 11; i++)
       lane.uop[8*i +: 8] = text[i];
+    lane.uop[91:88] = (marked >= 1 && marked <= 15) ? 4'(marked) : 4'h0;
     lane.stack     = STACK_READ;
     lane.ucode     = 1'b1;
     lane.malformed = malformed;
@@ -308,6 +310,7 @@ package dec_model_pkg;
     int          pos;
     logic [3:0]  rex;
     bit          rex_on;
+    bit          rex_seen;
     logic [1:0]  seg;
     bit          op66;
     bit          op67;
@@ -343,6 +346,7 @@ package dec_model_pkg;
     int          disp_len;
     int          imm_len;
     int          length;
+    int          marked;
     bit          ucode;
     logic [1:0]  stack;
     longint      delta;
@@ -392,6 +396,7 @@ package dec_model_pkg;
     pos = 0;
     rex = 4'h0;
     rex_on = 0;
+    rex_seen = 0;
     seg = 2'd0;
     op66 = 0;
     op67 = 0;
@@ -401,6 +406,7 @@ package dec_model_pkg;
       if (text[pos][7:4] == 4'h4) begin
         rex = text[pos][3:0];
         rex_on = 1;
+        rex_seen = 1;
       end else begin
         rex_on = 0;
         case (text[pos])
@@ -476,7 +482,9 @@ package dec_model_pkg;
     end else if (op == 8'h62) begin
       ucode = 1;
     end
-    if (vex && (op66 || rep != 2'd0 || lock || rex_on)) ucode = 1;
+    // A REX anywhere ahead of VEX counts here, even one that a later prefix
+    // cancels, in the same way as 0x66, 0xF2, 0xF3 and 0xF0.
+    if (vex && (op66 || rep != 2'd0 || lock || rex_seen)) ucode = 1;
 
     // table lookup
     modrm = text[next];
@@ -563,15 +571,15 @@ package dec_model_pkg;
     if (imm_len == 8)
       disp = {text[next+7], text[next+6], text[next+5], text[next+4]};
     length = next + imm_len;
-    if (length > 15) ucode = 1;
 
     // microcode and malformed windows
+    marked = marks_bad ? 0 : first_end - first_start + 1;
     if (marks_bad)
-      return ucode_lane(text, 1, length);
+      return ucode_lane(text, marked, 1, length);
     if (ucode)
-      return ucode_lane(text, 0, length);
-    if (length != first_end - first_start + 1)
-      return ucode_lane(text, 1, length);
+      return ucode_lane(text, marked, 0, length);
+    if (length != marked || length > 15)
+      return ucode_lane(text, marked, 1, length);
 
     if (vex)
       imm = {19'h0, vex_l, vvvv, imm[7:0]};
@@ -818,7 +826,7 @@ package dec_model_pkg;
       arrived = 0;
     endfunction
 
-    // one core cycle: a row of sent slots and the credits on crd_return
+    // one core cycle: the slots loaded into the head row and the credits on crd_return
     function bit step(int sent, int returned);
       bit covered;
       covered = sent <= in_hand;

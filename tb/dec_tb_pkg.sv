@@ -1,0 +1,706 @@
+// ============================================================================
+// dec_tb_pkg.sv : instruction window generator for the testbench
+// ============================================================================
+
+package dec_tb_pkg;
+
+  import dec_model_pkg::*;
+
+  // ==========================================================================
+  // Categories and stream profiles
+  // ==========================================================================
+
+  localparam int CAT_ALU       = 0;
+  localparam int CAT_MOVE      = 1;
+  localparam int CAT_GROUP     = 2;
+  localparam int CAT_BRANCH    = 3;
+  localparam int CAT_STACK     = 4;
+  localparam int CAT_RSP_WRITE = 5;
+  localparam int CAT_RSP_READ  = 6;
+  localparam int CAT_MAP_0F    = 7;
+  localparam int CAT_MAP_3B    = 8;
+  localparam int CAT_VEX       = 9;
+  localparam int CAT_IDIOM     = 10;
+  localparam int CAT_UCODE     = 11;
+  localparam int CAT_RANDOM    = 12;
+  localparam int CAT_RSP_MEM   = 13;
+  localparam int CAT_COUNT     = 14;
+
+  localparam int PROFILE_SYNC_FREE = 0;
+  localparam int PROFILE_MIXED     = 1;
+  localparam int PROFILE_STACK     = 2;
+  localparam int PROFILE_IDIOM     = 3;
+  localparam int PROFILE_UCODE     = 4;
+
+  localparam int MARKS_GOOD        = 0;
+  localparam int MARKS_NO_START    = 1;
+  localparam int MARKS_TWO_STARTS  = 2;
+  localparam int MARKS_NO_END      = 3;
+  localparam int MARKS_TWO_ENDS    = 4;
+  localparam int MARKS_END_FIRST   = 5;
+  localparam int MARKS_WRONG_LEN   = 6;
+
+  typedef logic [7:0] byte_q [$];
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Own generator, so that every simulator draws the same stream
+  class dec_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) state = 64'h1;
+    endfunction
+
+    function longint unsigned next64();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int below(int limit);
+      longint unsigned value;
+      if (limit <= 1) return 0;
+      value = next64() >> 33;
+      return int'(value % longint'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [7:0] byte8();
+      longint unsigned value;
+      value = next64();
+      return value[47:40];
+    endfunction
+
+    function logic [1:0] bits2();
+      logic [7:0] value;
+      value = byte8();
+      return value[1:0];
+    endfunction
+
+    function logic [2:0] bits3();
+      logic [7:0] value;
+      value = byte8();
+      return value[2:0];
+    endfunction
+
+    function logic [3:0] bits4();
+      logic [7:0] value;
+      value = byte8();
+      return value[3:0];
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Window generator
+  // ==========================================================================
+
+  class dec_stream_gen;
+    dec_random rng;
+    int        profile;
+    int        malformed_percent;
+    longint    offset;
+    int        windows;
+
+    function new(longint unsigned seed);
+      rng = new(seed);
+      profile = PROFILE_MIXED;
+      malformed_percent = 0;
+      offset = 0;
+      windows = 0;
+    endfunction
+
+    function void set_profile(int value);
+      profile = value;
+      case (value)
+        PROFILE_MIXED: malformed_percent = 3;
+        PROFILE_UCODE: malformed_percent = 25;
+        default:       malformed_percent = 0;
+      endcase
+    endfunction
+
+    // category weights by profile
+    function int pick_category();
+      int weights [CAT_COUNT];
+      int total;
+      int draw;
+      case (profile)
+        PROFILE_SYNC_FREE: weights = '{14, 12, 8, 6, 14, 3, 2, 10, 5, 8, 8, 2, 3, 5};
+        PROFILE_STACK:     weights = '{4, 4, 2, 2, 42, 10, 14, 2, 1, 2, 2, 5, 2, 8};
+        PROFILE_IDIOM:     weights = '{12, 20, 2, 2, 8, 2, 5, 4, 1, 2, 40, 1, 1, 0};
+        PROFILE_UCODE:     weights = '{8, 4, 4, 2, 8, 2, 2, 4, 2, 8, 40, 0, 14, 2};
+        default:           weights = '{10, 10, 8, 5, 15, 4, 6, 8, 4, 7, 6, 6, 5, 6};
+      endcase
+      if (profile == PROFILE_UCODE) begin
+        weights[CAT_UCODE] = 40;
+        weights[CAT_IDIOM] = 0;
+      end
+      total = 0;
+      foreach (weights[i]) total += weights[i];
+      draw = rng.below(total);
+      foreach (weights[i]) begin
+        if (draw < weights[i]) return i;
+        draw -= weights[i];
+      end
+      return CAT_ALU;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Pieces of an encoding
+    // ------------------------------------------------------------------------
+
+    function void add_legacy(ref byte_q head, input bit sse);
+      if (rng.chance(8)) begin
+        case (rng.below(6))
+          0: head.push_back(8'h26);
+          1: head.push_back(8'h2E);
+          2: head.push_back(8'h36);
+          3: head.push_back(8'h3E);
+          4: head.push_back(8'h64);
+          default: head.push_back(8'h65);
+        endcase
+      end
+      if (rng.chance(sse ? 30 : 8)) head.push_back(8'h66);
+      if (rng.chance(sse ? 30 : 3)) head.push_back(rng.chance(50) ? 8'hF2 : 8'hF3);
+    endfunction
+
+    function void add_rex(ref byte_q head, input int percent);
+      if (rng.chance(3)) begin
+        head.push_back(8'h40 | (rng.byte8() & 8'h0F));
+        head.push_back(8'h2E);
+      end
+      if (rng.chance(percent))
+        head.push_back(8'h40 | (rng.byte8() & 8'h0F));
+    endfunction
+
+    // ModRM with SIB and displacement, biased toward the stack cases
+    function void add_modrm(ref byte_q head, input logic [2:0] ext, input bit use_ext);
+      logic [7:0] modrm;
+      logic [2:0] field;
+      logic [1:0] scale;
+      logic [2:0] index;
+      int         shape;
+      field = use_ext ? ext : rng.bits3();
+      shape = rng.below(100);
+      if (shape < 35) begin
+        head.push_back({2'b11, field, rng.bits3()});
+      end else if (shape < 50) begin
+        head.push_back({2'b01, field, 3'b100});
+        head.push_back(8'h24);
+        head.push_back(rng.byte8());
+      end else if (shape < 55) begin
+        head.push_back({2'b10, field, 3'b100});
+        head.push_back({rng.bits2(), 3'b100, 3'b100});
+        head.push_back(rng.byte8());
+        head.push_back(rng.byte8());
+        head.push_back(rng.byte8());
+        head.push_back(rng.byte8());
+      end else if (shape < 60) begin
+        head.push_back({2'b00, field, 3'b100});
+        scale = rng.bits2();
+        index = rng.bits3();
+        head.push_back({scale, index, 3'b100});
+      end else if (shape < 70) begin
+        head.push_back({2'b00, field, 3'b101});
+      end else if (shape < 80) begin
+        modrm = {rng.bits2(), field, 3'b100};
+        if (modrm[7:6] == 2'b11) modrm[7:6] = 2'b01;
+        head.push_back(modrm);
+        head.push_back(rng.byte8());
+      end else begin
+        modrm = rng.byte8();
+        modrm[5:3] = field;
+        head.push_back(modrm);
+      end
+    endfunction
+
+    function logic [7:0] pick(logic [7:0] choices [$]);
+      return choices[rng.below(choices.size())];
+    endfunction
+
+    function void add_bytes(ref byte_q head, input logic [7:0] text [$]);
+      foreach (text[i]) head.push_back(text[i]);
+    endfunction
+
+    // One draw a statement, so that every simulator draws in the same order
+    function void add_random(ref byte_q head, input int count);
+      for (int i = 0; i < count; i++) head.push_back(rng.byte8());
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Categories
+    // ------------------------------------------------------------------------
+
+    function void compose(int category, ref byte_q head);
+      logic [7:0] op;
+      logic [7:0] value;
+      logic [2:0] field;
+      logic [3:0] reg_a;
+      logic [3:0] reg_b;
+      int         choice;
+
+      case (category)
+        CAT_ALU: begin
+          add_legacy(head, 0);
+          add_rex(head, 30);
+          op = {2'b00, rng.bits3(), 3'b000};
+          op[2:0] = 3'(rng.below(6));
+          head.push_back(op);
+          if (op[2:0] < 3'd4) add_modrm(head, 3'd0, 0);
+        end
+
+        CAT_MOVE: begin
+          add_legacy(head, 0);
+          add_rex(head, 35);
+          op = pick('{8'h63, 8'h69, 8'h6B, 8'h84, 8'h85, 8'h88, 8'h89, 8'h8A, 8'h8B, 8'h8D,
+                      8'hC6, 8'hC7, 8'hA8, 8'hA9, 8'hB0, 8'hB8, 8'h89, 8'h8B});
+          if (op == 8'hB0 || op == 8'hB8) op[2:0] = rng.bits3();
+          head.push_back(op);
+          if (op inside {8'h63, 8'h69, 8'h6B, 8'h84, 8'h85, 8'h88, 8'h89, 8'h8A, 8'h8B, 8'h8D})
+            add_modrm(head, 3'd0, 0);
+          if (op inside {8'hC6, 8'hC7})
+            add_modrm(head, rng.chance(90) ? 3'd0 : rng.bits3(), 1);
+        end
+
+        CAT_GROUP: begin
+          add_legacy(head, 0);
+          add_rex(head, 35);
+          op = pick('{8'h80, 8'h81, 8'h83, 8'hC0, 8'hC1, 8'hD0, 8'hD1, 8'hD2, 8'hD3,
+                      8'hF6, 8'hF7, 8'hFE, 8'hFF});
+          head.push_back(op);
+          add_modrm(head, 3'd0, 0);
+        end
+
+        CAT_BRANCH: begin
+          choice = rng.below(6);
+          if (choice == 0) begin
+            head.push_back(8'h0F);
+            head.push_back(8'h80 | (rng.byte8() & 8'h0F));
+          end else begin
+            if (rng.chance(10)) head.push_back(8'h66);
+            if (rng.chance(15)) head.push_back(8'h40 | (rng.byte8() & 8'h0F));
+            op = pick('{8'h70, 8'hE0, 8'hE3, 8'hE8, 8'hE9, 8'hEB, 8'h90, 8'h98, 8'h99,
+                        8'h9E, 8'h9F, 8'hF5, 8'hF8, 8'hF9, 8'hFC, 8'hFD});
+            if (op == 8'h70) op[3:0] = rng.bits4();
+            if (op == 8'hE0) op[1:0] = rng.bits2();
+            head.push_back(op);
+          end
+        end
+
+        CAT_STACK: begin
+          compose_stack(head);
+        end
+
+        CAT_RSP_WRITE: begin
+          choice = rng.below(11);
+          case (choice)
+            0: add_bytes(head, '{8'h48, 8'h89, 8'hEC});
+            1: add_bytes(head, '{8'h48, 8'h8D, 8'h65, rng.byte8()});
+            2: begin
+              add_bytes(head, '{8'h48, 8'h8D, 8'hA4, 8'h24});
+              add_random(head, 2);
+              add_bytes(head, '{8'h00, 8'h00});
+            end
+            3: begin
+              head.push_back(8'hBC);
+              add_random(head, 4);
+            end
+            4: add_bytes(head, '{8'h5C});
+            5: add_bytes(head, '{8'hC9});
+            6: add_bytes(head, '{8'h48, 8'h8B, 8'h64, 8'h24, rng.byte8()});
+            7: begin
+              add_bytes(head, '{8'h48, 8'hC7, 8'hC4});
+              add_random(head, 2);
+              add_bytes(head, '{8'h00, 8'h00});
+            end
+            8: add_bytes(head, '{8'h0F, 8'hB7, 8'hE0});
+            9: add_bytes(head, '{8'h48, 8'h63, 8'hE1});
+            default: add_bytes(head, '{8'h66, 8'h8B, 8'hE5});
+          endcase
+        end
+
+        CAT_RSP_READ: begin
+          choice = rng.below(12);
+          case (choice)
+            0: add_bytes(head, '{8'h48, 8'h89, 8'hE0});
+            1: add_bytes(head, '{8'h48, 8'h89, 8'hE5});
+            2: add_bytes(head, '{8'h54});
+            3: add_bytes(head, '{8'h0F, 8'hCC});
+            4: add_bytes(head, '{8'h48, 8'h01, 8'hE0});
+            5: add_bytes(head, '{8'h83, 8'hC4, 8'h08});
+            6: add_bytes(head, '{8'hFF, 8'h34, 8'h24});
+            7: add_bytes(head, '{8'hFF, 8'h14, 8'h24});
+            8: add_bytes(head, '{8'h0F, 8'h28, 8'hE1});
+            9: add_bytes(head, '{8'h40, 8'hB4, rng.byte8()});
+            10: add_bytes(head, '{8'hFF, 8'hD4});
+            default: add_bytes(head, '{8'h48, 8'h8B, 8'hE4});
+          endcase
+        end
+
+        CAT_MAP_0F: begin
+          add_legacy(head, 1);
+          add_rex(head, 25);
+          head.push_back(8'h0F);
+          op = pick('{8'h10, 8'h11, 8'h16, 8'h18, 8'h1F, 8'h28, 8'h2A, 8'h2F, 8'h40, 8'h4C,
+                      8'h51, 8'h58, 8'h6F, 8'h70, 8'h71, 8'h73, 8'h74, 8'h7E, 8'h7F, 8'h84,
+                      8'h94, 8'h9F, 8'hA3, 8'hA4, 8'hA5, 8'hAB, 8'hAC, 8'hAD, 8'hAF, 8'hB6,
+                      8'hB7, 8'hBA, 8'hBB, 8'hBC, 8'hBD, 8'hBE, 8'hBF, 8'hC2, 8'hC4, 8'hC5,
+                      8'hC6, 8'hC8, 8'hCB, 8'hCF, 8'hD4, 8'hEF, 8'hFE, rng.byte8()});
+          head.push_back(op);
+          if (!(op inside {[8'h80:8'h8F], [8'hC8:8'hCF]}))
+            add_modrm(head, rng.bits3(), 1);
+        end
+
+        CAT_MAP_3B: begin
+          add_legacy(head, 1);
+          add_rex(head, 25);
+          head.push_back(8'h0F);
+          if (rng.chance(55)) begin
+            head.push_back(8'h38);
+            head.push_back(pick('{8'h00, 8'h05, 8'h0B, 8'h10, 8'h14, 8'h17, 8'h1C, 8'h1E, 8'h20,
+                                  8'h25, 8'h28, 8'h2B, 8'h30, 8'h35, 8'h37, 8'h3C, 8'h41, 8'hF0,
+                                  8'hF1, 8'h0C, 8'h36, 8'h42, rng.byte8()}));
+          end else begin
+            head.push_back(8'h3A);
+            head.push_back(pick('{8'h08, 8'h0B, 8'h0F, 8'h14, 8'h17, 8'h20, 8'h22, 8'h40, 8'h42,
+                                  8'h60, 8'h63, 8'h00, 8'h44, rng.byte8()}));
+          end
+          add_modrm(head, 3'd0, 0);
+        end
+
+        CAT_VEX: begin
+          compose_vex(head);
+        end
+
+        CAT_IDIOM: begin
+          choice = rng.below(10);
+          reg_a = 4'(rng.below(16));
+          reg_b = (choice < 4) ? reg_a : 4'(rng.below(16));
+          if (rng.chance(8)) head.push_back(8'h66);
+          if (reg_a[3] || reg_b[3] || rng.chance(50))
+            head.push_back({4'h4, rng.chance(50), reg_a[3], 1'b0, reg_b[3]});
+          if (choice < 6)
+            head.push_back(pick('{8'h31, 8'h33, 8'h29, 8'h2B}));
+          else
+            head.push_back(pick('{8'h89, 8'h8B}));
+          head.push_back({2'b11, reg_a[2:0], reg_b[2:0]});
+        end
+
+        CAT_UCODE: begin
+          compose_ucode(head);
+        end
+
+        CAT_RSP_MEM: begin
+          add_legacy(head, 0);
+          if (rng.chance(60)) head.push_back(8'h48);
+          op = pick('{8'h8B, 8'h89, 8'h03, 8'h3B, 8'h8D, 8'h85, 8'hC7, 8'hFF});
+          head.push_back(op);
+          field = rng.bits3();
+          if (field == 3'd4) field = 3'd0;
+          if (op == 8'hC7) field = 3'd0;
+          if (op == 8'hFF) field = rng.chance(50) ? 3'd0 : 3'd4;
+          if (rng.chance(70)) begin
+            head.push_back({2'b01, field, 3'b100});
+            head.push_back(8'h24);
+            head.push_back(rng.byte8());
+          end else begin
+            head.push_back({2'b10, field, 3'b100});
+            head.push_back(8'h24);
+            case (rng.below(5))
+              0: value = 8'h7F;
+              1: value = 8'h80;
+              default: value = rng.byte8();
+            endcase
+            head.push_back(rng.chance(50) ? 8'h7F : rng.byte8());
+            head.push_back(rng.chance(50) ? 8'hFF : rng.byte8());
+            head.push_back(rng.chance(50) ? 8'hFF : 8'h00);
+            head.push_back(value);
+          end
+        end
+
+        default: begin
+          compose_random(head);
+        end
+      endcase
+    endfunction
+
+    // push, pop, call, ret and add or sub of RSP, steered by the offset
+    function void compose_stack(ref byte_q head);
+      int choice;
+      bit down;
+      down = (offset > 64) ? 1 : ((offset < -64) ? 0 : rng.chance(50));
+      if (rng.chance(6)) head.push_back(8'h66);
+      choice = rng.below(10);
+      if (down) begin
+        case (choice)
+          0, 1, 2, 3: begin
+            if (rng.chance(30)) head.push_back(rng.chance(50) ? 8'h41 : 8'h49);
+            head.push_back(8'h50 | rng.bits3());
+          end
+          4: begin
+            head.push_back(8'h68);
+            add_random(head, 4);
+          end
+          5: add_bytes(head, '{8'h6A, rng.byte8()});
+          6: add_bytes(head, '{8'h9C});
+          7: begin
+            head.push_back(8'hE8);
+            add_random(head, 4);
+          end
+          8: add_bytes(head, '{8'h48, 8'h83, 8'hEC, 8'(rng.range(1, 80))});
+          default: begin
+            if (rng.chance(50))
+              add_bytes(head, '{8'hFF, 8'hF0 | rng.bits3()});
+            else
+              add_bytes(head, '{8'hFF, 8'hD0 | rng.bits3()});
+          end
+        endcase
+      end else begin
+        case (choice)
+          0, 1, 2, 3, 4: begin
+            if (rng.chance(30)) head.push_back(rng.chance(50) ? 8'h41 : 8'h49);
+            head.push_back(8'h58 | rng.bits3());
+          end
+          5, 6: add_bytes(head, '{8'hC3});
+          7: add_bytes(head, '{8'hC2, 8'(rng.range(0, 40)), 8'h00});
+          8: add_bytes(head, '{8'h48, 8'h83, 8'hC4, 8'(rng.range(1, 80))});
+          default: begin
+            case (rng.below(6))
+              0: add_bytes(head, '{8'h48, 8'h81, 8'hEC, 8'h88, 8'h00, 8'h00, 8'h00});
+              1: add_bytes(head, '{8'h48, 8'h81, 8'hEC, 8'h00, 8'h10, 8'h00, 8'h00});
+              2: add_bytes(head, '{8'hC2, 8'h00, 8'h01});
+              3: add_bytes(head, '{8'h48, 8'h83, 8'hEC, 8'h80});
+              4: add_bytes(head, '{8'h48, 8'h81, 8'hC4, rng.byte8(), 8'h00, 8'h00, 8'h00});
+              default: add_bytes(head, '{8'h48, 8'h83, 8'hC4, rng.byte8()});
+            endcase
+          end
+        endcase
+      end
+    endfunction
+
+    function void compose_vex(ref byte_q head);
+      logic [7:0] op;
+      logic [1:0] map;
+      bit         short_form;
+      short_form = rng.chance(40);
+      map = short_form ? 2'd1 : 2'(rng.range(1, 3));
+      if (rng.chance(4)) map = 2'd0;
+      case (map)
+        2'd1: op = pick('{8'h10, 8'h11, 8'h28, 8'h2F, 8'h51, 8'h58, 8'h6F, 8'h70, 8'h72,
+                          8'h73, 8'h74, 8'h76, 8'h77, 8'h7F, 8'hC2, 8'hC6, 8'hD4, 8'hEF,
+                          8'hFE, rng.byte8()});
+        2'd2: op = pick('{8'h00, 8'h0B, 8'h18, 8'h1C, 8'h20, 8'h2B, 8'h30, 8'h37, 8'h41,
+                          8'hF0, 8'hF7, rng.byte8()});
+        default: op = pick('{8'h08, 8'h0F, 8'h14, 8'h18, 8'h20, 8'h40, 8'h42, 8'h46,
+                             8'h60, 8'h63, rng.byte8()});
+      endcase
+      if (short_form) begin
+        head.push_back(8'hC5);
+        head.push_back(rng.byte8());
+      end else begin
+        head.push_back(8'hC4);
+        head.push_back({rng.bits3(), 3'b000, map});
+        head.push_back(rng.byte8());
+      end
+      head.push_back(op);
+      if (!(map == 2'd1 && op == 8'h77))
+        add_modrm(head, rng.bits3(), 1);
+    endfunction
+
+    function void compose_ucode(ref byte_q head);
+      case (rng.below(16))
+        0: begin
+          head.push_back(8'h67);
+          add_bytes(head, '{8'h8B, 8'h04, 8'h24});
+        end
+        1: add_bytes(head, '{8'hF0, 8'h48, 8'h01, rng.byte8()});
+        2: begin
+          head.push_back(8'h62);
+          add_random(head, 5);
+        end
+        3: add_bytes(head, '{8'h88, 8'hE0 | rng.bits3()});
+        4: begin
+          head.push_back(8'hB4 | rng.bits2());
+          add_random(head, 1);
+        end
+        5: add_bytes(head, '{8'h0F, 8'hB6, 8'hC4 | rng.bits2()});
+        6: add_bytes(head, '{8'h66, 8'hF2, 8'h0F, 8'h58, 8'hC1});
+        7: add_bytes(head, '{pick('{8'h66, 8'hF3, 8'h48}), 8'hC5, 8'hF8, 8'h28, 8'hC1});
+        8: add_bytes(head, '{8'hC4, 8'hE4, 8'h7D, 8'h10, 8'hC1});
+        9: add_bytes(head, '{8'hFF, pick('{8'h18, 8'h28, 8'h38, 8'hD8})});
+        10: add_bytes(head, '{8'hC6, 8'hC8, rng.byte8()});
+        11: add_bytes(head, '{8'h8D, 8'hC0});
+        12: begin
+          head.push_back(8'h66);
+          head.push_back(pick('{8'hE8, 8'hE9, 8'hC9}));
+          add_random(head, 2);
+          add_bytes(head, '{8'h00, 8'h00});
+        end
+        13: add_bytes(head, '{8'h41, 8'h90});
+        14: add_bytes(head, '{pick('{8'h0F, 8'hF4, 8'hCC, 8'h06, 8'h27, 8'h9B, 8'hD9, 8'hF1}), pick('{8'h0B, 8'h05, 8'hA2, 8'hC0})});
+        default: begin
+          add_bytes(head, '{8'h0F, 8'hBA});
+          head.push_back(8'hC0 | rng.bits3());
+          add_random(head, 1);
+        end
+      endcase
+    endfunction
+
+    function void compose_random(ref byte_q head);
+      if (rng.chance(30)) head.push_back(8'h40 | (rng.byte8() & 8'h0F));
+      case (rng.below(5))
+        0: head.push_back(8'h0F);
+        1: add_bytes(head, '{8'h0F, 8'h38});
+        2: add_bytes(head, '{8'h0F, 8'h3A});
+        default: ;
+      endcase
+      head.push_back(rng.byte8());
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Windows
+    // ------------------------------------------------------------------------
+
+    // place an instruction in a window with random bytes around it
+    function window_t place(logic [7:0] text [16], int length, int marks);
+      window_t win;
+      int      at;
+      int      other;
+      int      last;
+      int      step;
+      win = '0;
+      for (int i = 0; i < 16; i++)
+        win.bytes[8*i +: 8] = rng.byte8();
+      at = rng.range(0, 16 - length);
+      for (int i = 0; i < length; i++)
+        win.bytes[8*(at+i) +: 8] = text[i];
+      last = at + length - 1;
+      case (marks)
+        MARKS_NO_START: win.stop[last] = 1'b1;
+        MARKS_TWO_STARTS: begin
+          win.start[at] = 1'b1;
+          other = rng.range(0, 15);
+          if (other == at) other = (at + 1) % 16;
+          win.start[other] = 1'b1;
+          win.stop[last] = 1'b1;
+        end
+        MARKS_NO_END: win.start[at] = 1'b1;
+        MARKS_TWO_ENDS: begin
+          win.start[at] = 1'b1;
+          win.stop[last] = 1'b1;
+          other = rng.range(at, 15);
+          if (other == last) other = (last == 15) ? at : last + 1;
+          win.stop[other] = 1'b1;
+        end
+        MARKS_END_FIRST: begin
+          if (at == 0) begin
+            win.start[length - 1 + ((length < 16) ? 1 : 0)] = 1'b1;
+            win.stop[0] = 1'b1;
+          end else begin
+            win.start[at] = 1'b1;
+            win.stop[rng.range(0, at - 1)] = 1'b1;
+          end
+        end
+        MARKS_WRONG_LEN: begin
+          win.start[at] = 1'b1;
+          step = rng.chance(50) ? 1 : -1;
+          other = last + step * rng.range(1, 3);
+          if (other < at) other = last + 1;
+          if (other > 15) other = (last > at) ? last - 1 : at;
+          win.stop[other] = 1'b1;
+        end
+        default: begin
+          win.start[at] = 1'b1;
+          win.stop[last] = 1'b1;
+        end
+      endcase
+      return win;
+    endfunction
+
+    // a directed encoding from a test case file
+    function window_t place_bytes(logic [7:0] bytes [$]);
+      logic [7:0] text [16];
+      foreach (text[i]) text[i] = (i < bytes.size()) ? bytes[i] : 8'h00;
+      return place(text, bytes.size(), MARKS_GOOD);
+    endfunction
+
+    // offset after one instruction under the sequential rule
+    static function longint offset_after(longint prior, lane_t lane);
+      longint sum;
+      case (lane.stack)
+        STACK_UPDATE: begin
+          sum = prior + longint'($signed(lane.delta));
+          return (sum >= -128 && sum <= 127) ? sum : longint'($signed(lane.delta));
+        end
+        STACK_NONE: return prior;
+        default:    return 0;
+      endcase
+    endfunction
+
+    static function bit needs_sync(longint prior, lane_t lane);
+      longint sum;
+      case (lane.stack)
+        STACK_UPDATE: begin
+          sum = prior + longint'($signed(lane.delta));
+          return !(sum >= -128 && sum <= 127);
+        end
+        STACK_READ: return prior != 0;
+        default:    return 0;
+      endcase
+    endfunction
+
+    // next window of the stream; sync-free streams draw again on a sync
+    function window_t next_window();
+      byte_q      head;
+      logic [7:0] text [16];
+      lane_t      probe;
+      lane_t      lane;
+      window_t    win;
+      int         length;
+      int         marks;
+
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        head.delete();
+        compose(pick_category(), head);
+        for (int i = 0; i < 16; i++)
+          text[i] = (i < head.size()) ? head[i] : rng.byte8();
+
+        probe = decode_bytes(text, 16);
+        if (probe.malformed)
+          length = probe.length;
+        else
+          length = rng.range(head.size() > 15 ? 15 : head.size(), 15);
+        if (length < 1 || length > 15) continue;
+
+        marks = MARKS_GOOD;
+        if (rng.chance(malformed_percent))
+          marks = rng.range(MARKS_NO_START, MARKS_WRONG_LEN);
+        win = place(text, length, marks);
+        lane = decode_window(win);
+
+        if (profile == PROFILE_SYNC_FREE && needs_sync(offset, lane)) continue;
+        offset = offset_after(offset, lane);
+        windows++;
+        return win;
+      end
+
+      // fall back to a plain nop
+      text[0] = 8'h90;
+      win = place(text, 1, MARKS_GOOD);
+      windows++;
+      return win;
+    endfunction
+  endclass
+
+endpackage
