@@ -25,6 +25,18 @@ module dec_uop_queue #(
   output logic [3:0]       head_elim_count
 );
 
+`ifndef SYNTHESIS
+  // The checks start once the core reset has acted, since a simulation from a
+  // random start holds any count before it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   localparam logic [2:0] KIND_SYNC = 3'd1;
   localparam logic [2:0] KIND_ZERO = 3'd3;
   localparam logic [2:0] KIND_MOVE = 3'd4;
@@ -151,7 +163,9 @@ module dec_uop_queue #(
 
     assign occupancy = {1'b0, count_ones(uop_valid)} + {1'b0, count_ones(wait_valid)};
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupancy <= 5'(QUEUE_DEPTH));
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) occupancy <= 5'(QUEUE_DEPTH));
+`endif
 
   end else begin : g_no_wait
 
@@ -166,7 +180,9 @@ module dec_uop_queue #(
     assign source_elims  = s2_elims;
 
     // Occupancy
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_ones(uop_valid) <= 4'(QUEUE_DEPTH));
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) count_ones(uop_valid) <= 4'(QUEUE_DEPTH));
+`endif
 
   end
 
@@ -178,7 +194,9 @@ module dec_uop_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 6'(RENAME_CREDITS));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credits <= 6'(RENAME_CREDITS));
+`endif
 
   // ==========================================================================
   // Head row, one column per slot

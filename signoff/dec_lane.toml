@@ -91,3 +91,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "the chain is stitched by location after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_side[14]"]
+reason = "the side band's spare bit, which the specification fixes at 0"
