@@ -4,6 +4,7 @@
 
 BUILD        := build
 THREADS      ?= 4
+LAYOUT_CORES ?= 0-$(shell echo $$(($(THREADS) - 1)))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS
 
@@ -42,11 +43,16 @@ dec_top_BOXES   = dec_lane
 dec_top_KEEP    = dec_iso_clamp
 dec_top_RESETS  = rst_n rp_rst_n
 dec_top_CLOCKS  = clk rp_clk
-dec_top_VIEWS   = $(BUILD)/dec_lane/dec_lane.lef $(BUILD)/dec_lane/dec_lane_ss.lib
+dec_top_VIEWS   = $(TILE_VIEWS)
 
+TILE_VIEWS  := $(foreach view,dec_lane.lef dec_lane_ss.lib dec_lane_tt.lib dec_lane_ff.lib,$(BUILD)/dec_lane/$(view))
 LEVELS      := dec_lane dec_top
-STAGES      := 2_floorplan 3_1_global 3_2_resized 3_3_detailed 3_4_repaired
-FLOW_COMMON := flow/kit.tcl flow/pins.tcl flow/place.tcl flow/report.tcl flow/scan_stitch.tcl flow/scan_swap.tcl
+STAGES      := 2_floorplan 3_1_global 3_2_resized 3_3_detailed 3_4_repaired 4_1_cts 5_1_grt 5_2_route 5_3_fill 6_1_eco 6_final
+FLOW_COMMON := flow/kit.tcl flow/pins.tcl flow/place.tcl flow/report.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/scan_swap.tcl
+
+# A block's own scripts up to placement. Its clock tree and ECO scripts count
+# only from their own stages on.
+block_flow   = $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -63,6 +69,9 @@ keyed = @key=$$(cat $(filter-out %.key,$^) | sha256sum | cut -d' ' -f1); \
   fi
 
 include tools/flow.mk
+include tools/checks.mk
+include scripts/checks.mk
+include tools/sta.mk
 
 # Every stage's database stays, so that a run restarts from the stage that
 # changed.
@@ -72,17 +81,64 @@ include tools/flow.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place views images check-floorplan equivalence early early-top early-top-synth ci ci-function clean
+.PHONY: all synth floorplan place views final eco dec_lane dec_top images pictures check-floorplan equivalence early early-top early-top-synth ci ci-function clean
 
-all: place
+all: final
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 
-place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_4_repaired.odb) views
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_4_repaired.odb)
 
-views: $(dec_top_VIEWS)
+views: $(TILE_VIEWS)
+
+# Each level from its RTL to the final DEF and GDS, the tile with its views.
+dec_lane: $(BUILD)/dec_lane/6_final.gds $(TILE_VIEWS)
+
+dec_top: $(BUILD)/dec_top/6_final.gds signoff/dec_top_power.toml
+
+# The bump map's feed points, which the floorplan writes, stand in sign-off's
+# configuration of the top.
+signoff/dec_top_power.toml: $(BUILD)/dec_top/2_floorplan.odb
+	@cmp -s $(BUILD)/dec_top/dec_top_power.toml $@ || { cp $(BUILD)/dec_top/dec_top_power.toml $@; echo "$@ updated"; }
+
+final: dec_lane dec_top
+
+# The timing ECO on each level's routed database, with the DEF and GDS that
+# follow from it. It reads the SS.spef and FF.spef of a sign-off run on the
+# same layout, by default the level's whole run, or the parasitics folder
+# that ECO_PARASITICS names.
+eco_parasitics = $(or $(ECO_PARASITICS),$(BUILD)/signoff/$(1)/parasitics)
+
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_1_eco.odb $(BUILD)/$(level)/6_final.gds)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The routed DEF is streamed with the platform's layer map and merged with the
+# cells' GDS, the top's with the tile's own. The flow's pins keep datatype
+# 251, which the kit's checks read, so none are copied to another datatype.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS  := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+dec_lane_GDS_LEFS  = $(CELL_LEFS)
+dec_lane_GDS_CELLS = $(CELL_GDS)
+dec_top_GDS_LEFS   = $(CELL_LEFS) $(BUILD)/dec_lane/dec_lane.lef
+dec_top_GDS_CELLS  = $(CELL_GDS) $(BUILD)/dec_lane/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/stream.py $$($$*_GDS_CELLS) $$($$*_GDS_LEFS)
+	$(call keyed,klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/$*/6_final.def \
+	  -rd lef_files="$($*_GDS_LEFS)" -rd gds_files="$($*_GDS_CELLS)" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$@ > $(@D)/6_final.gds.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)
 
 # Pictures of every stage's DEF, without the grid unless GRID=1.
 images: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).png))
@@ -123,9 +179,11 @@ early-top: $(BUILD)/dec_top/3_4_repaired.odb
 early-top-synth: $(BUILD)/dec_top/1_synth.v
 	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v
 
-# The lock, the design description and every bench run on the RTL.
+# The lock, the design description, every bench run on the RTL, coverage and
+# mutants at the top, and the mutants of the tile, tested where it stands.
 ci-function:
-	signoff run signoff/dec_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	signoff run signoff/dec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/dec_lane.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_lane
 
 # The continuous integration run: the bench, the tile through global
 # placement with the run's own checks, its equivalence with the RTL, the

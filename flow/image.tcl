@@ -21,4 +21,5 @@ if {![info exists ::env(IMAGE_GRID)]} {
     }
   }
 }
-save_image -width 2400 $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width $::env(IMAGE_PNG)

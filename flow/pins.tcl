@@ -4,8 +4,9 @@
 
 # Places ports in the given order at even steps from low to high along an
 # edge: x for north and south, y for west. place_pin takes each to the
-# nearest track of the layer.
-proc spread_pins {ports edge layer_name low high} {
+# nearest track of the layer. A depth gives the pins that length into the
+# block, at the layer's least width.
+proc spread_pins {ports edge layer_name low high {depth 0}} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set count [llength $ports]
@@ -18,7 +19,12 @@ proc spread_pins {ports edge layer_name low high} {
       south { set location [list $along 0] }
       west  { set location [list 0 $along] }
     }
-    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+    set size {}
+    if {$depth > 0} {
+      set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer_name] getWidth]]
+      set size [list -pin_size [list $width $depth]]
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary {*}$size
     incr index
   }
 }

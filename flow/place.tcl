@@ -4,31 +4,7 @@
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
-
-# Buffers that repair adds join no region, and a region's box is closed to
-# cells outside its group. Each new cell in a box therefore joins that box's
-# group.
-proc adopt_region_cells {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    set groups [$region getGroups]
-    if {![llength $groups]} {
-      continue
-    }
-    set group [lindex $groups 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-        }
-      }
-    }
-  }
-}
+source $::env(FLOW_DIR)/legalize.tcl
 
 set stage $::env(STAGE)
 if {[info exists ::env(STAGE_HOOK)]} {
@@ -55,7 +31,7 @@ if {$stage eq "3_1_global"} {
 if {$stage eq "3_2_resized"} {
   estimate_parasitics -placement
   buffer_ports
-  repair_design
+  repair_limits
 }
 
 # ----------------------------------------------------------------------------
@@ -63,9 +39,7 @@ if {$stage eq "3_2_resized"} {
 # ----------------------------------------------------------------------------
 
 if {$stage eq "3_3_detailed"} {
-  adopt_region_cells
-  detailed_placement
-  check_placement -verbose
+  legalize
 }
 
 # ----------------------------------------------------------------------------
@@ -75,9 +49,7 @@ if {$stage eq "3_3_detailed"} {
 if {$stage eq "3_4_repaired"} {
   estimate_parasitics -placement
   repair_timing -setup
-  adopt_region_cells
-  detailed_placement
-  check_placement -verbose
+  legalize
 }
 
 estimate_parasitics -placement

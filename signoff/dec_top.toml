@@ -2,7 +2,7 @@
 # dec_top.toml : decode stage sign-off configuration
 # ============================================================================
 
-include  = "signoff/dec_top.limits.toml"
+include  = ["signoff/dec_top.limits.toml", "signoff/dec_top_power.toml"]
 design   = "design.json"
 patience = 4
 

@@ -72,7 +72,10 @@ set south [concat \
   [bus_bits out_uop 56 95] \
   [bus_bits out_side 0 14]]
 
-spread_pins $north north $pin_layer $margin [expr {$margin + $core_width}]
-spread_pins $south south $pin_layer $margin [expr {$margin + $core_width}]
+# The pins reach 0.5 um into the tile, as deep as the band along each edge
+# that the abstract leaves open, so that the top's wires meet them on M5 from
+# outside and no part of a pin's own wire in that band is hidden from the top.
+spread_pins $north north $pin_layer $margin [expr {$margin + $core_width}] $pin_depth
+spread_pins $south south $pin_layer $margin [expr {$margin + $core_width}] $pin_depth
 
 write_stage 2_floorplan

@@ -17,8 +17,16 @@ set aspect         [expr {39.5 / 27.0}]
 set signal_layers  M2-M5
 set clock_layers   M4-M5
 set pin_layer      M5
+set pin_depth      0.5
 set tap_distance   25
 set place_density  0.70
+
+# Clock tree, repair and routing. Hold inside the tile reads 4 to 6 ps worse
+# in flat timing than alone, so its repair keeps 10 ps in hand.
+set clock_skew        20
+set hold_margin       10
+set route_adjustment  0.25
+set slew_margin       10
 
 # ----------------------------------------------------------------------------
 # Design
@@ -35,3 +43,6 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+
+# The platform prices clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5

@@ -19,28 +19,35 @@ proc bump_sites {length pitch pad} {
   return $sites
 }
 
-# The M9 strap of the net nearest the bump, and the point on it under the
-# bump's centre, or as near as the strap reaches.
-proc feed_point {net_name x y} {
-  set net [[ord::get_db_block] findNet $net_name]
-  set best {}
+# M9 is thin, so a bump feeds the mesh over its whole pad: each M9 strap of
+# the bump's net under the pad gets a feed point at the pad's middle and at
+# both its edges. A pad over no strap of its net feeds the nearest one.
+proc feed_points {net_name x y pad} {
+  set net    [[ord::get_db_block] findNet $net_name]
+  set points {}
+  set nearest {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      set low  [ord::dbu_to_microns [$box xMin]]
-      set high [ord::dbu_to_microns [$box xMax]]
-      set centre [expr {($low + $high) / 2}]
+      set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set bottom [ord::dbu_to_microns [$box yMin]]
       set top    [ord::dbu_to_microns [$box yMax]]
-      set distance [expr {abs($centre - $x)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $centre [expr {min(max($y, $bottom), $top)}]]
+      if {abs($centre - $x) <= $pad / 2} {
+        foreach along [list [expr {$y - $pad / 2}] $y [expr {$y + $pad / 2}]] {
+          lappend points [list $centre [expr {min(max($along, $bottom), $top)}]]
+        }
+      }
+      if {$nearest eq "" || abs($centre - $x) < [lindex $nearest 0]} {
+        set nearest [list [expr {abs($centre - $x)}] $centre [expr {min(max($y, $bottom), $top)}]]
       }
     }
   }
-  lrange $best 1 2
+  if {![llength $points]} {
+    set points [list [lrange $nearest 1 2]]
+  }
+  lsort -unique $points
 }
 
 set bumps {}
@@ -59,17 +66,23 @@ foreach y [bump_sites $die_height $bump_pitch $bump_pad] {
   incr row
 }
 
-set channel [open $::env(BLOCK_DIR)/power_sources.toml w]
-puts $channel "# Bump map of dec_top at $bump_pitch um pitch: one feed point on M9 under each bump."
+# The sources are written for sign-off as a configuration of their own.
+set channel [open $::env(BLOCK_DIR)/dec_top_power.toml w]
+puts $channel "# [string repeat = 76]"
+puts $channel "# dec_top_power.toml : bump feed points, written by flow/dec_top/bumps.tcl"
+puts $channel "# [string repeat = 76]"
+puts $channel ""
 puts $channel "\[power\]"
 foreach net_name {VDD VDD_SW VSS} {
   set points {}
   foreach bump $bumps {
     lassign $bump net x y
     if {$net eq $net_name} {
-      lassign [feed_point $net $x $y] feed_x feed_y
-      lappend points [format {["M9", %.3f, %.3f]} $feed_x $feed_y]
-      puts [format "bump %-6s at %7.2f %6.2f, fed at %7.3f %7.3f" $net $x $y $feed_x $feed_y]
+      set feeds [feed_points $net $x $y $bump_pad]
+      foreach feed $feeds {
+        lappend points [format {["M9", %.3f, %.3f]} {*}$feed]
+      }
+      puts [format "bump %-6s at %7.2f %6.2f, %d feed points" $net $x $y [llength $feeds]]
     }
   }
   puts $channel "sources.$net_name = \[[join $points {, }]\]"

@@ -23,8 +23,9 @@ set switched_west [expr {$margin + 4 * $tile_step - ($tile_step - $tile_width) /
 # Always-on grid and mesh
 # ----------------------------------------------------------------------------
 
-# The M8/M9 mesh carries all three supplies over the whole die, so that it
-# joins the switched tiles' grids to each other and to their bumps.
+# The M8/M9 mesh carries all three supplies, so that it joins the switched
+# tiles' grids to each other and to their bumps. VDD_SW's straps are cut back
+# to the switched region once the grid stands.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -61,3 +62,22 @@ add_pdn_connect -grid tiles_switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles_switched -layers {M7 M8}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# VDD_SW mesh over the switched region alone
+# ----------------------------------------------------------------------------
+
+# pdngen lays the mesh's straps over the whole core. VDD_SW's M8 and M9
+# straps west of the switched region join nothing below, so they and their
+# vias are removed, and the M8 straps end at the region's west edge.
+set west_edge [ord::microns_to_dbu $switched_west]
+foreach swire [[$block findNet VDD_SW] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box xMax] <= $west_edge && ([$box isVia] || [[$box getTechLayer] getName] in {M8 M9})} {
+      odb::dbSBox_destroy $box
+    } elseif {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box xMin] < $west_edge} {
+      odb::dbSBox_create $swire [$box getTechLayer] $west_edge [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+    }
+  }
+}

@@ -4,7 +4,17 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 read_lef $::env(TILE_LEF)
-read_liberty $::env(TILE_LIB)
+
+# The tile's view of each corner stands beside the SS view.
+set tile_views [dict create]
+if {[dict size $scenes]} {
+  dict for {scene kit_corner} $scenes {
+    dict set tile_views $scene [file join [file dirname $::env(TILE_LIB)] dec_lane_[string tolower $kit_corner].lib]
+    read_liberty -corner $scene [dict get $tile_views $scene]
+  }
+} else {
+  read_liberty $::env(TILE_LIB)
+}
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
@@ -16,9 +26,15 @@ set strip_utilization 0.50
 set channel           3.0
 set tile_halo         1.08
 set signal_layers     M2-M7
-set clock_layers      M4-M7
+set clock_layers      M6-M7
 set tap_distance      25
 set place_density     0.60
+
+# Clock tree, repair and routing
+set clock_skew        15
+set hold_margin       8
+set route_adjustment  0.25
+set slew_margin       20
 
 # ----------------------------------------------------------------------------
 # Design
