@@ -24,22 +24,32 @@ $(BUILD)/%/1_synth.v: $$($$*_RTL) $$($$*_SDC) tools/synth.tcl
 
 layout_env = FLOW_DIR=flow DESIGN=$(1) BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
   TILE_LEF=$(BUILD)/dec_lane/dec_lane.lef TILE_LIB=$(BUILD)/dec_lane/dec_lane_ss.lib \
+  ECO_PARASITICS=$(call eco_parasitics,$(1)) \
   $(if $(wildcard tools/laypnr_stage.tcl),STAGE_HOOK=tools/laypnr_stage.tcl)
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_VIEWS) $(FLOW_COMMON) $$(wildcard flow/$$*/*.tcl)
-	$(call keyed,$(call layout_env,$*) NETLIST=$< \
-	  $(LAYOUT) flow/$*/floorplan.tcl > $(@D)/2_floorplan.log 2>&1)
+# Layout runs are pinned to their own cores.
+LAYOUT_RUN = taskset -c $(LAYOUT_CORES) $(LAYOUT)
 
-# Each placement stage goes on from the database of the one before.
-define placement_stage
-$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $(FLOW_COMMON) $$$$(wildcard flow/$$$$*/*.tcl) tools/laypnr_stage.tcl
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_VIEWS) $(FLOW_COMMON) $$(call block_flow,$$*)
+	$(call keyed,$(call layout_env,$*) NETLIST=$< \
+	  $(LAYOUT_RUN) flow/$*/floorplan.tcl > $(@D)/2_floorplan.log 2>&1)
+
+# Each later stage goes on from the database of the one before.
+define layout_stage
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $(FLOW_COMMON) $$$$(call block_flow,$$$$*) $(4) tools/laypnr_stage.tcl
 	$$(call keyed,$$(call layout_env,$$*) INPUT_DB=$$< STAGE=$(1) \
-	  $(LAYOUT) flow/place.tcl > $$(@D)/$(1).log 2>&1)
+	  $$(LAYOUT_RUN) $(3) > $$(@D)/$(1).log 2>&1)
 endef
-$(eval $(call placement_stage,3_1_global,2_floorplan))
-$(eval $(call placement_stage,3_2_resized,3_1_global))
-$(eval $(call placement_stage,3_3_detailed,3_2_resized))
-$(eval $(call placement_stage,3_4_repaired,3_3_detailed))
+$(eval $(call layout_stage,3_1_global,2_floorplan,flow/place.tcl))
+$(eval $(call layout_stage,3_2_resized,3_1_global,flow/place.tcl))
+$(eval $(call layout_stage,3_3_detailed,3_2_resized,flow/place.tcl))
+$(eval $(call layout_stage,3_4_repaired,3_3_detailed,flow/place.tcl))
+$(eval $(call layout_stage,4_1_cts,3_4_repaired,flow/clock.tcl,flow/clock.tcl flow/$$$$*/clock.tcl))
+$(eval $(call layout_stage,5_1_grt,4_1_cts,flow/route.tcl,flow/route.tcl))
+$(eval $(call layout_stage,5_2_route,5_1_grt,flow/route.tcl,flow/route.tcl))
+$(eval $(call layout_stage,5_3_fill,5_2_route,flow/finish.tcl,flow/finish.tcl))
+$(eval $(call layout_stage,6_1_eco,5_3_fill,flow/eco.tcl,flow/eco.tcl $$$$(wildcard flow/$$$$*/eco.tcl $$$$(call eco_parasitics,$$$$*)/*.spef)))
+$(eval $(call layout_stage,6_final,6_1_eco,flow/finish.tcl,flow/finish.tcl))
 
 # The run's own checks: every endpoint timed, no constraint that matches
 # nothing (laypnr's STA-0349, STA-0366 and kin), legal macros and connected
@@ -57,10 +67,11 @@ $(BUILD)/%/3_1_global.checked: $(BUILD)/%/3_1_global.odb flow/checks.tcl
 # Tile views for the top
 # ----------------------------------------------------------------------------
 
-$(BUILD)/dec_lane/dec_lane.lef $(BUILD)/dec_lane/dec_lane_ss.lib &: $(BUILD)/dec_lane/3_4_repaired.odb constraints/dec_lane_view.sdc flow/views.tcl flow/kit.tcl
+# Each corner's view is written in a session of its own, from the routed tile.
+$(TILE_VIEWS) &: $(BUILD)/dec_lane/6_final.odb constraints/dec_lane_view.sdc flow/views.tcl flow/kit.tcl
 	$(call keyed,for corner in SS TT FF; do \
 	  FLOW_DIR=flow DESIGN=dec_lane BLOCK_DIR=$(BUILD)/dec_lane INPUT_DB=$< VIEW_SDC=constraints/dec_lane_view.sdc KIT_CORNER=$$corner \
-	    $(LAYOUT) flow/views.tcl > $(BUILD)/dec_lane/views_$$corner.log 2>&1 || exit 1; \
+	    $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/dec_lane/views_$$corner.log 2>&1 || exit 1; \
 	done)
 
 # ----------------------------------------------------------------------------

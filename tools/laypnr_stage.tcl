@@ -9,6 +9,11 @@ set_effort normal
 # that it can, since area counts for little in a band sized at 52 %.
 set_opt_config -close_reachable 1 -area_per_period 10
 
+# laypnr's cures for nets that neighbours throw buffer every net over or into
+# the tiles, which no sign-off limit asks for: on the top's global routes
+# repair_design put in 13,598 buffers with them and 12 without.
+set_signoff_parts -noise_cures 0
+
 # Late ends of the stage by register, with the share of logic, wire and skew.
 proc stage_finish {stage} {
   report_failing_paths -format tsv -max_count 50 -file $::env(BLOCK_DIR)/$stage.failing.tsv
