@@ -81,7 +81,7 @@ include tools/sta.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place views final eco dec_lane dec_top images pictures check-floorplan equivalence early early-top early-top-synth ci ci-function clean
+.PHONY: all synth floorplan place views final eco dec_lane dec_top images pictures readme-image check-floorplan equivalence early early-top early-top-synth ci ci-function clean
 
 all: final
 
@@ -139,6 +139,13 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/stream.py $$($$*_GDS_CELLS) 
 # ----------------------------------------------------------------------------
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.png)
+
+# The README's picture of the routed top, small enough to commit.
+readme-image: $(BUILD)/dec_top/6_final.odb flow/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/dec_top/6_final.def IMAGE_PNG=doc/images/dec_top.png \
+	  IMAGE_WIDTH=1000 EXTRA_LEFS=$(BUILD)/dec_lane/dec_lane.lef \
+	  openroad -exit flow/image.tcl > $(BUILD)/dec_top/readme_image.log 2>&1
 
 # Pictures of every stage's DEF, without the grid unless GRID=1.
 images: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).png))

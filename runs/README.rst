@@ -9,8 +9,9 @@ Each run that decided something has a record in this folder, named by its
 number. The following table gives the figures of each run at the stage it
 reached. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty. Placement runs use estimated parasitics and ideal clocks, so
-their hold figures are not sign-off figures. A dash marks a figure that the
-stage does not give.
+their hold figures are not sign-off figures. From run 07 on, hold is at FF
+and the routed figures are sign-off's own, on its extracted parasitics. A dash
+marks a figure that the stage does not give.
 
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -21,6 +22,11 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
 04    dec_top   floorplan, power grid       --        --        --         --        --     --
 05    dec_top   band regions, placement     86.9      0         20.0       --        --     --
 06    dec_top   repaired placement          86.9      0         20.0       --        --     4027.9
+07    dec_lane  routed, GDS, views          146.0     0         13.1       0         0      731.9
+08    dec_top   clock tree                  40.1      0         8.6        --        --     3724.4
+09    dec_top   routed, GDS                 81.0      0         7.3        0         0      3886.7
+10    dec_top   power mesh and bumps        --        --        --         --        --     --
+11    dec_lane  whole sign-off, first       146.0     0         13.1       0         0      731.9
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 2 Cell counts at first synthesis
