@@ -25,9 +25,9 @@ module dec_uop_queue #(
   output logic [3:0]       head_elim_count
 );
 
-`ifndef SYNTHESIS
-  // The checks start once the core reset has acted, since a simulation from a
-  // random start holds any count before it.
+  // The assertions start once the core reset has acted, since a simulation
+  // from a random start holds any count before it. Nothing but the
+  // assertions reads this flag, so synthesis keeps no cell of it.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -35,7 +35,6 @@ module dec_uop_queue #(
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   localparam logic [2:0] KIND_SYNC = 3'd1;
   localparam logic [2:0] KIND_ZERO = 3'd3;
@@ -163,9 +162,7 @@ module dec_uop_queue #(
 
     assign occupancy = {1'b0, count_ones(uop_valid)} + {1'b0, count_ones(wait_valid)};
 
-`ifndef SYNTHESIS
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) occupancy <= 5'(QUEUE_DEPTH));
-`endif
 
   end else begin : g_no_wait
 
@@ -180,9 +177,7 @@ module dec_uop_queue #(
     assign source_elims  = s2_elims;
 
     // Occupancy
-`ifndef SYNTHESIS
     assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) count_ones(uop_valid) <= 4'(QUEUE_DEPTH));
-`endif
 
   end
 
@@ -194,9 +189,7 @@ module dec_uop_queue #(
     end
   end
 
-`ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credits <= 6'(RENAME_CREDITS));
-`endif
 
   // ==========================================================================
   // Head row, one column per slot

@@ -47,3 +47,34 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+reason = "the core reset enters the clk domain through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rp_rst_n"]
+to     = ["u_port_reset.stage1"]
+reason = "the register port reset enters the rp_clk domain through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.core_ack"]
+reason = "the register port's request and acknowledge each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_addr", "u_reg_port.request_data", "u_reg_port.request_write"]
+reason = "held stable by the requester while the request is high; the core side reads them only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_data"]
+reason = "written before the core side raises its acknowledge and held until the next access; the rp_clk side loads rp_rdata when the synchronized acknowledge first rises"
