@@ -29,6 +29,9 @@ module dec_tb;
   // cycles for rst_n to reach the core through its synchronizer
   localparam int RESET_LAG    = 4;
 
+  // an rp_clk edge this close to a clk edge leaves the access cycle open
+  localparam real EDGE_MARGIN = 0.05;
+
   // Inputs change this long after their clock's rising edge, so that no
   // simulator can order them against the edge that samples them. The
   // sequences act later still, so that the per-cycle process sees each of
@@ -146,11 +149,14 @@ module dec_tb;
   // ==========================================================================
 
   typedef struct {
-    row_t row;
-    int   transfer_cycle;
-    int   epoch;
-    int   serial_first;
-    int   serial_last;
+    row_t   row;
+    int     transfer_cycle;
+    int     epoch;
+    int     serial_first;
+    int     serial_last;
+    int     group;
+    longint start_offset;
+    lane_t  slot_lane [8];
   } expect_t;
 
   typedef struct {
@@ -158,12 +164,28 @@ module dec_tb;
     bit      bundle_end;
     bit      measure_begin;
     bit      measure_end;
+    int      idle_before;
   } fetch_t;
 
   dec_stack_model   stack_model;
   dec_credit_model  credits;
   dec_stream_gen    gen;
   dec_random        bench_rng;
+  dec_rsp_check     rsp_check;
+
+  // flow control, one model for each queue depth the design may have
+  dec_flow_model    flow [2];
+  logic [7:0]       ready_at [$];
+  int               offset_at [$];
+  int               east_busy_at [$];
+  int               flow_checks;
+
+  // groups by transfer, with the lanes that reach the band
+  int               group_next;
+  int               group_size [int];
+  int               group_cycle [int];
+  longint           group_start [int];
+  lane_t            group_lane [int];
 
   expect_t          expected [$];
   fetch_t           fetch_q [$];
@@ -250,6 +272,15 @@ module dec_tb;
   longint           elim_base_low;
   longint           elim_base_high;
 
+  // access timing
+  real              clk_rise_time;
+  real              rp_release_time;
+  int               access_cycle;
+  int               test_mode_cycle;
+  int               exact_reads;
+  int               sync_rule_hits;
+  int               elim_rule_hits;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -298,18 +329,54 @@ module dec_tb;
     return total;
   endfunction
 
+  // rows of one group into the scoreboard, each slot with the lane it came from
+  function automatic void queue_rows(int group, lane_t lanes [$], row_t rows [$], longint start,
+                                     int transfer_cycle);
+    expect_t entry;
+    int      serial;
+    int      next_lane;
+    serial = serial_next;
+    next_lane = 0;
+    foreach (rows[r]) begin
+      entry.row = rows[r];
+      entry.transfer_cycle = transfer_cycle;
+      entry.epoch = epoch;
+      entry.group = group;
+      entry.start_offset = start;
+      entry.serial_first = serial;
+      serial += rows[r].instructions;
+      entry.serial_last = serial - 1;
+      for (int k = 0; k < 8; k++) begin
+        entry.slot_lane[k] = '0;
+        if (k < rows[r].count && rows[r].slots[k].kind != KIND_SYNC) begin
+          entry.slot_lane[k] = lanes[next_lane];
+          next_lane++;
+        end
+      end
+      expected.push_back(entry);
+    end
+  endfunction
+
+  function automatic void flow_add_group(int group, row_t rows [$], bit east);
+    foreach (flow[m])
+      flow[m].add_group(group, rows[0].count, (rows.size() > 1) ? rows[1].count : 0, east,
+                        int'(stack_model.offset));
+  endfunction
+
   // rows of one transferred group into the scoreboard
   function automatic void take_group(int count);
-    lane_t lanes [$];
-    row_t  rows [$];
-    int    serial;
-    expect_t entry;
+    lane_t  lanes [$];
+    row_t   rows [$];
+    int     group;
+    longint start;
 
     if (count > 4) east_at[cycle] = 1;
+    group = group_next++;
     for (int i = 0; i < count; i++) begin
       // clamped east lanes give nothing to the band
       if (east_clamped && i >= 4) continue;
       lanes.push_back(decode_window(fetch_q[i].win));
+      group_lane[8*group + i] = lanes[$];
       class_count[lanes[$].stack]++;
       if (lanes[$].malformed) malformed_count++;
       if (lanes[$].fold && !lanes[$].ucode) fold_count++;
@@ -317,17 +384,13 @@ module dec_tb;
       if (fetch_q[i].measure_begin) measure_begin_serial = serial_next + i;
       if (fetch_q[i].measure_end) measure_end_serial = serial_next + i;
     end
+    group_size[group] = lanes.size();
+    group_cycle[group] = cycle;
+    start = longint'(stack_model.offset);
+    group_start[group] = start;
     stack_model.run_group(lanes, rows);
-    serial = serial_next;
-    foreach (rows[r]) begin
-      entry.row = rows[r];
-      entry.transfer_cycle = cycle;
-      entry.epoch = epoch;
-      entry.serial_first = serial;
-      serial += rows[r].instructions;
-      entry.serial_last = serial - 1;
-      expected.push_back(entry);
-    end
+    queue_rows(group, lanes, rows, start, cycle);
+    flow_add_group(group, rows, lanes.size() > 4);
     if (rows.size() > 1) begin
       multirow_at[cycle] = 1;
       multirow_count++;
@@ -339,6 +402,45 @@ module dec_tb;
     transfers += count;
     last_transfer_cycle = cycle;
     repeat (count) void'(fetch_q.pop_front());
+  endfunction
+
+  // Lanes four to seven disabled with windows in flight: the groups still in
+  // the tiles lose their east lanes, and the groups in the band keep theirs.
+  function automatic void drop_east_in_tiles(dec_flow_model model);
+    int     tiles [$];
+    int     first;
+    lane_t  lanes [$];
+    row_t   rows [$];
+    longint start;
+
+    model.tile_groups(tiles);
+    if (tiles.size() == 0) begin
+      fail("no group in the tiles when the east lanes were disabled");
+      return;
+    end
+    first = group_next;
+    foreach (tiles[i])
+      if (tiles[i] < first) first = tiles[i];
+    if (tiles.size() != group_next - first)
+      fail($sformatf("groups %0d to %0d transferred, %0d of them in the tiles", first, group_next - 1,
+                     tiles.size()));
+
+    // these groups were the last transferred, so their rows are the last expected
+    while (expected.size() > 0 && expected[expected.size()-1].group >= first)
+      void'(expected.pop_back());
+    stack_model.offset = 8'(group_start[first]);
+    for (int group = first; group < group_next; group++) begin
+      lanes.delete();
+      rows.delete();
+      for (int i = 0; i < group_size[group] && i < 4; i++)
+        lanes.push_back(group_lane[8*group + i]);
+      group_size[group] = lanes.size();
+      start = longint'(stack_model.offset);
+      group_start[group] = start;
+      stack_model.run_group(lanes, rows);
+      queue_rows(group, lanes, rows, start, group_cycle[group]);
+      flow_add_group(group, rows, 0);
+    end
   endfunction
 
   // generator offset after the windows still waiting in fetch
@@ -421,6 +523,25 @@ module dec_tb;
           if (seen !== entry.row.slots[k])
             fail($sformatf("group %0d slot %0d: seen %s, expected %s", entry.row.group, k,
                            slot_text(seen), slot_text(entry.row.slots[k])));
+        end
+
+        // architectural RSP, in the order rename takes the micro-ops
+        if (match) begin
+          if (!rsp_check.started || entry.epoch != rsp_check.epoch)
+            rsp_check.restart(entry.epoch, entry.start_offset);
+          for (int k = 0; k < count && k < 8; k++) begin
+            string message;
+            message = "";
+            seen.kind = uop_kind[3*k +: 3];
+            seen.data = uop_data[96*k +: 96];
+            seen.offset = uop_offset[8*k +: 8];
+            if (entry.row.slots[k].kind == KIND_SYNC)
+              rsp_check.sync_slot(seen, message);
+            else
+              rsp_check.lane_slot(entry.slot_lane[k], seen, message);
+            if (message != "")
+              fail($sformatf("group %0d slot %0d: %s", entry.row.group, k, message));
+          end
         end
 
         // latency of the first row of a group
@@ -529,6 +650,12 @@ module dec_tb;
     endcase
     if (!fetch_on || reset_hold) offer = 0;
 
+    // a directed gap ahead of a bundle, counted in cycles
+    if (fetch_q.size() > 0 && fetch_q[0].idle_before > 0) begin
+      fetch_q[0].idle_before--;
+      offer = 0;
+    end
+
     count = 0;
     while (count < offer && count < fetch_q.size()) begin
       count++;
@@ -569,13 +696,107 @@ module dec_tb;
     next_crd = 4'(value);
   endtask
 
+  // ==========================================================================
+  // Flow control check
+  // ==========================================================================
+
+  function automatic logic [7:0] mask_of(logic [31:0] ctrl);
+    logic isolated;
+    logic enabled;
+    isolated = test_mode ? scan_iso : ctrl[1];
+    enabled = test_mode || ctrl[7:4] == 4'hF;
+    return (ctrl[0] == 1'b0 && !isolated && enabled) ? 8'hFF : 8'h0F;
+  endfunction
+
+  // no reset, lane enable or mode change near this cycle that stops the decoder
+  function automatic bit mask_stable(int visible);
+    return !in_reset && visible > reset_rise_cycle + 10 && visible > ctrl_settle_cycle &&
+           visible > lane_enable_cycle + 40 && visible > test_mode_cycle + 40;
+  endfunction
+
+  function automatic dec_flow_model flow_model();
+    foreach (flow[m])
+      if (flow[m].armed) return flow[m];
+    return null;
+  endfunction
+
+  function automatic int queue_depth();
+    if (flow[0].alive && !flow[1].alive) return flow[0].depth;
+    if (flow[1].alive && !flow[0].alive) return flow[1].depth;
+    return 0;
+  endfunction
+
+  // one cycle of the flow models against the ports, then their next state
+  function automatic void flow_cycle(bit idle, logic [7:0] ready, int seen, int transfer);
+    int    visible;
+    int    armed;
+    int    offset_value;
+    int    east_value;
+    string message;
+
+    visible = cycle - 1;
+    if (in_reset || flush_request || next_flush)
+      foreach (flow[m]) flow[m].armed = 0;
+    if (idle && !in_reset && !flush_request && !next_flush && visible > reset_rise_cycle + 20 &&
+        visible > flush_edge + 20)
+      foreach (flow[m])
+        if (flow[m].alive && !flow[m].armed)
+          flow[m].arm(credits.in_hand, credits.arrived, int'(stack_model.offset));
+
+    armed = 0;
+    offset_value = -1000;
+    east_value = -1;
+    foreach (flow[m]) begin
+      if (!flow[m].armed) continue;
+      message = "";
+      if (seen != flow[m].head_count)
+        message = $sformatf("row of %0d micro-ops where flow control gives %0d", seen, flow[m].head_count);
+      else if (!flow[m].open && ready != 8'h00)
+        message = $sformatf("win_ready %02h one cycle after the band stopped", ready);
+      else if (flow[m].open && ready == 8'h00 && mask_stable(visible))
+        message = "win_ready 00 one cycle after the band moved";
+      else if (flow[m].credits != credits.in_hand)
+        message = $sformatf("%0d credits in hand where flow control gives %0d", credits.in_hand,
+                            flow[m].credits);
+      if (message != "") begin
+        flow[m].alive = 0;
+        flow[m].armed = 0;
+        if (!flow[0].alive && !flow[1].alive)
+          fail($sformatf("%s (queue depth %0d)", message, flow[m].depth));
+        else
+          $display("queue depth %0d ruled out at cycle %0d: %s", flow[m].depth, visible, message);
+        continue;
+      end
+      flow_checks++;
+      if (armed == 0) begin
+        offset_value = flow[m].offset;
+        east_value = int'(flow[m].east_busy());
+      end else begin
+        if (offset_value != flow[m].offset) offset_value = -1000;
+        if (east_value != int'(flow[m].east_busy())) east_value = -1;
+      end
+      armed++;
+    end
+    offset_at.push_back(offset_value);
+    east_busy_at.push_back(east_value);
+
+    foreach (flow[m])
+      if (flow[m].armed) flow[m].step(transfer, int'(crd_return));
+  endfunction
+
   task automatic cycle_step();
     logic [7:0] ready;
     logic [7:0] taken;
     int         count;
+    int         seen;
+    int         transfer;
+    bit         idle;
 
+    idle = quiet();
+    clk_rise_time = $realtime;
     cycle++;
     ready = win_ready;
+    transfer = -1;
 
     // core reset edges
     if (!in_reset && rst_n === 1'b0) begin
@@ -595,6 +816,7 @@ module dec_tb;
       ctrl_model = 32'h3;
       flush_edge = -1;
       purge_edge = -1;
+      rsp_check.started = 0;
     end else if (in_reset && rst_n === 1'b1) begin
       in_reset = 0;
       reset_rise_cycle = cycle - 1;
@@ -606,6 +828,8 @@ module dec_tb;
 
     // outputs of the cycle that just ended
     check_ready(ready);
+    ready_at.push_back(ready);
+    seen = in_reset ? 0 : count_ones8(uop_valid);
     if (!in_reset) begin
       check_outputs();
       if (cycle == purge_edge) begin
@@ -629,8 +853,10 @@ module dec_tb;
         fail($sformatf("transfer mask %b has a gap", taken));
       if (count > fetch_offered)
         fail("more lanes taken than offered");
-      else if (count > 0)
+      else if (count > 0) begin
         take_group(count);
+        transfer = group_next - 1;
+      end
     end
 
     // flush takes effect after the windows of its own cycle
@@ -656,6 +882,7 @@ module dec_tb;
     end
     drive_fetch(ready);
     drive_rename();
+    flow_cycle(idle, ready, seen, transfer);
 
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d ready %02h taken %02h uop_valid %02h kinds %06h in_hand %0d crd %0d owed %0d rows %0d",
@@ -688,6 +915,21 @@ module dec_tb;
 
   bit rp_busy;
 
+  always @(posedge rp_rst_n) rp_release_time = $realtime;
+  always @(test_mode) test_mode_cycle = cycle;
+
+  // The request flop takes rp_req at this rp_clk edge, the two synchronizer
+  // stages at the next two clk edges, and the core performs the access in
+  // the cycle after that. Unknown near a reset or a coincident clk edge.
+  function automatic int exact_access_cycle();
+    real since;
+    since = $realtime - clk_rise_time;
+    if (rp_rst_n !== 1'b1 || $realtime - rp_release_time < 60.0) return -1;
+    if (in_reset || reset_hold || cycle < reset_rise_cycle + 10) return -1;
+    if (since < EDGE_MARGIN || since > period_ns - EDGE_MARGIN) return -1;
+    return cycle + 2;
+  endfunction
+
   // one four-phase access; gives up when the port is reset under it
   task automatic rp_access(input bit write, input logic [3:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, output int first_cycle,
@@ -705,9 +947,11 @@ module dec_tb;
     rp_addr = addr;
     rp_wdata = wdata;
     first_cycle = cycle;
+    access_cycle = -1;
     waited = 0;
     forever begin
       @(posedge rp_clk);
+      if (waited == 0) access_cycle = exact_access_cycle();
       if (rp_rst_n !== 1'b1) begin
         #(INPUT_DELAY) rp_req = 1'b0;
         rp_busy = 0;
@@ -726,6 +970,9 @@ module dec_tb;
     end
     rdata = rp_rdata;
     last_cycle = cycle;
+    if (access_cycle > last_cycle || reset_fall_cycle >= first_cycle - RESET_LAG ||
+        reset_rise_cycle >= first_cycle - 10)
+      access_cycle = -1;
     #(INPUT_DELAY) rp_req = 1'b0;
     if (trace_regs)
       $display("register %s %0h data %08h cycles %0d to %0d at %0t", write ? "write" : "read", addr,
@@ -744,17 +991,25 @@ module dec_tb;
     done = 1;
   endtask
 
-  // counters: written value plus the counts since the write cycle
+  // Counters: the written value plus the counts from the write cycle on. The
+  // read gives the value of the access cycle, exact where that cycle is known.
   function automatic void check_counter(string name, logic [31:0] value, longint base_low,
                                         longint base_high, ref longint totals [$],
-                                        input int first_cycle, input int last_cycle);
+                                        input int first_cycle, input int last_cycle, input int exact);
     longint low;
     longint high;
     logic [31:0] span;
     int from;
+    int upto;
     from = (first_cycle - 2 < 0) ? 0 : first_cycle - 2;
+    upto = (last_cycle < totals.size()) ? last_cycle : totals.size() - 1;
+    if (exact >= 0 && exact < totals.size()) begin
+      from = exact;
+      upto = exact;
+    end
     low = base_low + totals[from];
-    high = base_high + totals[(last_cycle < totals.size()) ? last_cycle : totals.size() - 1];
+    high = base_high + totals[upto];
+    if (low == high) exact_reads++;
     span = 32'(high - low);
     if (32'(value - 32'(low)) > span)
       fail($sformatf("%s reads %08h, expected %08h to %08h", name, value, 32'(low), 32'(high)));
@@ -767,10 +1022,23 @@ module dec_tb;
     return 1;
   endfunction
 
-  task automatic check_read(logic [3:0] addr, logic [31:0] value, int first_cycle, int last_cycle);
+  // east tile occupancy from the flow model, when it held for the cycles
+  // ahead of the access: -1 where unknown or changing
+  function automatic int east_busy_before(int exact);
+    int value;
+    if (exact < 4 || exact >= east_busy_at.size()) return -1;
+    value = east_busy_at[exact];
+    for (int c = exact - 4; c < exact; c++)
+      if (east_busy_at[c] != value) return -1;
+    return value;
+  endfunction
+
+  task automatic check_read(logic [3:0] addr, logic [31:0] value, int first_cycle, int last_cycle,
+                            int exact = -1);
     logic [31:0] expect_value;
     int          low;
     int          high;
+    int          busy;
     case (addr)
       ADDR_CTRL: begin
         if (value !== ctrl_model)
@@ -779,11 +1047,17 @@ module dec_tb;
       ADDR_STATUS: begin
         if (value[31:22] !== 10'h0 || value[15:8] !== 8'h0 || value[3:1] !== 3'h0)
           fail($sformatf("STATUS reads %08h with unlisted bits set", value));
-        low = RENAME_CREDITS;
-        high = 0;
-        for (int c = (first_cycle > 2 ? first_cycle - 2 : 0); c <= last_cycle && c < in_hand_at.size(); c++) begin
-          if (in_hand_at[c] < low) low = in_hand_at[c];
-          if (in_hand_at[c] > high) high = in_hand_at[c];
+        if (exact >= 0 && exact + 1 < in_hand_at.size()) begin
+          low = in_hand_at[exact + 1];
+          high = low;
+          exact_reads++;
+        end else begin
+          low = RENAME_CREDITS;
+          high = 0;
+          for (int c = (first_cycle > 2 ? first_cycle - 2 : 0); c <= last_cycle && c < in_hand_at.size(); c++) begin
+            if (in_hand_at[c] < low) low = in_hand_at[c];
+            if (in_hand_at[c] > high) high = in_hand_at[c];
+          end
         end
         if (int'(value[21:16]) < low || int'(value[21:16]) > high)
           fail($sformatf("STATUS credits %0d, expected %0d to %0d", value[21:16], low, high));
@@ -792,17 +1066,30 @@ module dec_tb;
           if (value[7:4] !== expect_value[3:0])
             fail($sformatf("STATUS LANE_RST %h, expected %h", value[7:4], expect_value[3:0]));
         end
-        if ((quiet() || east_clamped) && value[0] !== 1'b1)
-          fail("STATUS EAST_IDLE 0 with nothing in the east lanes");
-        if (!east_clamped && east_busy(first_cycle, last_cycle) && value[0] !== 1'b0)
-          fail("STATUS EAST_IDLE 1 under steady traffic in the east lanes");
+        busy = east_busy_before(exact);
+        if (busy >= 0 && !east_clamped) begin
+          if (value[0] !== (busy == 0))
+            fail($sformatf("STATUS EAST_IDLE %b with %s in the east tiles", value[0],
+                           (busy != 0) ? "windows" : "nothing"));
+        end else begin
+          if ((quiet() || east_clamped) && value[0] !== 1'b1)
+            fail("STATUS EAST_IDLE 0 with nothing in the east lanes");
+          if (!east_clamped && east_busy(first_cycle, last_cycle) && value[0] !== 1'b0)
+            fail("STATUS EAST_IDLE 1 under steady traffic in the east lanes");
+        end
       end
       ADDR_SYNC:
-        check_counter("SYNC_COUNT", value, sync_base_low, sync_base_high, sync_at, first_cycle, last_cycle);
+        check_counter("SYNC_COUNT", value, sync_base_low, sync_base_high, sync_at, first_cycle, last_cycle,
+                      exact);
       ADDR_ELIM:
-        check_counter("ELIM_COUNT", value, elim_base_low, elim_base_high, elim_at, first_cycle, last_cycle);
+        check_counter("ELIM_COUNT", value, elim_base_low, elim_base_high, elim_at, first_cycle, last_cycle,
+                      exact);
       ADDR_OFFSET: begin
-        if (quiet() && value !== {{24{stack_model.offset[7]}}, stack_model.offset})
+        if (exact >= 0 && exact < offset_at.size() && offset_at[exact] != -1000) begin
+          exact_reads++;
+          if (value !== 32'(offset_at[exact]))
+            fail($sformatf("OFFSET reads %08h during traffic, expected %0d", value, offset_at[exact]));
+        end else if (quiet() && value !== {{24{stack_model.offset[7]}}, stack_model.offset})
           fail($sformatf("OFFSET reads %08h, expected %0d", value, stack_model.offset));
       end
       default: begin
@@ -812,13 +1099,42 @@ module dec_tb;
     endcase
   endtask
 
+  // Checked accesses go through one process, so that the sequences, which
+  // ask for hundreds of them, stay small once the simulator inlines them.
+  bit          port_request;
+  bit          port_write;
+  logic [3:0]  port_addr;
+  logic [31:0] port_data;
+
+  initial begin : port_server
+    logic [31:0] value;
+    int          first_cycle;
+    int          last_cycle;
+    bit          done;
+    port_request = 0;
+    forever begin
+      wait (port_request);
+      if (port_write) begin
+        if (port_addr == ADDR_CTRL) ctrl_settle_cycle = 1 << 30;
+        rp_access(1, port_addr, port_data, value, first_cycle, last_cycle, done);
+        if (!done) fail($sformatf("write of %0h abandoned", port_addr));
+        else note_write(port_addr, port_data, first_cycle, last_cycle, access_cycle);
+      end else begin
+        rp_access(0, port_addr, 32'h0, value, first_cycle, last_cycle, done);
+        if (!done) fail($sformatf("read of %0h abandoned", port_addr));
+        else check_read(port_addr, value, first_cycle, last_cycle, access_cycle);
+        port_data = value;
+      end
+      port_request = 0;
+    end
+  end
+
   task automatic reg_read(input logic [3:0] addr, output logic [31:0] value);
-    int first_cycle;
-    int last_cycle;
-    bit done;
-    rp_access(0, addr, 32'h0, value, first_cycle, last_cycle, done);
-    if (!done) fail($sformatf("read of %0h abandoned", addr));
-    else check_read(addr, value, first_cycle, last_cycle);
+    port_write = 0;
+    port_addr = addr;
+    port_request = 1;
+    wait (!port_request);
+    value = port_data;
   endtask
 
   task automatic reg_check(input logic [3:0] addr);
@@ -826,39 +1142,63 @@ module dec_tb;
     reg_read(addr, value);
   endtask
 
-  function automatic void note_write(logic [3:0] addr, logic [31:0] value, int first_cycle, int last_cycle);
+  // The mask changes in the second cycle after the access, once CTRL holds
+  // the written value for a cycle. Zero masks are stops and are not judged.
+  function automatic void check_mask_change(logic [31:0] old_ctrl, logic [31:0] new_ctrl, int first_cycle,
+                                            int last_cycle, int exact);
+    logic [7:0] expect_mask;
+    for (int c = first_cycle; c <= last_cycle && c < ready_at.size(); c++) begin
+      if (c <= test_mode_cycle + 40 || ready_at[c] == 8'h00) continue;
+      expect_mask = mask_of((c <= exact + 1) ? old_ctrl : new_ctrl);
+      if (ready_at[c] !== expect_mask) begin
+        fail($sformatf("win_ready %02h %0d cycles after the write of CTRL %02h over %02h, expected %02h",
+                       ready_at[c], c - exact, new_ctrl[7:0], old_ctrl[7:0], expect_mask));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void note_write(logic [3:0] addr, logic [31:0] value, int first_cycle, int last_cycle,
+                                     int exact = -1);
     int from;
     from = (first_cycle - 2 < 0) ? 0 : first_cycle - 2;
     case (addr)
       ADDR_CTRL: begin
         if ((value[7:4] & ~ctrl_model[7:4]) != 4'h0) lane_enable_cycle = last_cycle;
+        if (exact >= 0) check_mask_change(ctrl_model, value & 32'h0000_00F3, first_cycle, last_cycle, exact);
         ctrl_model = value & 32'h0000_00F3;
-        ctrl_settle_cycle = last_cycle + 3;
+        ctrl_settle_cycle = (exact >= 0) ? exact + 1 : last_cycle + 3;
       end
       ADDR_SYNC: begin
-        sync_base_low = longint'(value) - sync_at[last_cycle];
-        sync_base_high = longint'(value) - sync_at[from];
+        if (exact >= 0) begin
+          sync_base_low = longint'(value) - sync_at[exact];
+          sync_base_high = sync_base_low;
+          if (sync_at[exact + 1] != sync_at[exact]) sync_rule_hits++;
+        end else begin
+          sync_base_low = longint'(value) - sync_at[last_cycle];
+          sync_base_high = longint'(value) - sync_at[from];
+        end
       end
       ADDR_ELIM: begin
-        elim_base_low = longint'(value) - elim_at[last_cycle];
-        elim_base_high = longint'(value) - elim_at[from];
+        if (exact >= 0) begin
+          elim_base_low = longint'(value) - elim_at[exact];
+          elim_base_high = elim_base_low;
+          if (elim_at[exact + 1] != elim_at[exact]) elim_rule_hits++;
+        end else begin
+          elim_base_low = longint'(value) - elim_at[last_cycle];
+          elim_base_high = longint'(value) - elim_at[from];
+        end
       end
       default: ;
     endcase
   endfunction
 
-  task automatic reg_write(input logic [3:0] addr, input logic [31:0] value, input bit at_once = 0);
-    logic [31:0] unused;
-    int first_cycle;
-    int last_cycle;
-    bit done;
-    if (addr == ADDR_CTRL) ctrl_settle_cycle = 1 << 30;
-    rp_access(1, addr, value, unused, first_cycle, last_cycle, done, at_once);
-    if (!done) begin
-      fail($sformatf("write of %0h abandoned", addr));
-      return;
-    end
-    note_write(addr, value, first_cycle, last_cycle);
+  task automatic reg_write(input logic [3:0] addr, input logic [31:0] value);
+    port_write = 1;
+    port_addr = addr;
+    port_data = value;
+    port_request = 1;
+    wait (!port_request);
   endtask
 
   // rp_ack, rp_rdata and the request protocol
@@ -971,6 +1311,55 @@ module dec_tb;
     wait_cycles(count);
     gen_on = 0;
   endtask
+
+  // ==========================================================================
+  // Directed groups
+  // ==========================================================================
+
+  function automatic void queue_window(logic [7:0] bytes [$], bit bundle_end = 0, int idle_before = 0);
+    fetch_t entry;
+    entry = '{default: 0};
+    entry.win = gen.place_bytes(bytes);
+    entry.bundle_end = bundle_end;
+    entry.idle_before = idle_before;
+    fetch_q.push_back(entry);
+  endfunction
+
+  // one micro-op each and no stack effect
+  function automatic void queue_plain_group(int idle_before);
+    queue_window('{8'h90}, 0, idle_before);
+    queue_window('{8'h01, 8'hC8});
+    queue_window('{8'h48, 8'h8B, 8'h45, 8'hF8});
+    queue_window('{8'h0F, 8'hAF, 8'hC1});
+    queue_window('{8'h85, 8'hC0});
+    queue_window('{8'h48, 8'h83, 8'hC0, 8'h01});
+    queue_window('{8'h31, 8'hC0});
+    queue_window('{8'h89, 8'hD1}, 1);
+  endfunction
+
+  // pushes and pops that leave the offset at zero after every fourth lane
+  function automatic void queue_stack_group();
+    queue_window('{8'h50});
+    queue_window('{8'h51});
+    queue_window('{8'h59});
+    queue_window('{8'h58});
+    queue_window('{8'h50});
+    queue_window('{8'h51});
+    queue_window('{8'h59});
+    queue_window('{8'h58}, 1);
+  endfunction
+
+  // a sync and an eliminated micro-op in both rows of every group
+  function automatic void queue_count_group();
+    queue_window('{8'h53});
+    queue_window('{8'h48, 8'h89, 8'hE0});
+    queue_window('{8'h31, 8'hC0});
+    queue_window('{8'h53});
+    queue_window('{8'h48, 8'h89, 8'hE0});
+    queue_window('{8'h53});
+    queue_window('{8'h48, 8'h89, 8'hE0});
+    queue_window('{8'h31, 8'hC9}, 1);
+  endfunction
 
   // ==========================================================================
   // Directed cases from a file
@@ -1135,6 +1524,9 @@ module dec_tb;
     stream(PROFILE_STACK, 800);
     drain();
     check_quiet_registers();
+    stream(PROFILE_SPANS, 600);
+    drain();
+    check_quiet_registers();
   endtask
 
   task automatic run_idiom();
@@ -1186,6 +1578,95 @@ module dec_tb;
     stream(PROFILE_SYNC_FREE, 200);
     drain();
     check_quiet_registers();
+    run_stall_corners();
+    run_east_loss();
+    stream(PROFILE_MIXED, 200);
+    drain();
+    check_quiet_registers();
+  endtask
+
+  // Stalls whose occupancy the flow model fixes: an empty S2 row behind a
+  // parked row with no credits, and a group left only in the second entries
+  // of the output buffers
+  task automatic run_stall_corners();
+    logic [31:0]   value;
+    int            depth;
+    dec_flow_model model;
+
+    drain();
+    depth = queue_depth();
+    model = flow_model();
+    if (depth == 0 || model == null) begin
+      fail("queue depth not known ahead of the stall cases");
+      return;
+    end
+    if (credits.in_hand != RENAME_CREDITS)
+      fail($sformatf("%0d credits in hand after the drain", credits.in_hand));
+
+    // Four rows take every credit and at depth 16 a fifth parks. A bubble
+    // then passes S2, and the next group stops the band there.
+    rename_mode = RENAME_HOLD;
+    fetch_on = 1;
+    gen_on = 0;
+    repeat (4) queue_plain_group(0);
+    if (depth == 16) begin
+      queue_plain_group(0);
+      queue_plain_group(2);
+    end else begin
+      queue_plain_group(0);
+    end
+
+    // the head entries hold a bubble as the band stops, so the last group
+    // goes to the second entries
+    queue_plain_group(3);
+    wait_cycles(40);
+    if (!(model.hold && model.second_group >= 0 && model.head_group < 0 && model.b_group < 0 &&
+          model.a_group < 0 && model.input_group < 0))
+      fail("stall with only the second entries occupied not reached");
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("STATUS EAST_IDLE 1 with windows in the second entries of the east tiles");
+    reg_check(ADDR_OFFSET);
+    rename_mode = RENAME_PROMPT;
+    drain();
+    check_quiet_registers();
+  endtask
+
+  // Lanes four to seven disabled under a stalled band with instructions in
+  // their tiles, a programming error. These are lost, and a lane held in
+  // reset must show an empty head entry to the band once it moves again.
+  task automatic run_east_loss();
+    dec_flow_model model;
+
+    drain();
+    model = flow_model();
+    if (queue_depth() == 0 || model == null) begin
+      fail("queue depth not known ahead of the lane loss case");
+      return;
+    end
+    rename_mode = RENAME_HOLD;
+    fetch_on = 1;
+    gen_on = 0;
+    repeat (16) queue_stack_group();
+    wait_cycles(60);
+    fetch_clear = 1;
+    wait_cycles(2);
+    if (!model.hold || !model.in_east(model.head_group))
+      fail("east tiles not full under the stalled band");
+
+    reg_write(ADDR_CTRL, 32'h0000_0001);
+    wait_cycles(4);
+    if (!model.hold)
+      fail("band moved while the east lanes were disabled");
+    drop_east_in_tiles(model);
+    reg_check(ADDR_STATUS);
+
+    // four-wide from here, with the offset carried across the lost lanes
+    rename_mode = RENAME_PROMPT;
+    repeat (6) queue_stack_group();
+    drain();
+    check_quiet_registers();
+    power_up_wide();
   endtask
 
   task automatic run_core_reset();
@@ -1199,7 +1680,9 @@ module dec_tb;
     fetch_on = 1;
     wait_cycles(300);
 
-    // reset in mid-traffic, with a write requested while it is held
+    // Reset in mid-traffic, held long enough that a write requested under it
+    // reaches the core side while it is active, so the write must wait for
+    // the end of the reset
     next_cycle();
     reset_hold = 1;
     fetch_policy = FETCH_ALL;
@@ -1208,10 +1691,12 @@ module dec_tb;
       begin
         rp_access(1, ADDR_CTRL, 32'h0000_00F3, value, first_cycle, last_cycle, done);
         if (!done) fail("write during the core reset abandoned");
+        else if (reset_rise_cycle < first_cycle || last_cycle < reset_rise_cycle + RESET_LAG)
+          fail("write requested during the core reset acknowledged before it ended");
         else note_write(ADDR_CTRL, 32'h0000_00F3, first_cycle, last_cycle);
       end
       begin
-        wait_cycles(8);
+        wait_cycles(80);
         reset_hold = 0;
       end
     join
@@ -1247,6 +1732,28 @@ module dec_tb;
       join
       wait_cycles(20);
     end
+
+    // A read requested under a core reset is performed after it, so it gives
+    // the cleared counter and not the read data of the access before it.
+    reg_write(ADDR_SYNC, 32'h5A5A_0000);
+    reg_check(ADDR_SYNC);
+    next_cycle();
+    reset_hold = 1;
+    wait_cycles(5);
+    fork
+      begin
+        rp_access(0, ADDR_SYNC, 32'h0, value, first_cycle, last_cycle, done);
+        if (!done) fail("read during the core reset abandoned");
+        else if (reset_rise_cycle < first_cycle || last_cycle < reset_rise_cycle + RESET_LAG)
+          fail("read requested during the core reset acknowledged before it ended");
+        else check_read(ADDR_SYNC, value, reset_rise_cycle, last_cycle);
+      end
+      begin
+        wait_cycles(80);
+        reset_hold = 0;
+      end
+    join
+    reg_check(ADDR_CTRL);
     power_up_wide();
     wait_cycles(200);
     gen_on = 0;
@@ -1380,6 +1887,31 @@ module dec_tb;
     gen_on = 0;
     drain();
     check_quiet_registers();
+
+    // Counter writes and reads under rows that count in every cycle. The
+    // access cycle follows from the handshake, so each value is exact and a
+    // write meets the count of its own cycle.
+    sync_rule_hits = 0;
+    elim_rule_hits = 0;
+    for (int i = 0; i < 4; i++) begin
+      while (fetch_q.size() < 640) queue_count_group();
+      wait_cycles(12 + 3 * i);
+      reg_check(ADDR_SYNC);
+      reg_write(ADDR_SYNC, 32'h0001_0000 * (i + 1));
+      reg_check(ADDR_SYNC);
+      reg_check(ADDR_STATUS);
+      while (fetch_q.size() < 640) queue_count_group();
+      reg_check(ADDR_ELIM);
+      reg_write(ADDR_ELIM, 32'hFFFF_FFF8 - i);
+      reg_check(ADDR_ELIM);
+      reg_check(ADDR_OFFSET);
+    end
+    fetch_clear = 1;
+    drain();
+    check_quiet_registers();
+    if (sync_rule_hits == 0 || elim_rule_hits == 0)
+      fail($sformatf("counter writes met a count in their own cycle %0d and %0d times", sync_rule_hits,
+                     elim_rule_hits));
 
     // offset left nonzero
     run_cases("tests/cases/offset.hex");
@@ -1529,6 +2061,18 @@ module dec_tb;
     credits = new();
     gen = new(seed ^ 64'h5EED_0000_0000_0001);
     bench_rng = new(seed ^ 64'h0BE7_C400_0000_0002);
+    rsp_check = new(seed ^ 64'h0000_05B0_0000_0003);
+    flow[0] = new(8);
+    flow[1] = new(16);
+    flow_checks = 0;
+    group_next = 0;
+    clk_rise_time = 0.0;
+    rp_release_time = 0.0;
+    access_cycle = -1;
+    test_mode_cycle = -100;
+    exact_reads = 0;
+    sync_rule_hits = 0;
+    elim_rule_hits = 0;
 
     cycle = 0;
     epoch = 0;
@@ -1648,6 +2192,11 @@ module dec_tb;
              kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
              class_count[0], class_count[1], class_count[2], class_count[3], malformed_count, fold_count,
              vex_count, multirow_count, flush_count);
+    $display("flow checks %0d at queue depth %0s, exact register reads %0d",
+             flow_checks, (queue_depth() == 0) ? "8 or 16" : $sformatf("%0d", queue_depth()), exact_reads);
+    $display("RSP addresses %0d, reads %0d, add and sub flags %0d (carry %0d, overflow %0d, zero %0d)",
+             rsp_check.addresses, rsp_check.reads, rsp_check.flag_checks, rsp_check.flag_carry,
+             rsp_check.flag_overflow, rsp_check.flag_zero);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -31,6 +31,7 @@ package dec_tb_pkg;
   localparam int PROFILE_STACK     = 2;
   localparam int PROFILE_IDIOM     = 3;
   localparam int PROFILE_UCODE     = 4;
+  localparam int PROFILE_SPANS     = 5;
 
   localparam int MARKS_GOOD        = 0;
   localparam int MARKS_NO_START    = 1;
@@ -140,6 +141,7 @@ package dec_tb_pkg;
         PROFILE_STACK:     weights = '{4, 4, 2, 2, 42, 10, 14, 2, 1, 2, 2, 5, 2, 8};
         PROFILE_IDIOM:     weights = '{12, 20, 2, 2, 8, 2, 5, 4, 1, 2, 40, 1, 1, 0};
         PROFILE_UCODE:     weights = '{8, 4, 4, 2, 8, 2, 2, 4, 2, 8, 40, 0, 14, 2};
+        PROFILE_SPANS:     weights = '{4, 2, 0, 0, 70, 8, 8, 0, 0, 0, 2, 0, 0, 6};
         default:           weights = '{10, 10, 8, 5, 15, 4, 6, 8, 4, 7, 6, 6, 5, 6};
       endcase
       if (profile == PROFILE_UCODE) begin
@@ -439,6 +441,10 @@ package dec_tb_pkg;
     function void compose_stack(ref byte_q head);
       int choice;
       bit down;
+      if (profile == PROFILE_SPANS && rng.chance(70)) begin
+        compose_span_step(head);
+        return;
+      end
       down = (offset > 64) ? 1 : ((offset < -64) ? 0 : rng.chance(50));
       if (rng.chance(6)) head.push_back(8'h66);
       choice = rng.below(10);
@@ -487,6 +493,15 @@ package dec_tb_pkg;
           end
         endcase
       end
+    endfunction
+
+    // add or sub of RSP by a random imm8, so that the segment sums of a
+    // group carry through every bit
+    function void compose_span_step(ref byte_q head);
+      logic [7:0] value;
+      value = 8'(rng.range(1, 90));
+      if (rng.chance(20)) value = rng.byte8();
+      add_bytes(head, '{8'h48, 8'h83, rng.chance(50) ? 8'hC4 : 8'hEC, value});
     endfunction
 
     function void compose_vex(ref byte_q head);
@@ -700,6 +715,325 @@ package dec_tb_pkg;
       win = place(text, 1, MARKS_GOOD);
       windows++;
       return win;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Flow control model
+  // ==========================================================================
+
+  // Occupancy of the tile pipeline and the band, group by group, under the
+  // lockstep and credit rules. The bench keeps one for each queue depth that
+  // the design may have, and drops the ones that the ports contradict.
+  class dec_flow_model;
+    int  depth;
+    bit  alive;
+    bit  armed;
+
+    // groups, by the bench's group number
+    int  first_count [int];
+    int  second_count [int];
+    bit  east [int];
+    int  offset_after [int];
+
+    // tile stages and band, -1 where empty
+    int  input_group;
+    int  a_group;
+    int  b_group;
+    int  head_group;
+    int  second_group;
+    int  s0_group;
+    int  s1_group;
+    bit  second_row;
+    int  s2_count;
+    int  wait_count;
+
+    // registers seen at the ports
+    int  head_count;
+    int  credits;
+    int  returned;
+    bit  hold;
+    bit  open;
+    int  offset;
+
+    // decisions of the current cycle
+    bit  advance;
+    bit  send;
+
+    function new(int queue_depth);
+      depth = queue_depth;
+      alive = 1;
+      armed = 0;
+    endfunction
+
+    function void add_group(int group, int first_slots, int second_slots, bit has_east, int offset_value);
+      first_count[group] = first_slots;
+      second_count[group] = second_slots;
+      east[group] = has_east;
+      offset_after[group] = offset_value;
+    endfunction
+
+    // an empty decoder, as after a drain
+    function void arm(int credits_in_hand, int credits_returned, int offset_value);
+      input_group = -1;
+      a_group = -1;
+      b_group = -1;
+      head_group = -1;
+      second_group = -1;
+      s0_group = -1;
+      s1_group = -1;
+      second_row = 0;
+      s2_count = 0;
+      wait_count = 0;
+      head_count = 0;
+      credits = credits_in_hand;
+      returned = credits_returned;
+      hold = 0;
+      open = 1;
+      offset = offset_value;
+      armed = alive;
+    endfunction
+
+    function bit east_busy();
+      return in_east(input_group) || in_east(a_group) || in_east(b_group) ||
+             in_east(head_group) || in_east(second_group);
+    endfunction
+
+    function bit in_east(int group);
+      return group >= 0 && east.exists(group) && east[group];
+    endfunction
+
+    // groups still inside the tiles, oldest first
+    function void tile_groups(ref int groups [$]);
+      groups.delete();
+      if (head_group >= 0) groups.push_back(head_group);
+      if (second_group >= 0) groups.push_back(second_group);
+      if (b_group >= 0) groups.push_back(b_group);
+      if (a_group >= 0) groups.push_back(a_group);
+      if (input_group >= 0) groups.push_back(input_group);
+    endfunction
+
+    // one core cycle: the group transferred at its closing edge (or -1) and
+    // the credits on crd_return during it
+    function void step(int transfer, int credit_return);
+      bit two_rows;
+      bit first_row;
+      bit s2_any;
+      bit waiting;
+      bit covered;
+      bit s2_accept;
+      bit s2_moves;
+      bit park;
+      bit push;
+      int sent;
+
+      two_rows  = s1_group >= 0 && second_count[s1_group] > 0;
+      first_row = two_rows && !second_row;
+      s2_any    = s2_count > 0;
+      waiting   = wait_count > 0;
+      covered   = s2_count <= credits;
+      park      = 0;
+      push      = 0;
+      if (depth == 16) begin
+        send      = waiting ? (wait_count <= credits) : (s2_any && covered);
+        s2_accept = !waiting || send;
+        park      = s2_any && !waiting && !covered;
+        push      = s2_any && waiting && send;
+      end else begin
+        send      = s2_any && covered;
+        s2_accept = covered;
+      end
+      s2_moves = !s2_any || s2_accept;
+      advance  = s2_moves && !first_row;
+
+      // queue and credits
+      sent = send ? (waiting ? wait_count : s2_count) : 0;
+      head_count = sent;
+      credits = credits - sent + returned;
+      returned = credit_return;
+      if (push || park) wait_count = s2_count;
+      else if (send) wait_count = 0;
+
+      // S2, one row of a group at a time
+      if (s2_moves) begin
+        if (s1_group < 0) s2_count = 0;
+        else if (first_row) s2_count = first_count[s1_group];
+        else if (two_rows) s2_count = second_count[s1_group];
+        else s2_count = first_count[s1_group];
+        second_row = first_row;
+      end
+
+      // S0 and S1, the running offset, and the take
+      if (advance) begin
+        if (s0_group >= 0) offset = offset_after[s0_group];
+        s1_group = s0_group;
+        s0_group = head_group;
+      end
+
+      // output buffer, by hold and take
+      if (!hold && advance) head_group = b_group;
+      else if (!hold && !advance) second_group = b_group;
+      else if (hold && advance) begin
+        head_group = second_group;
+        second_group = -1;
+      end
+
+      // decode and input register stop one cycle after the band
+      if (!hold) begin
+        b_group = a_group;
+        a_group = input_group;
+        input_group = transfer;
+      end
+
+      hold = !advance;
+      open = advance;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Architectural stack pointer check
+  // ==========================================================================
+
+  // Follows the difference between the architectural RSP and the one that
+  // rename holds through the micro-ops in the order rename takes them, and
+  // holds every RSP-relative address, RSP read, offset and add or sub flag
+  // result to the architecture.
+  class dec_rsp_check;
+    dec_random rng;
+    longint    difference;
+    longint    rsp;
+    int        epoch;
+    bit        started;
+    int        addresses;
+    int        reads;
+    int        flag_checks;
+    int        flag_carry;
+    int        flag_overflow;
+    int        flag_zero;
+
+    function new(longint unsigned seed);
+      rng = new(seed);
+      started = 0;
+      addresses = 0;
+      reads = 0;
+      flag_checks = 0;
+      flag_carry = 0;
+      flag_overflow = 0;
+      flag_zero = 0;
+      fresh_rsp();
+    endfunction
+
+    // RSP after a write or a read-modify-write, chosen near the carry,
+    // borrow and sign boundaries so that the flags vary
+    function void fresh_rsp();
+      longint unsigned value;
+      value = rng.next64() & 64'hFF8;
+      case (rng.below(5))
+        0: rsp = longint'(value);
+        1: rsp = longint'(8 * rng.range(1, 12));
+        2: rsp = longint'(64'h8000_0000_0000_0000 - 64'h800 + value);
+        3: rsp = longint'(64'h0000_7FFF_FFFF_F800 + value);
+        default: rsp = longint'(rng.next64() & ~64'h7);
+      endcase
+    endfunction
+
+    // a new path or a reset starts from the offset ahead of its first group
+    function void restart(int path, longint offset_value);
+      epoch = path;
+      difference = offset_value;
+      started = 1;
+      fresh_rsp();
+    endfunction
+
+    // CF, PF, AF, ZF, SF and OF of a 64-bit add or sub
+    static function logic [5:0] flags_of(longint unsigned a, longint unsigned b, bit subtract);
+      longint unsigned result;
+      logic            carry;
+      logic            parity;
+      logic            adjust;
+      logic            overflow;
+      if (subtract) begin
+        result   = a - b;
+        carry    = a < b;
+        adjust   = a[3:0] < b[3:0];
+        overflow = (a[63] != b[63]) && (result[63] != a[63]);
+      end else begin
+        result   = a + b;
+        carry    = result < a;
+        adjust   = (a[3:0] + b[3:0]) > 5'd15;
+        overflow = (a[63] == b[63]) && (result[63] != a[63]);
+      end
+      parity = ~^result[7:0];
+      return {overflow, result[63], result == 64'h0, adjust, parity, carry};
+    endfunction
+
+    function void sync_slot(slot_t seen, ref string message);
+      difference -= longint'($signed(seen.data[63:32]));
+      if (longint'($signed(seen.offset)) != difference)
+        message = $sformatf("sync leaves RSP %0d bytes behind, uop_offset %0d", difference,
+                            $signed(seen.offset));
+    endfunction
+
+    function void lane_slot(lane_t lane, slot_t seen, ref string message);
+      longint          expected;
+      longint          folded;
+      longint unsigned operand;
+      longint unsigned immediate;
+      logic [5:0]      renamed;
+      logic [5:0]      architectural;
+      bit              subtract;
+
+      // reads see the architectural RSP
+      if (lane.stack == STACK_READ) begin
+        reads++;
+        if (difference != 0)
+          message = $sformatf("RSP read with rename %0d bytes behind", difference);
+      end
+
+      // RSP-relative addresses, displacement folded against the difference
+      if (lane.fold && !lane.ucode) begin
+        addresses++;
+        expected = longint'($signed(lane.uop[63:32])) + difference;
+        folded = longint'($signed(seen.data[63:32]));
+        if (folded != expected)
+          message = $sformatf("RSP-relative displacement %0d, architecture needs %0d", folded, expected);
+      end
+
+      // flags of add and sub of RSP, from rename's RSP plus disp
+      if (lane.stack == STACK_UPDATE && seen.data[31:29] == 3'd0 && seen.data[28:21] inside {8'h81, 8'h83}) begin
+        subtract = seen.data[13:10] == 4'd5;
+        if (seen.data[28:21] == 8'h83)
+          immediate = longint'($signed(seen.data[71:64]));
+        else
+          immediate = longint'($signed(seen.data[95:64]));
+        operand = rsp - difference + longint'($signed(seen.data[63:32]));
+        renamed = flags_of(operand, immediate, subtract);
+        architectural = flags_of(rsp, immediate, subtract);
+        flag_checks++;
+        if (architectural[0]) flag_carry++;
+        if (architectural[5]) flag_overflow++;
+        if (architectural[3]) flag_zero++;
+        if (renamed !== architectural)
+          message = $sformatf("%s rsp flags %06b, architecture gives %06b", subtract ? "sub" : "add",
+                              renamed, architectural);
+      end
+
+      // effect on the architectural RSP
+      case (lane.stack)
+        STACK_UPDATE: begin
+          difference += longint'($signed(lane.delta));
+          rsp += longint'($signed(lane.delta));
+        end
+        STACK_READ, STACK_WRITE: begin
+          difference = 0;
+          fresh_rsp();
+        end
+        default: ;
+      endcase
+
+      if (longint'($signed(seen.offset)) != difference)
+        message = $sformatf("uop_offset %0d, architectural RSP %0d bytes ahead of rename",
+                            $signed(seen.offset), difference);
     endfunction
   endclass
 
