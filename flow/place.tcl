@@ -30,7 +30,30 @@ if {$stage eq "3_1_global"} {
 # load on every flip-flop needs.
 if {$stage eq "3_2_resized"} {
   estimate_parasitics -placement
+
+  # buffer_ports passes by a port whose driver is dont_touch, as the clamps
+  # on the switched lanes' scan outputs are, so those drivers are released
+  # while it runs. The buffer stands between the clamp and the port.
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        lappend held [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   buffer_ports
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+
   repair_limits
 }
 

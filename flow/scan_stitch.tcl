@@ -97,24 +97,82 @@ proc stitch_chain {name flops in_net out_port} {
   puts "scan chain $name: [llength $flops] flip-flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
-# Moves an output port onto the chain's last net. The port's old net loses
-# its driver, a tie cell of the RTL's constant, which goes with it.
+# Moves an output port onto the chain's last net, and lets go of its old net.
 proc drive_port {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set old [$bterm getNet]
-  if {$old ne "NULL" && $old ne $net} {
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
   }
   $bterm connect $net
+  if {$old ne "NULL"} {
+    release_net $old
+  }
+}
+
+# A net that no port uses any more. Without loads it goes, with the ties,
+# buffers and inverters that drove only it. With loads it keeps them under
+# its driver's name, since a net that keeps a port's name reads as the port's
+# own in the netlist and the parasitics, and gives the port a second driver.
+proc release_net {net} {
+  set block   [ord::get_db_block]
+  set loads   [llength [$net getBTerms]]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  set spare [expr {$loads == 0}]
+  foreach driver $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      set spare 0
+    }
+  }
+
+  if {$spare} {
+    odb::dbNet_destroy $net
+    foreach driver $drivers {
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      puts "scan stitch: [$driver getName] drove only the port's old net, removed"
+      odb::dbInst_destroy $driver
+      foreach input $inputs {
+        release_net $input
+      }
+    }
+    return
+  }
+
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq $net} {
+    return
+  }
+  set base $name
+  if {[llength $drivers] == 1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set base "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set base  [regsub -all {\W} $base _]
+  set fresh $base
+  for {set index 1} {[$block findNet $fresh] ne "NULL"} {incr index} {
+    set fresh ${base}_$index
+  }
+  $net rename $fresh
+  puts "scan stitch: net $name renamed $fresh"
 }
 
 # The scan flip-flops of the block that the filter accepts.

@@ -72,7 +72,7 @@ proc chain_next {net} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal]} {
               lappend next [$out getNet]
@@ -100,7 +100,7 @@ proc scan_port_after {net} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|AND2|NAND2|OR2|NOR2)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|AND2|NAND2|OR2|NOR2)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal]} {
               lappend next [$out getNet]
@@ -266,6 +266,37 @@ if {$design eq "dec_top"} {
   set utilization [expr {100.0 * $cells / $rows}]
   puts [format "band utilization %.1f %%" $utilization]
   expect {$utilization >= 49.0 && $utilization <= 64.0} [format "band utilization %.1f %%, not 52 %% with room for repair" $utilization]
+
+  # Clamps: each output of lanes four to seven on a net with its clamp alone,
+  # which stands under the tile within reach of the pin.
+  set clamped     0
+  set farthest    0.0
+  set clamp_reach 3.0
+  foreach tile [lrange $tiles 4 7] {
+    foreach iterm [$tile getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads [lmap load [$net getITerms] { expr {$load eq $iterm ? [continue] : [$load getInst]} }]
+      if {![llength $loads]} {
+        continue
+      }
+      set pin "[$tile getName]/[[$iterm getMTerm] getName]"
+      set clamp [lindex $loads 0]
+      expect {[llength $loads] == 1 && ![llength [$net getBTerms]] && [string match u_iso_lane*/* [$clamp getName]] && [string match AND2* [[$clamp getMaster] getName]]} \
+        "$pin drives [lmap load $loads { $load getName }] beside its clamp"
+      set box [$iterm getBBox]
+      set cell [$clamp getBBox]
+      set reach [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2) + abs(([$box yMin] + [$box yMax]) / 2 - ([$cell yMin] + [$cell yMax]) / 2)}]]
+      set farthest [expr {max($farthest, $reach)}]
+      incr clamped
+    }
+  }
+  puts [format "clamps: %d, the farthest %.2f um from its pin" $clamped $farthest]
+  set clamp_cells [llength [lmap inst [$block getInsts] { expr {[string match u_iso_lane*/* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+  expect {$clamped == $clamp_cells} "$clamped outputs of the switched lanes reach $clamp_cells clamps"
+  expect {$farthest <= $clamp_reach} [format "a clamp stands %.2f um from its pin" $farthest]
 
   # Pins: windows above their lane, slots below it, shared core ports at the
   # south edge's middle, register port and test on the west edge.

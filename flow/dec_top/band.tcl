@@ -196,14 +196,15 @@ proc members_of {key} {
 
 # The registers fill their regions at this density, which leaves room for the
 # buffers that repair adds there and keeps the logic between the regions near
-# the band's own density.
+# the band's own density. The north regions end below the clamps' rows.
 set register_density 0.60
+set register_top     [expr {$margin + $band_height - $clamp_rows * $row_height}]
 
 set offset_cells [members_of offset]
 set offset_width 4.0
 set offset_height [expr {max(1.0, [cell_area $offset_cells] / $register_density / $offset_width)}]
-set offset_box [list [expr {$middle - $offset_width / 2}] [expr {$margin + $band_height - $offset_height}] \
-  [expr {$middle + $offset_width / 2}] [expr {$margin + $band_height}]]
+set offset_box [list [expr {$middle - $offset_width / 2}] [expr {$register_top - $offset_height}] \
+  [expr {$middle + $offset_width / 2}] $register_top]
 make_region band_offset $offset_box $offset_cells
 
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -218,6 +219,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set south_cells [members_of "$lane south"]
   set north_height [expr {[cell_area $north_cells] / $register_density / ($east - $west)}]
   set south_height [expr {[cell_area $south_cells] / $register_density / ($east - $west)}]
-  make_region band_lane${lane}_north [list $west [expr {$margin + $band_height - $north_height}] $east [expr {$margin + $band_height}]] $north_cells
+  make_region band_lane${lane}_north [list $west [expr {$register_top - $north_height}] $east $register_top] $north_cells
   make_region band_lane${lane}_south [list $west $margin $east [expr {$margin + $south_height}]] $south_cells
 }

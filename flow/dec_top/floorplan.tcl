@@ -127,6 +127,7 @@ source $::env(FLOW_DIR)/dec_top/bumps.tcl
 # Band by lane
 # ----------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/dec_top/clamps.tcl
 source $::env(FLOW_DIR)/dec_top/band.tcl
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,7 @@ set signal_layers     M2-M7
 set clock_layers      M6-M7
 set tap_distance      25
 set place_density     0.60
+set clamp_rows        3
 
 # Clock tree, repair and routing
 set clock_skew        15
