@@ -6,9 +6,12 @@ set bump_pitch 50.0
 set bump_pad   16.0
 
 # The bumps stand on a 50 um grid centred on the die, as many as fit with
-# their 16 um pads inside it. The row over the band alternates VDD and VSS
-# along its whole length. Above it, bumps whose pads lie wholly over the
-# switched region take VDD_SW, and the others alternate VDD and VSS.
+# their 16 um pads inside it. VSS returns the current of both domains, so
+# the row over the band alternates VSS and VDD starting with VSS, which puts
+# VSS at both ends and the middle of the die. Above it, bumps whose pads lie
+# wholly over the switched region take VDD_SW, a pad across the region's
+# west edge takes VSS, the one supply of the tiles on both sides, and the
+# bumps over the always-on tiles take VDD.
 proc bump_sites {length pitch pad} {
   set count [expr {int(floor(($length - $pad) / $pitch)) + 1}]
   set first [expr {($length - ($count - 1) * $pitch) / 2}]
@@ -55,10 +58,14 @@ set row 0
 foreach y [bump_sites $die_height $bump_pitch $bump_pad] {
   set column 0
   foreach x [bump_sites $die_width $bump_pitch $bump_pad] {
-    if {$row > 0 && $x - $bump_pad / 2 >= $switched_west} {
+    if {$row == 0} {
+      set net [lindex {VSS VDD} [expr {$column % 2}]]
+    } elseif {$x - $bump_pad / 2 >= $switched_west} {
       set net VDD_SW
+    } elseif {$x + $bump_pad / 2 > $switched_west} {
+      set net VSS
     } else {
-      set net [lindex {VDD VSS} [expr {($column + $row) % 2}]]
+      set net VDD
     }
     lappend bumps [list $net $x $y]
     incr column

@@ -26,14 +26,22 @@ set switched_west [expr {$margin + 4 * $tile_step - ($tile_step - $tile_width) /
 # The M8/M9 mesh carries all three supplies, so that it joins the switched
 # tiles' grids to each other and to their bumps. VDD_SW's straps are cut back
 # to the switched region once the grid stands.
+#
+# M8 and M9 carry no signals, so the mesh fills two thirds of each layer
+# with 1.8 um straps, under the 1.805 um width that asks for two cuts, at
+# the 1 um spacing of wide metal. VSS returns the current of both domains
+# and gets every second strap. The M8 offset puts the last VSS strap across
+# the north strip's lower edge, where its M7 straps over the switched half
+# meet it, and leaves room above for pdngen's VDD strap in that channel.
+# The M9 offset puts a strap of its own net under every bump pad.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 12.5 -offset 1.0   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 1.0   -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 2.0   -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.0   -pitch 11.2 -offset 2.3   -nets {VDD VSS VDD_SW VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.0   -pitch 11.2 -offset 1.2   -nets {VDD VSS VDD_SW VSS}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
