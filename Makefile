@@ -81,7 +81,7 @@ include tools/sta.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place views final eco dec_lane dec_top images pictures readme-image check-floorplan equivalence early early-top early-top-synth ci ci-function clean
+.PHONY: signoff all synth floorplan place views final eco dec_lane dec_top images pictures readme-image check-floorplan equivalence early early-top early-top-synth ci ci-function clean
 
 all: final
 
@@ -96,10 +96,11 @@ views: $(TILE_VIEWS)
 # Each level from its RTL to the final DEF and GDS, the tile with its views.
 dec_lane: $(BUILD)/dec_lane/6_final.gds $(TILE_VIEWS)
 
-dec_top: $(BUILD)/dec_top/6_final.gds signoff/dec_top_power.toml
+dec_top: $(BUILD)/dec_top/6_final.gds $(if $(filter build,$(BUILD)),signoff/dec_top_power.toml)
 
 # The bump map's feed points, which the floorplan writes, stand in sign-off's
-# configuration of the top.
+# configuration of the top. A build in another folder leaves it alone, since
+# that configuration reads the layout in build.
 signoff/dec_top_power.toml: $(BUILD)/dec_top/2_floorplan.odb
 	@cmp -s $(BUILD)/dec_top/dec_top_power.toml $@ || { cp $(BUILD)/dec_top/dec_top_power.toml $@; echo "$@ updated"; }
 
@@ -176,15 +177,15 @@ equivalence: $(BUILD)/dec_lane/eq/equivalent
 
 # Sign-off's early checks of the constraints on each level's placed DEF.
 early: $(BUILD)/dec_lane/3_1_global.odb
-	signoff run signoff/dec_lane.toml --early $(BUILD)/dec_lane/3_1_global.def
+	signoff run signoff/dec_lane.toml --early $(BUILD)/dec_lane/3_1_global.def --out $(BUILD)/signoff/dec_lane.early
 
 early-top: $(BUILD)/dec_top/3_4_repaired.odb
-	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/3_4_repaired.def
+	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/3_4_repaired.def --out $(BUILD)/signoff/dec_top.early
 
 # Sign-off's early checks of the top on its synthesized netlist, since CI
 # places only the tile.
 early-top-synth: $(BUILD)/dec_top/1_synth.v
-	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v
+	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v --out $(BUILD)/signoff/dec_top.early
 
 # The lock, the design description, every bench run on the RTL, coverage and
 # mutants at the top, and the mutants of the tile, tested where it stands.
@@ -195,7 +196,44 @@ ci-function:
 # The continuous integration run: the bench, the tile through global
 # placement with the run's own checks, its equivalence with the RTL, the
 # floorplan and scan targets, and the early checks of both levels.
-ci: ci-function $(BUILD)/dec_lane/3_1_global.checked equivalence check-floorplan early early-top-synth
+CI_STEPS := ci-function $(BUILD)/dec_lane/3_1_global.checked equivalence check-floorplan early early-top-synth
+
+# Each step runs even when an earlier one failed, and the last line counts
+# them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its RTL to GDS with its ECO stage, a whole sign-off run of
+# the tile and then of the top, one at a time, and the project's own checks.
+# Every part runs even when an earlier one failed, and the last line counts
+# them.
+SIGNOFF_CORES ?= 8
+
+signoff: final
+	@passed=0; failed=0; \
+	for level in dec_lane dec_top; do \
+	  echo "=== signoff $$level"; \
+	  if signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== signoff $$level failed"; fi; \
+	done; \
+	for step in netlist-checks layout-checks; do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
