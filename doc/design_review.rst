@@ -60,27 +60,29 @@ The faults and their fixes are listed in the following table.
    * - DR-08
      - medium
      - ``test_mode`` forced isolation off, so a capture with VDD_SW off loaded unknowns into the always-on chains.
-     - ``test_mode`` forces only the lane enables, and the ISO bit stays out of the chains      e (second review, case 4).
-     - Four-state capture with ``test_mode`` high, ast tiles unknown and ``scan_iso`` high (the project's own script, with the scan shift simulation)
+     - ``test_mode`` forces only the lane enables, and the ISO bit stays out of the chains (second review, case 4).
+     - Four-state capture with ``test_mode`` high, the east tiles unknown and ``scan_iso`` high (the project's own check ``check-capture``)
    * - DR-09
      - high
      - The stack engine path from lane 7 through a nine-operand sum, the range check and a serial decision took about 1,125 ps against about 870 ps of stage time.
      - S0 registers the offset-free segment sums, S1 adds the running offset and resolves the decisions by parallel prefix. Latency 7 of the 8 allowed.
-     - Placed timing at SS from the tile pins through ``dec_stack_engine`` to S1; bench ``stack``: eight pushes crossing -128 at lane 2
+     - Placed and routed timing at SS from the tile pins through ``dec_stack_engine`` to S1 (runs 06 and 09, and the flat timing of the hierarchy); bench ``stack``: eight pushes crossing -128 at lane 2
    * - DR-10
      - medium
      - The band's 2,700 to 3,500 scan flops fill 54 to 70% of a 10 um band by themselves.
      - The band is sized from its register count and the tiles reshaped to keep 3.5 to 1.
-     - First scan-inserted synthesis of ``dec_top``: flop count and area against the band at 52% (runs)
+     - First synthesis of ``dec_top``: 4,883 flops and 2,649 um2 in the band, which was sized from them at 52% (runs 05 and 06, and the run table's cell counts)
    * - DR-11
      - high
      - A queue that any column can feed needs 1,350 to 1,540 wires at the band's middle against about 600 tracks.
-     - The queue keeps rows in slot columns and     G rename takes a whole row, so only the        c compaction network crosses the band.         o
-     - lobal route of the top floorplan with the rossbar and queue: zero overflow, M7 use ver columns 0 and 1 reported
+     - The queue keeps rows in slot columns and rename takes a whole row, so only the compaction network crosses the band.
+     - Global route of the top with the crossbar and queue: zero overflow, M6 38 and 68% and M7 14% over columns 0 and 1 (run 09)
 
 One concern came without a failing case: a die 100 um tall has 14 bump sites
-at 50 um pitch for three rails. It stays on the risk list, and the first IR
-drop run of the top reports the drop of each rail against its share.
+at 50 um pitch for three rails. The die came out 70 um tall with 10 sites. The
+first IR drop run of the top read VSS at 2.80% against the top's 2.0%, with no
+VSS bump east of 174 um, and the bump map and M8 and M9 straps were reworked
+to 1.35% on the worst rail (runs 12 and 13).
 
 2 Second review of the plan
 ===========================
@@ -101,8 +103,8 @@ bench case.
    * - SR-1
      - high
      - ``win_ready`` may arrive 531 ps after the edge while valid is due at 500 ps, so fetch uses last cycle's ready. A width change from 0xFF to 0x0F then lost lanes 4 to 7.
-     - Each lane transfers where valid and ready are both high. Fetch holds valid while ready is low with no error and presents the        f windows not taken again from lane 0.
-     - ``flush``: width change from 0xFF to 0x0F with eight valid windows; every run's etch forms bundles from the previous cycle's ready
+     - Each lane transfers where valid and ready are both high. Fetch holds valid while ready is low with no error and presents the windows not taken again from lane 0.
+     - ``flush``: width change from 0xFF to 0x0F with eight valid windows; every run's fetch forms bundles from the previous cycle's ready
    * - SR-2
      - high
      - push rax then an EVEX load of [rsp]: the microcode sees RSP without the -8.
@@ -110,14 +112,14 @@ bench case.
      - ``stack`` and ``ucode``: push then an EVEX load of [rsp]
    * - SR-3
      - high
-     - After a mispredicted branch the decoder      ` keeps the wrong path's offset, and no port restores it.
-     - `win_flush`` discards all in flight and      ` loads ``win_flush_offset``. ``uop_offset`` gives the offset after each micro-op.
-     - `flush``: flush with a restored offset in mid-traffic; ``random``
+     - After a mispredicted branch the decoder keeps the wrong path's offset, and no port restores it.
+     - ``win_flush`` discards all in flight and loads ``win_flush_offset``. ``uop_offset`` gives the offset after each micro-op.
+     - ``flush``: flush with a restored offset in mid-traffic; ``random``
    * - SR-4
      - high
      - During shift the ISO register's reset and write logic come from chain flops, so shifting can set or clear isolation.
      - While ``test_mode`` is high the clamps follow ``scan_iso``.
-     - Four-state capture with ``test_mode`` high and ``scan_iso`` high (the project's own script)
+     - Four-state capture with ``test_mode`` high and ``scan_iso`` high (the project's own check ``check-capture``); bench ``power``
    * - SR-5
      - medium
      - pop rsp as a tracked update leaves RSP wrong by eight.

@@ -513,7 +513,11 @@ VSS is shared. VDD_SW has its own bumps and is switched off by the package
 power controller. A ``dec_iso_clamp`` (an AND gate) sits on the always-on side
 on every output of lanes four to seven, ``scan_out`` included, and holds it at
 0 while the isolation enable is high. The isolation enable is the ISO bit of
-``CTRL`` when ``test_mode`` is low and ``scan_iso`` when it is high.
+``CTRL`` when ``test_mode`` is low and ``scan_iso`` when it is high. Every
+output of lanes four to seven reaches its clamp directly, with no buffer or
+gate between, and each clamp stands within 3 um of its tile pin in the band's
+top rows, so that no always-on cell but the clamp has an input that floats
+while VDD_SW is off.
 
 The power-down order is:
 
@@ -545,6 +549,23 @@ middle of the south edge. The register port, its clock and reset, the test and
 scan ports use the west edge. The band is laid out by lane: the clamps, the
 stack engine slices, crossbar slot k and queue column k sit under tile k, and
 the running offset sits at the middle.
+
+C4 bumps at 50 um pitch with 16 um pads stand in two rows of five. VSS
+carries the current of both domains, so it takes both ends and the middle of
+the row over the band and the upper bump that straddles the switched region's
+west edge. VDD_SW takes only the two upper bumps over the east half. The bump
+map follows, in x and y of the bump centres (run 13).
+
+======  ========  =======  ========  =======  ========
+y (um)  x = 23    x = 73   x = 123   x = 173  x = 223
+======  ========  =======  ========  =======  ========
+60.2    VDD       VDD      VSS       VDD_SW   VDD_SW
+10.2    VSS       VDD      VSS       VDD      VSS
+======  ========  =======  ========  =======  ========
+
+M8 and M9 carry 1.8 um straps at 11.2 um pitch in the order VDD, VSS, VDD_SW
+and VSS, cut back to the switched region for VDD_SW, and M1 to M7 carry the
+grid below them (run 04).
 
 The sizes follow from the measured cell areas, at 60% utilization in each tile
 and 52% in the band. The plan estimated 20,000 cells for a tile, but the tile's
