@@ -10,6 +10,12 @@ endif
 # twenty times as fast as OpenSTA's own sta on the same script.
 FLAT_TIMER = taskset -c $(LAYOUT_CORES) laypnr -threads $(THREADS) -exit
 
+# laypnr read narrow mode at SS 162 ps worse than OpenSTA on the same script
+# and files (-90.2 against +72.0 ps), making the gates behind the case
+# analysis 20 to 45 % slower, so narrow mode is timed in OpenSTA.
+FLAT_OPEN_TIMER = sta -no_init -no_splash -exit
+FLAT_TIMER_narrow = $(FLAT_OPEN_TIMER)
+
 .PHONY: flat-timing demo-flat-period demo-flat-spef
 
 # ----------------------------------------------------------------------------
@@ -22,7 +28,8 @@ flat-timing: $(FLAT_VIEWS)
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  run=$(CHECKS_DIR)/flat/$${mode}_$$corner; \
-	  $(call flat_env,$$mode,$$corner) FLAT_PREFIX=$$run $(FLAT_TIMER) scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
+	  timer="$(FLAT_TIMER)"; [ $$mode = narrow ] && timer="$(FLAT_TIMER_narrow)"; \
+	  $(call flat_env,$$mode,$$corner) FLAT_PREFIX=$$run $$timer scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
 	  grep -qE "^$$mode +$$corner .* PASS$$" $$run.log || status=1; \
 	  grep -E "^(FAIL|$$mode) " $$run.log | tail -1 | grep . || echo "FAIL $$mode $$corner: no result, see $$run.log"; \
 	done; done; \
