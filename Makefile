@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD        := build
-THREADS      ?= 4
+THREADS      ?= 8
 LAYOUT_CORES ?= 0-$(shell echo $$(($(THREADS) - 1)))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS

@@ -2,6 +2,10 @@
 toadfish-dec decode stage: runs
 ===============================
 
+The RTL is frozen as of run 14, whose figures ``runs/signoff.csv`` records.
+The outline that 60% in each tile and 52% in the band give is a die of
+246.888 x 70.470 um (17,398 um2).
+
 1 Run table
 ===========
 
@@ -27,6 +31,12 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
 09    dec_top   routed, GDS                 81.0      0         7.3        0         0      3886.7
 10    dec_top   power mesh and bumps        --        --        --         --        --     --
 11    dec_lane  whole sign-off, first       146.0     0         13.1       0         0      731.9
+12    dec_top   whole sign-off, first       81.0      0         7.3        0         0      3887.2
+13    dec_top   IR drop, bump map           --        --        --         --        --     --
+14    both      whole sign-off, PASS        146.9     0         8.9        0         0      730.4
+                (dec_lane)
+14    both      whole sign-off, PASS        72.0      0         7.1        0         0      3956.8
+                (dec_top)
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 2 Cell counts at first synthesis
