@@ -36,8 +36,8 @@ The functional modes hold ``scan_en`` at 0 by case analysis, as the plan's
 static test inputs allow; the enable's tree is timed in shift, at 10 ns.
 The chains now end at their flip-flop nearest the scan output, and start at
 the far end, where only the clock bounds the path. Repair goes on past the
-worst end and closes those within reach (laypnr's ``close_reachable`` and a
-price of 10 % area per 1 % of period).
+worst end and closes those within reach, at a price of 10 % area per 1 % of
+period (the placer's repair options, in the layout tool's stage hook).
 
 The following table gives the figures before and after.
 
