@@ -92,3 +92,8 @@ min = 8.0
 [[goal]]
 figure = "bench_narrow_ipc"
 min = 4.0
+
+# Outline at RTL freeze: 60% in each tile and 52% in the band
+[[goal]]
+figure = "die_area_um2"
+max = 17400
