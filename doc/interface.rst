@@ -212,14 +212,15 @@ LANE_EN bit before EAST_IDLE reads 1               lanes four to seven are lost 
 
 ``rst_n`` and ``rp_rst_n`` are asynchronous inputs. Each enters its own domain
 through a two-stage synchronizer and resets that domain's flops synchronously.
-Each must be held low for at least four cycles of its clock, with the clock
-running.
+``rp_rst_n`` also enters the ``clk`` domain, where it holds the core side of
+the register port idle for at least two ``clk`` cycles after it rises.
+``rst_n`` must be held low for at least four cycles of ``clk``. ``rp_rst_n``
+must be held low across at least four rising edges of ``rp_clk``, with both
+clocks running, because the synchronizer can miss the first edge and the
+request flop is cleared on the fourth.
 
-At power-on both resets are asserted, and ``rst_n`` must be released no
-earlier than the fourth rising edge of ``rp_clk`` after ``rp_rst_n`` went low.
-The register port's request flop is then defined before the core side samples
-it. Released earlier, a request flop that powers up high could perform an
-access with an undefined address and data, and change ``CTRL``.
+At power-on both resets are asserted, and they may be released in either
+order. No access is performed before both have ended.
 
 A core reset alone empties the tiles, the band and the queue, sets the credits
 in hand to ``RENAME_CREDITS``, clears the counters and the running offset, and
@@ -227,9 +228,8 @@ returns ``CTRL`` to narrow mode with isolation on and lanes four to seven
 disabled. Rename must be reset with it. ``win_ready`` is 0x00 during the reset
 and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 
-A register port reset alone returns the ``rp_clk`` side of the handshake to
-idle. It changes nothing in the core domain, so the mode, the counters and the
-traffic are unaffected.
+A register port reset alone returns both sides of the handshake to idle. It
+changes no register, so the mode, the counters and the traffic are unaffected.
 
 7 Test
 ======

@@ -492,10 +492,15 @@ to seven disabled.
 
 Each clock domain has its own reset, which enters through a synchronizer. Every
 control flop has a synchronous reset (no ASAP7 scan flop has an asynchronous
-one). Data registers that a valid bit qualifies have none. The core side's
-request synchronizer, acknowledge and read data have none either, so that a
-core reset cannot cut a register access short (section 10). The synchronizer
-follows the request flop, which the register port reset clears.
+one). Data registers that a valid bit qualifies have none. The core reset
+leaves the core side's request synchronizer, acknowledge and read data alone,
+so that it cannot cut a register access short (section 10). The register port
+reset also enters the ``clk`` domain through ``u_port_core_reset`` and resets
+the request synchronizer, which clears the acknowledge in the next cycle. It
+is held until after ``rp_rst_n`` rises, and the request flop is cleared before
+``rp_rst_n`` rises (interface document, section 6), so the core side never
+samples an undefined request and the two resets may be released in either
+order.
 ``dec_lane_ctrl`` drives each tile's ``rst_n`` from a register. A lane is in
 reset while the core reset is active, while it is disabled, and for 16 cycles
 after it is enabled. Lanes zero to three are always enabled. ``test_mode``

@@ -13,6 +13,7 @@ module dec_reg_port (
   output logic [31:0] rp_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_core_rst_n,
   input  logic        east_idle,
   input  logic [3:0]  east_in_reset,
   input  logic [5:0]  credits,
@@ -87,11 +88,13 @@ module dec_reg_port (
 
   // The core reset leaves the synchronized request, the acknowledge and the
   // read data alone, so that an access performed before a core reset still
-  // completes. All three follow the request flop, which the register port
-  // reset clears.
+  // completes. The register port reset clears the synchronized request, and
+  // with it the acknowledge, through its own synchronizer into clk. It holds
+  // them until after rp_rst_n rises, so the request flop is never sampled
+  // before that reset has cleared it, whichever reset is released first.
   dec_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
+    .rst_n    (port_core_rst_n),
     .async_in (request),
     .sync_out (request_sync)
   );

@@ -44,6 +44,7 @@ module dec_top #(
 
   logic core_rst_n;
   logic port_rst_n;
+  logic port_core_rst_n;
 
   dec_reset_sync u_core_reset (
     .clk       (clk),
@@ -55,6 +56,13 @@ module dec_top #(
     .clk       (rp_clk),
     .raw_rst_n (rp_rst_n),
     .rst_n     (port_rst_n)
+  );
+
+  // Core side of the register port request
+  dec_reset_sync u_port_core_reset (
+    .clk       (clk),
+    .raw_rst_n (rp_rst_n),
+    .rst_n     (port_core_rst_n)
   );
 
   // ==========================================================================
@@ -491,6 +499,7 @@ module dec_top #(
     .rp_rdata        (rp_rdata),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_core_rst_n (port_core_rst_n),
     .east_idle       (east_idle),
     .east_in_reset   (east_in_reset),
     .credits         (credits),

@@ -65,6 +65,12 @@ to     = ["u_port_reset.stage1"]
 reason = "the register port reset enters the rp_clk domain through its two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rp_rst_n"]
+to     = ["u_port_core_reset.stage1"]
+reason = "the register port reset also enters the clk domain through its own two-stage reset synchronizer, which holds the core side of the request path"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.request", "u_reg_port.core_ack"]
 reason = "the register port's request and acknowledge each cross through a two-stage synchronizer"
