@@ -29,6 +29,9 @@ module dec_tb;
   // cycles for rst_n to reach the core through its synchronizer
   localparam int RESET_LAG    = 4;
 
+  // add and sub of RSP that stack.hex leaves at zero
+  localparam int STACK_ZERO_CASES = 9;
+
   // an rp_clk edge this close to a clk edge leaves the access cycle open
   localparam real EDGE_MARGIN = 0.05;
 
@@ -1254,20 +1257,82 @@ module dec_tb;
     reg_check(ADDR_OFFSET);
   endtask
 
-  // both resets from power-on, leaving narrow mode
-  task automatic power_on();
+  // Both resets from power-on, leaving narrow mode. With core_first, rst_n
+  // is released before rp_rst_n has been low for four rp_clk edges. With
+  // first_access, a CTRL write is requested as soon as the later reset ends.
+  task automatic power_on(bit core_first = 0, bit first_access = 0);
     reset_hold = 1;
     rp_rst_n = 1'b0;
     rp_req = 1'b0;
     rp_write = 1'b0;
     rp_addr = 4'h0;
     rp_wdata = 32'h0;
+
+    if (core_first) begin
+      wait_cycles(6);
+      reset_hold = 0;
+      @(posedge rst_n);
+      repeat (8) @(posedge rp_clk);
+      #(INPUT_DELAY) rp_rst_n = 1'b1;
+      if (first_access) power_on_access("rp_rst_n");
+      else wait_cycles(6);
+      return;
+    end
+
     repeat (8) @(posedge rp_clk);
     @(posedge rp_clk);
     #(INPUT_DELAY) rp_rst_n = 1'b1;
     next_cycle();
     reset_hold = 0;
-    wait_cycles(6);
+    if (first_access) begin
+      @(posedge rst_n);
+      power_on_access("rst_n");
+    end else begin
+      wait_cycles(6);
+    end
+  endtask
+
+  // CTRL write in the first cycle after both resets, then a read. CTRL holds
+  // its reset value until the write, so the mask stays 0x0F around it, and
+  // 0x00 for at least the 16 cycles that the enabled east lanes spend in
+  // reset.
+  task automatic power_on_access(string later);
+    logic [31:0] value;
+    int          first_cycle;
+    int          last_cycle;
+    int          stopped;
+    bit          done;
+
+    ctrl_settle_cycle = 1 << 30;
+    rp_access(1, ADDR_CTRL, 32'h0000_00F3, value, first_cycle, last_cycle, done, 1);
+    if (!done) begin
+      fail("CTRL write after power-on not performed");
+      return;
+    end
+    note_write(ADDR_CTRL, 32'h0000_00F3, first_cycle, last_cycle);
+    reg_read(ADDR_CTRL, value);
+    if (value !== 32'h0000_00F3)
+      fail($sformatf("CTRL reads %08h after the write at power-on", value));
+    reg_read(ADDR_STATUS, value);
+    if (value[7:4] !== 4'h0 || value[0] !== 1'b1)
+      fail($sformatf("STATUS %08h after the east lanes left reset", value));
+
+    // a stop ahead of the request would come from an access that nobody made
+    stopped = 0;
+    for (int c = reset_rise_cycle + 3; c < cycle && c < ready_at.size(); c++) begin
+      if (ready_at[c] == 8'h00) begin
+        stopped++;
+        if (c >= reset_rise_cycle + 10 && c < first_cycle)
+          fail($sformatf("win_ready 00 %0d cycles after power-on, ahead of the first access", c - reset_rise_cycle));
+      end else if (ready_at[c] !== 8'h0F)
+        fail($sformatf("win_ready %02h %0d cycles after power-on with ISO set", ready_at[c], c - reset_rise_cycle));
+    end
+    if (stopped < 16)
+      fail($sformatf("win_ready 00 for %0d cycles after the east lanes were enabled", stopped));
+    if (ready_at[cycle - 1] !== 8'h0F)
+      fail($sformatf("win_ready %02h once the east lanes left reset", ready_at[cycle - 1]));
+    $display("power-on with %s released last: CTRL write from cycle %0d, win_ready 00 for %0d cycles",
+             later, first_cycle, stopped);
   endtask
 
   task automatic wait_lane_reset_done();
@@ -1518,8 +1583,13 @@ module dec_tb;
   endtask
 
   task automatic run_stack();
+    int zero_before;
     power_up_wide();
+    zero_before = rsp_check.flag_zero;
     run_cases("tests/cases/stack.hex");
+    if (rsp_check.flag_zero - zero_before < STACK_ZERO_CASES)
+      fail($sformatf("add and sub of RSP reached zero %0d times in the stack cases, %0d expected",
+                     rsp_check.flag_zero - zero_before, STACK_ZERO_CASES));
     check_quiet_registers();
     stream(PROFILE_STACK, 800);
     drain();
@@ -2166,7 +2236,11 @@ module dec_tb;
     scan_in = 9'h0;
 
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
-    power_on();
+    case (test_name)
+      "core_reset": power_on(0, 1);
+      "rp_reset":   power_on(1, 1);
+      default:      power_on();
+    endcase
 
     case (test_name)
       "workload":   run_workload();

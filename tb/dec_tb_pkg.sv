@@ -967,6 +967,21 @@ package dec_tb_pkg;
       return {overflow, result[63], result == 64'h0, adjust, parity, carry};
     endfunction
 
+    // RSP after mov rsp, imm (C7 /0 or BC), so that cases can steer it
+    static function bit written_rsp(lane_t lane, ref longint value);
+      logic [31:0] immediate;
+      logic [31:0] upper;
+      if (lane.ucode || lane.uop[31:29] != 3'd0) return 0;
+      immediate = lane.uop[95:64];
+      upper = lane.uop[63:32];
+      case (lane.uop[28:21])
+        8'hC7: value = lane.uop[18] ? longint'($signed(immediate)) : longint'({32'h0, immediate});
+        8'hBC: value = lane.uop[18] ? longint'({upper, immediate}) : longint'({32'h0, immediate});
+        default: return 0;
+      endcase
+      return 1;
+    endfunction
+
     function void sync_slot(slot_t seen, ref string message);
       difference -= longint'($signed(seen.data[63:32]));
       if (longint'($signed(seen.offset)) != difference)
@@ -1024,9 +1039,13 @@ package dec_tb_pkg;
           difference += longint'($signed(lane.delta));
           rsp += longint'($signed(lane.delta));
         end
-        STACK_READ, STACK_WRITE: begin
+        STACK_READ: begin
           difference = 0;
           fresh_rsp();
+        end
+        STACK_WRITE: begin
+          difference = 0;
+          if (!written_rsp(lane, rsp)) fresh_rsp();
         end
         default: ;
       endcase
