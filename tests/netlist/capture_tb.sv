@@ -78,9 +78,8 @@ module capture_tb;
   int unknown_bits [CHAINS];
 
   initial begin
-    int   cycles;
-    bit   good;
-    logic iso_value;
+    int cycles;
+    bit good;
 
     read_chains(CHAINS);
     cycles = 0;
@@ -110,12 +109,9 @@ module capture_tb;
     rp_rst_n = 1'b1;
     repeat (4) pulse();
 
-    // Load every chain. +scan_iso=0 opens the clamps, the check's own
-    // failing case.
-    iso_value = 1'b1;
-    void'($value$plusargs("scan_iso=%b", iso_value));
+    // Load every chain with the clamps held by scan_iso
     test_mode = 1'b1;
-    scan_iso = iso_value;
+    scan_iso = 1'b1;
     scan_en = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -148,9 +144,9 @@ module capture_tb;
       end
     end
     if (good) begin
-      $display("CAPTURE PASS: the always-on chains unload no unknown with scan_iso %b", iso_value);
+      $display("CAPTURE PASS: the always-on chains unload no unknown");
     end else begin
-      $error("CAPTURE FAIL: the always-on chains unload unknowns with scan_iso %b", iso_value);
+      $error("CAPTURE FAIL: the always-on chains unload unknowns");
     end
     $finish;
   end

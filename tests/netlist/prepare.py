@@ -504,9 +504,38 @@ def apply_edits(text, edits):
     return text
 
 
+def cell_directions(arguments):
+    directions = read_directions(sorted(glob.glob(f"{arguments.cells}/*.v")))
+    directions.update(read_directions([arguments.tile]))
+    return directions
+
+
+def clamp_to_buffer(top, graph, text, lane_pin, clamp_prefix):
+    """The edit that puts a buffer in place of the clamp on one tile output."""
+    lane, pin = lane_pin.split(".")
+    tile = next(instance for instance in top.instances if instance.plain_name() == lane)
+    queue = deque([graph.net(tile, pin)])
+    clamp = None
+    while queue and clamp is None:
+        net = queue.popleft()
+        for load, load_pin in graph.loads[net]:
+            if isinstance(load, str):
+                continue
+            if is_clamp(load, clamp_prefix):
+                clamp = (load, load_pin)
+            elif BUFFER.match(load.kind) and not INVERTER.match(load.kind):
+                queue.append(graph.net(load, "Y"))
+    if clamp is None:
+        raise SystemExit(f"unclamp: no clamp on {lane_pin}")
+    gate, data = clamp
+    replacement = (f"BUFx2_ASAP7_75t_R {spelled(gate.name)} (.A({spelled(gate.pins[data])}), "
+                   f".Y({spelled(gate.pins['Y'])}));")
+    print(f"unclamp: clamp {gate.plain_name()} on {lane_pin} replaced by a buffer")
+    return gate.start, gate.end, replacement
+
+
 def command_switch(arguments):
-    """The east tiles behind a model that can make their outputs unknown,
-    and optionally one clamp taken out."""
+    """The east tiles behind a model that can make their outputs unknown."""
     modules, text = read_netlist(arguments.top)
     top = modules[arguments.top_module]
     edits = []
@@ -514,40 +543,100 @@ def command_switch(arguments):
         if instance.kind == arguments.tile_module and instance.plain_name() in arguments.lanes:
             edits.append((instance.start, instance.end,
                           edit(text, instance, rf"^{arguments.tile_module}\b", SWITCHED)))
-
-    if arguments.unclamp:
-        lane, pin = arguments.unclamp.split(".")
-        directions = read_directions(sorted(glob.glob(f"{arguments.cells}/*.v")))
-        directions.update(read_directions([arguments.tile]))
-        graph = Graph(top, directions)
-        tile = next(instance for instance in top.instances if instance.plain_name() == lane)
-        queue = deque([graph.net(tile, pin)])
-        clamp = None
-        while queue and clamp is None:
-            net = queue.popleft()
-            for load, load_pin in graph.loads[net]:
-                if isinstance(load, str):
-                    continue
-                if is_clamp(load, arguments.clamp):
-                    clamp = (load, load_pin)
-                elif BUFFER.match(load.kind) and not INVERTER.match(load.kind):
-                    queue.append(graph.net(load, "Y"))
-        if clamp is None:
-            raise SystemExit(f"switch: no clamp on {lane}.{pin}")
-        gate, data = clamp
-        replacement = (f"BUFx2_ASAP7_75t_R {spelled(gate.name)} (.A({spelled(gate.pins[data])}), "
-                       f".Y({spelled(gate.pins['Y'])}));")
-        edits.append((gate.start, gate.end, replacement))
-        print(f"switch: clamp {gate.plain_name()} on {lane}.{pin} replaced by a buffer")
-
     open(arguments.output, "w").write(apply_edits(text, edits))
     print(f"switch: {len(arguments.lanes)} tiles behind {SWITCHED}")
 
 
+# ----------------------------------------------------------------------------
+# Faults planted in a netlist
+# ----------------------------------------------------------------------------
+
+
+def command_unclamp(arguments):
+    """One clamp of a switched tile's output replaced by a buffer."""
+    modules, text = read_netlist(arguments.top)
+    top = modules[arguments.top_module]
+    graph = Graph(top, cell_directions(arguments))
+    edits = [clamp_to_buffer(top, graph, text, arguments.pin, arguments.clamp)]
+    open(arguments.output, "w").write(apply_edits(text, edits))
+
+
+def tie_pin(text, instance, pin, key, value):
+    return (instance.start, instance.end,
+            edit(text, instance, rf"\.{re.escape(pin)}\(\s*{re.escape(spelled(key).strip())}\s*\)", f".{pin}(1'b{value})"))
+
+
+def command_tie(arguments):
+    """Every cell input on one port's net tied to a constant."""
+    modules, text = read_netlist(arguments.top)
+    top = modules[arguments.top_module]
+    graph = Graph(top, cell_directions(arguments))
+    loads = [(load, pin) for load, pin in graph.loads[graph.find(arguments.port)] if not isinstance(load, str)]
+    if not loads:
+        raise SystemExit(f"tie: {arguments.port} reaches no cell")
+    edits = [tie_pin(text, load, pin, load.pins[pin], arguments.value) for load, pin in loads]
+    open(arguments.output, "w").write(apply_edits(text, edits))
+    print(f"tie: {' '.join(f'{load.plain_name()}/{pin}' for load, pin in loads)} "
+          f"tied to {arguments.value} in place of {arguments.port}")
+
+
+def command_unreset(arguments):
+    """The reset taken out of the logic ahead of one flip-flop, at the
+    nearest gate that the synchronized reset reaches."""
+    directions = cell_directions(arguments)
+    modules, text = read_netlist(arguments.top)
+    top = modules[arguments.top_module]
+    graph = Graph(top, directions)
+    named = {instance.plain_name(): instance for instance in top.instances}
+
+    # Each net of the reset tree, with its value once the reset has ended
+    source = next((instance for name, instance in named.items() if name.startswith(arguments.reset)), None)
+    if source is None:
+        raise SystemExit(f"unreset: no flip-flop {arguments.reset}")
+    pin = output_pin(source, directions)
+    start = graph.net(source, pin)
+    released = {start: 0 if pin == "QN" else 1}
+    queue = deque([start])
+    while queue:
+        net = queue.popleft()
+        for load, _ in graph.loads[net]:
+            if isinstance(load, str) or not BUFFER.match(load.kind):
+                continue
+            out = graph.net(load, output_pin(load, directions))
+            if out not in released:
+                released[out] = released[net] ^ bool(INVERTER.match(load.kind))
+                queue.append(out)
+
+    victim = next((instance for name, instance in named.items() if name.startswith(arguments.flop)), None)
+    if victim is None:
+        raise SystemExit(f"unreset: no flip-flop {arguments.flop}")
+    queue = deque([graph.net(victim, "D")])
+    seen = set()
+    while queue:
+        net = queue.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        for gate, _ in graph.drivers[net]:
+            if isinstance(gate, str) or SEQUENTIAL.match(gate.kind):
+                continue
+            inputs = [(pin, key) for pin, key in gate.pins.items()
+                      if directions[gate.kind].get(pin.split("[")[0]) == "input"]
+            for pin, key in inputs:
+                if graph.find(key) in released and not BUFFER.match(gate.kind):
+                    value = int(released[graph.find(key)])
+                    fanout = len(graph.loads[graph.net(gate, output_pin(gate, directions))])
+                    open(arguments.output, "w").write(apply_edits(text, [tie_pin(text, gate, pin, key, value)]))
+                    print(f"unreset: {gate.plain_name()}/{pin} ahead of {victim.plain_name()} tied to {value}, "
+                          f"the gate driving {fanout} loads")
+                    return
+            queue.extend(graph.find(key) for _, key in inputs)
+    raise SystemExit(f"unreset: the reset reaches no gate ahead of {victim.plain_name()}")
+
+
 def command_break(arguments):
     """One band flip-flop of a chain with its scan enable tied low."""
-    directions = read_directions(sorted(glob.glob(f"{arguments.cells}/*.v")))
-    directions.update(read_directions([arguments.tile]))
+    directions = cell_directions(arguments)
     tile_modules, _ = read_netlist(arguments.tile)
     tile_graph = Graph(tile_modules[arguments.tile_module], directions)
     members, length, inversions, _ = trace_chain(tile_graph, directions, "scan_in", None, None, arguments.clamp)
@@ -567,8 +656,7 @@ def command_break(arguments):
 
 def command_clamps(arguments):
     """Every output of the switched tiles into clamps and nothing else."""
-    directions = read_directions(sorted(glob.glob(f"{arguments.cells}/*.v")))
-    directions.update(read_directions([arguments.tile]))
+    directions = cell_directions(arguments)
     directions[SWITCHED] = directions[arguments.tile_module]
     modules, _ = read_netlist(arguments.top)
     top = modules[arguments.top_module]
@@ -662,7 +750,6 @@ def main():
     switch.add_argument("--top", required=True)
     switch.add_argument("--tile", required=True)
     switch.add_argument("--lanes", nargs="+", default=["u_lane4", "u_lane5", "u_lane6", "u_lane7"])
-    switch.add_argument("--unclamp")
     switch.add_argument("--output", required=True)
 
     broken = commands.add_parser("break")
@@ -670,6 +757,26 @@ def main():
     broken.add_argument("--tile", required=True)
     broken.add_argument("--chain", type=int, default=2)
     broken.add_argument("--output", required=True)
+
+    unclamp = commands.add_parser("unclamp")
+    unclamp.add_argument("--top", required=True)
+    unclamp.add_argument("--tile", required=True)
+    unclamp.add_argument("--pin", required=True, help="LANE.PIN, such as u_lane5.out_valid")
+    unclamp.add_argument("--output", required=True)
+
+    tie = commands.add_parser("tie")
+    tie.add_argument("--top", required=True)
+    tie.add_argument("--tile", required=True)
+    tie.add_argument("--port", required=True)
+    tie.add_argument("--value", choices=["0", "1"], required=True)
+    tie.add_argument("--output", required=True)
+
+    unreset = commands.add_parser("unreset")
+    unreset.add_argument("--top", required=True)
+    unreset.add_argument("--tile", required=True)
+    unreset.add_argument("--flop", required=True)
+    unreset.add_argument("--reset", default="u_core_reset.stage2")
+    unreset.add_argument("--output", required=True)
 
     clamps = commands.add_parser("clamps")
     clamps.add_argument("--top", required=True)
@@ -682,7 +789,8 @@ def main():
     watch.add_argument("--output", required=True)
 
     arguments = parser.parse_args()
-    {"chains": command_chains, "switch": command_switch, "break": command_break, "clamps": command_clamps,
+    {"chains": command_chains, "switch": command_switch, "break": command_break, "unclamp": command_unclamp,
+     "tie": command_tie, "unreset": command_unreset, "clamps": command_clamps,
      "watch": command_watch}[arguments.command](arguments)
 
 
