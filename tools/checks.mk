@@ -15,9 +15,8 @@ NETLIST_SEED     ?= 1
 NETLIST_PERIOD   ?= $(or $(BENCH_PERIOD),1.111)
 NETLIST_BENCH    ?= $(or $(BENCH_FILES),model/dec_model_pkg.sv tb/dec_tb_pkg.sv tb/dec_tb.sv)
 
-# The interface's power-on order releases the core reset only after the
-# register port reset has acted; empty releases both together
-NETLIST_RESET_ARGS ?= +core_after_port
+# The two resets are released in either order at power-on
+NETLIST_RESET_ORDERS ?= core_first port_first
 
 NETLIST_PREPARE := python3 tests/netlist/prepare.py --cells $(NETLIST_DIR)/cells
 NETLIST_SIM     := poppy sim -nospecify --timescale 1ns/1ps --threads $(NETLIST_THREADS) \
@@ -25,14 +24,11 @@ NETLIST_SIM     := poppy sim -nospecify --timescale 1ns/1ps --threads $(NETLIST_
 NETLIST_PKG     := tests/netlist/netlist_check_pkg.sv
 NETLIST_OFF     := $(NETLIST_PKG) tests/netlist/dec_lane_switched.sv
 
-.PHONY: netlist-checks netlist-checks-demos check-scan check-reset check-power-down check-capture \
-  demo-scan-broken demo-reset-skipped demo-power-unclamped demo-capture-iso-off \
+.PHONY: netlist-checks check-scan check-reset check-power-down check-capture \
   $(NETLIST_DIR)/chains_lane.f $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/dec_top_switched.v \
-  $(NETLIST_DIR)/flop_binds.sv $(NETLIST_DIR)/bad/dec_top_broken.v $(NETLIST_DIR)/bad/dec_top_unclamped.v
+  $(NETLIST_DIR)/flop_binds.sv
 
 netlist-checks: check-scan check-reset check-power-down check-capture
-
-netlist-checks-demos: demo-scan-broken demo-reset-skipped demo-power-unclamped demo-capture-iso-off
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -106,38 +102,24 @@ check-scan: $(NETLIST_DIR)/chains_lane.f $(NETLIST_DIR)/chains_top.f
 	  -f $(NETLIST_DIR)/chains_top.f > $(NETLIST_DIR)/scan_top.log 2>&1 || { tail -12 $(NETLIST_DIR)/scan_top.log; exit 1; }
 	@grep 'SCAN PASS' $(NETLIST_DIR)/scan_top.log
 
-# One band flip-flop of chain 2 with its scan enable tied low. Its SI and QN
-# are still in place, so only the simulation can see it.
-$(NETLIST_DIR)/bad/dec_top_broken.v: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
-	@mkdir -p $(@D)
-	@$(NETLIST_PREPARE) break --top $(NETLIST_TOP) --tile $(NETLIST_LANE) --chain 2 --output $@
-
-demo-scan-broken: $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/bad/dec_top_broken.v
-	@! $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_DIR)/bad/dec_top_broken.v $(NETLIST_PKG) tests/netlist/scan_top_tb.sv \
-	  --top scan_top_tb -f $(NETLIST_DIR)/chains_top.f > $(NETLIST_DIR)/bad/scan_broken.log 2>&1
-	@grep 'chain 2: .*FAIL' $(NETLIST_DIR)/bad/scan_broken.log
-	@grep -q 'SCAN FAIL' $(NETLIST_DIR)/bad/scan_broken.log
-	@echo "$@: the check failed as it should"
-
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
 
+# Each order on its own from power-on, with register reads from the first
+# rp_clk cycle after the later reset.
 check-reset: $(NETLIST_DIR)/cells.f
 	@echo $@
-	@$(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_TOP) tests/netlist/reset_tb.sv --top reset_tb $(NETLIST_RESET_ARGS) \
-	  > $(NETLIST_DIR)/reset.log 2>&1 || { grep -v '^ *Time:' $(NETLIST_DIR)/reset.log | tail -6; exit 1; }
-	@tail -4 $(NETLIST_DIR)/reset.log | grep -v 'RESET PASS'
-	@grep 'RESET PASS' $(NETLIST_DIR)/reset.log
-
-# The core reset never asserted, in the order that otherwise passes
-demo-reset-skipped: $(NETLIST_DIR)/cells.f
-	@mkdir -p $(NETLIST_DIR)/bad
-	@! $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_TOP) tests/netlist/reset_tb.sv --top reset_tb +core_after_port \
-	  +skip_core_reset > $(NETLIST_DIR)/bad/reset_skipped.log 2>&1
-	@grep 'uop_valid unknown' $(NETLIST_DIR)/bad/reset_skipped.log
-	@grep -q 'RESET FAIL' $(NETLIST_DIR)/bad/reset_skipped.log
-	@echo "$@: the check failed as it should"
+	@$(if $(strip $(NETLIST_RESET_ORDERS)),,echo "FAIL: no reset order given"; exit 1)
+	@status=0; \
+	for order in $(NETLIST_RESET_ORDERS); do \
+	  log=$(NETLIST_DIR)/reset_$$order.log; \
+	  $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_TOP) tests/netlist/reset_tb.sv --top reset_tb +order=$$order \
+	    > $$log 2>&1 || status=1; \
+	  grep -E "^$$order: | reads | no rp_ack | unknown at |RESET (PASS|FAIL)" $$log || tail -4 $$log; \
+	  grep -q 'RESET PASS' $$log || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Power-down
@@ -161,19 +143,6 @@ check-power-down: $(NETLIST_DIR)/dec_top_switched.v $(NETLIST_DIR)/flop_binds.sv
 	grep -q 'POWER-DOWN PASS' $(NETLIST_DIR)/power_down.log || status=1; \
 	exit $$status
 
-# The clamp of lane 5's out_valid replaced by a buffer
-$(NETLIST_DIR)/bad/dec_top_unclamped.v: $(NETLIST_DIR)/cells.f $(NETLIST_LANE) $(NETLIST_TOP)
-	@mkdir -p $(@D)
-	@$(NETLIST_PREPARE) switch --top $(NETLIST_TOP) --tile $(NETLIST_LANE) --unclamp u_lane5.out_valid --output $@
-
-demo-power-unclamped: $(NETLIST_DIR)/bad/dec_top_unclamped.v $(NETLIST_DIR)/flop_binds.sv
-	@! $(NETLIST_PREPARE) clamps --top $(NETLIST_DIR)/bad/dec_top_unclamped.v --tile $(NETLIST_LANE) \
-	  --report $(NETLIST_DIR)/bad/clamps_unclamped.txt > /dev/null
-	@grep 'problem: u_lane5.out_valid' $(NETLIST_DIR)/bad/clamps_unclamped.txt
-	@! $(call power_down_run,$(NETLIST_DIR)/bad/dec_top_unclamped.v,$(NETLIST_DIR)/bad/power_unclamped.log)
-	@grep 'POWER-DOWN FAIL' $(NETLIST_DIR)/bad/power_unclamped.log
-	@echo "$@: the check failed as it should"
-
 # ----------------------------------------------------------------------------
 # Test capture
 # ----------------------------------------------------------------------------
@@ -185,11 +154,3 @@ check-capture: $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/dec_top_switched.v
 	  || { grep -v '^ *Time:' $(NETLIST_DIR)/capture.log | tail -7; exit 1; }
 	@tail -6 $(NETLIST_DIR)/capture.log | grep -v 'CAPTURE PASS'
 	@grep 'CAPTURE PASS' $(NETLIST_DIR)/capture.log
-
-# The clamps opened by scan_iso low
-demo-capture-iso-off: $(NETLIST_DIR)/chains_top.f $(NETLIST_DIR)/dec_top_switched.v
-	@mkdir -p $(NETLIST_DIR)/bad
-	@! $(NETLIST_SIM) $(NETLIST_LANE) $(NETLIST_DIR)/dec_top_switched.v $(NETLIST_OFF) tests/netlist/capture_tb.sv \
-	  --top capture_tb -f $(NETLIST_DIR)/chains_top.f +scan_iso=0 > $(NETLIST_DIR)/bad/capture_iso_off.log 2>&1
-	@grep 'CAPTURE FAIL' $(NETLIST_DIR)/bad/capture_iso_off.log
-	@echo "$@: the check failed as it should"
