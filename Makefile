@@ -72,6 +72,7 @@ include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
 include tools/sta.mk
+include tools/handoff.mk
 
 # Every stage's database stays, so that a run restarts from the stage that
 # changed.
@@ -209,6 +210,10 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The hand-off views from the signed-off databases and sign-off's outputs,
+# the checks of the models and clamps, and the manifest.
+handoff: $(HANDOFF_DIR)/MANIFEST
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

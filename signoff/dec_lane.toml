@@ -100,3 +100,32 @@ reason = "the chain is stitched by location after placement; the RTL ties scan_o
 what   = "constant_output"
 names  = ["out_side[14]"]
 reason = "the side band's spare bit, which the specification fixes at 0"
+
+# ----------------------------------------------------------------------------
+# Faults caught by the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "slvt_share"
+build   = "sh tests/faults/slvt_share.sh"
+command = "make check-targets TARGET_LEVELS=dec_lane"
+says    = "FAIL dec_lane: SLVT is"
+
+# The tile placed again in a core two fifths wider
+[[fault]]
+name    = "floorplan_outline"
+build   = "sh tests/faults/floorplan_outline.sh"
+command = "make check-floorplan THREADS=4"
+says    = "FAIL utilization"
+needs   = ["build/dec_lane/2_floorplan.odb", "build/dec_lane/3_1_global.odb", "build/dec_lane/3_1_global.def"]
+
+# ----------------------------------------------------------------------------
+# Tile bench
+# ----------------------------------------------------------------------------
+
+# The tile's own ports, with hold and take driven apart and each input at
+# its port budget
+[[extra_bench]]
+top      = "dec_lane_tb"
+files    = ["model/dec_model_pkg.sv", "tb/dec_tb_pkg.sv", "tb/dec_lane_tb.sv"]
+plusargs = ["+test=lockstep", "+test=apart", "+test=apart +seed=2"]

@@ -84,3 +84,81 @@ reason = "held stable by the requester while the request is high; the core side 
 scheme = "qualified"
 from   = ["u_reg_port.read_data"]
 reason = "written before the core side raises its acknowledge and held until the next access; the rp_clk side loads rp_rdata when the synchronized acknowledge first rises"
+
+# ----------------------------------------------------------------------------
+# Faults caught by the project's own checks
+# ----------------------------------------------------------------------------
+
+# A band flip-flop of chain 2 that no longer shifts
+[[fault]]
+name    = "scan_chain_link"
+build   = "sh tests/faults/netlist_edit.sh break --chain 2"
+command = "make check-scan THREADS=4"
+says    = "SCAN FAIL"
+needs   = ["build/dec_top/6_final.v"]
+
+# The ISO bit of CTRL left without its core reset
+[[fault]]
+name    = "reset_control_flop"
+build   = "sh tests/faults/netlist_edit.sh unreset --flop u_reg_port.ctrl_iso"
+command = "make check-reset THREADS=4"
+says    = "RESET FAIL"
+needs   = ["build/dec_top/6_final.v"]
+
+# The clamp of lane 5's out_valid replaced by a buffer
+[[fault]]
+name    = "power_down_clamp"
+build   = "sh tests/faults/netlist_edit.sh unclamp --pin u_lane5.out_valid"
+command = "make check-power-down THREADS=4"
+says    = "POWER-DOWN FAIL"
+needs   = ["build/dec_top/6_final.v"]
+
+# The clamps cut off from scan_iso, so that they open in test
+[[fault]]
+name    = "capture_scan_iso"
+build   = "sh tests/faults/netlist_edit.sh tie --port scan_iso --value 0"
+command = "make check-capture THREADS=4"
+says    = "CAPTURE FAIL"
+needs   = ["build/dec_top/6_final.v"]
+
+# These two read the sign-off outputs that make layout-checks kept last.
+[[fault]]
+name    = "flat_tile_parasitics"
+build   = "sh tests/faults/flat_tile_parasitics.sh"
+command = "make flat-timing KEPT=1 FLAT_MODES=func FLAT_CORNERS=SS THREADS=4"
+says    = "negative slack"
+needs   = ["build/checks_sta/kept/*/layout/final.v", "build/checks_sta/kept/*/parasitics/SS.spef"]
+
+[[fault]]
+name    = "ir_top_drop"
+build   = "sh tests/faults/ir_top_drop.sh"
+command = "make ir-combined KEPT=1"
+says    = "FAIL ir: above 3 % on VDD"
+needs   = ["build/checks_sta/kept/*/ir/*.voltage.csv"]
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/dec_top_clamps.txt"
+built     = "build/dec_top/dec_top_clamps.txt"
+
+# A switched tile output that also drives a band cell ahead of its clamp
+[[fault]]
+name    = "clamp_second_load"
+build   = "sh tests/faults/clamp_second_load.sh"
+command = "make check-clamps"
+says    = "FAIL clamps: u_lane4/out_valid reaches 2 cells"
+needs   = ["build/dec_top/6_final.v"]
+
+# A model arc moved beyond the tolerance must fail the model check. The
+# hand-off is built after the sign-off runs, so this one waits for a release.
+[[fault]]
+name    = "handoff_model_arc"
+build   = "tclsh tests/faults/handoff_model_arc.tcl"
+command = "make handoff-check-models HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=SS"
+says    = "FAIL func SS: setup of win_valid[0]"
+needs   = ["build/handoff/dec_top.v", "build/handoff/dec_lane.v", "build/handoff/dec_top_ss.spef",
+           "build/handoff/dec_lane_ss.spef", "build/handoff/dec_top_func_ss.lib"]
+release = true
