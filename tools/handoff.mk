@@ -1,0 +1,221 @@
+# ============================================================================
+# handoff.mk : hand-off views, their checks and the manifest
+# ============================================================================
+
+ifndef FLAT_LIBERTY
+$(error scripts/checks.mk must be included ahead of tools/handoff.mk)
+endif
+
+HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_WORK  := $(HANDOFF_DIR)/work
+HANDOFF_MODES := func narrow shift
+
+# Sign-off runs whose final netlists and parasitics are handed off, by
+# default each level's whole run
+HANDOFF_LANE_SIGNOFF ?= $(BUILD)/signoff/dec_lane
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/dec_top
+
+# laypnr writes every model. OpenSTA's write_timing_model gave one value for
+# the earliest and latest clock to output, 20 to 48 ps above flat timing in
+# narrow mode, and scalar constraints.
+HANDOFF_TIMER = taskset -c $(LAYOUT_CORES) laypnr -threads $(THREADS) -exit
+
+# laypnr read narrow mode 162 ps worse than OpenSTA in flat timing
+# (tools/sta.mk), so the model check times narrow mode in sta.
+HANDOFF_CHECK_TIMER        = $(HANDOFF_TIMER)
+HANDOFF_CHECK_TIMER_narrow = sta -no_init -no_splash -exit
+check_timer                = $(or $(HANDOFF_CHECK_TIMER_$(1)),$(HANDOFF_CHECK_TIMER))
+
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+.PHONY: handoff handoff-views handoff-check-models handoff-check-clamps check-clamps clamp-list
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(HANDOFF_DIR)/dec_top_$(mode)_$(corner).lib))
+HANDOFF_TILE   := $(foreach name,dec_lane.gds dec_lane.lef dec_lane_ss.lib dec_lane_tt.lib dec_lane_ff.lib \
+  dec_lane.v dec_lane_pg.v dec_lane_ss.spef dec_lane_ff.spef,$(HANDOFF_DIR)/$(name))
+HANDOFF_TOP    := $(foreach name,dec_top.gds dec_top.lef dec_top.v dec_top_pg.v dec_top_ss.spef dec_top_ff.spef,$(HANDOFF_DIR)/$(name))
+HANDOFF_SDC    := $(foreach name,dec_top_func dec_top_narrow dec_top_shift dec_lane_func dec_lane_shift,$(HANDOFF_DIR)/sdc/$(name).sdc)
+HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt runs.rst signoff.csv,$(HANDOFF_DIR)/$(name))
+HANDOFF_FILES  := $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_OTHER)
+
+handoff-views: $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Copies of the signed-off layouts and sign-off's outputs
+# ----------------------------------------------------------------------------
+
+# The layouts are taken as they stand and never rebuilt from here, so that
+# they stay the ones that the sign-off runs read. The manifest holds each
+# level's DEF to the one in its run's report. The top's GDS already holds
+# the tile's, merged into each of its eight instances.
+$(HANDOFF_DIR)/dec_top.gds: $(HANDOFF_TOP_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(BUILD)/dec_top/6_final.gds $@
+
+$(HANDOFF_DIR)/dec_lane.gds: $(HANDOFF_LANE_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(BUILD)/dec_lane/6_final.gds $@
+
+$(HANDOFF_DIR)/dec_lane.lef: $(HANDOFF_LANE_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(BUILD)/dec_lane/dec_lane.lef $@
+
+$(HANDOFF_DIR)/dec_lane_%.lib: $(HANDOFF_LANE_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(BUILD)/dec_lane/dec_lane_$*.lib $@
+
+$(HANDOFF_DIR)/dec_lane.v: $(HANDOFF_LANE_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dec_lane_pg.v: $(HANDOFF_LANE_SIGNOFF)/layout/final.pg.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dec_top.v: $(HANDOFF_TOP_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Slow corner with maximum RC, fast corner with minimum RC
+$(HANDOFF_DIR)/dec_lane_%.spef: $(HANDOFF_LANE_SIGNOFF)/parasitics/$$(shell echo % | tr a-z A-Z).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dec_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(shell echo % | tr a-z A-Z).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dec_top.upf: upf/dec_top.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/runs.rst: runs/README.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/signoff.csv: runs/signoff.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Top abstract and netlist with supply pins
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/dec_top.lef $(HANDOFF_DIR)/dec_top_pg.v &: $(HANDOFF_TOP_SIGNOFF)/report.json flow/handoff/abstract.tcl flow/kit.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_DIR=flow TILE_LEF=$(BUILD)/dec_lane/dec_lane.lef INPUT_DB=$(BUILD)/dec_top/6_final.odb ABSTRACT_LEF=$(HANDOFF_DIR)/dec_top.lef \
+	  SUPPLY_NETLIST=$(HANDOFF_DIR)/dec_top_pg.v $(HANDOFF_TIMER) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Top timing models
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner, from both routed netlists with that
+# corner's parasitics. $(1) mode, $(2) corner.
+define handoff_model
+$(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib: $(HANDOFF_DIR)/dec_top.v $(HANDOFF_DIR)/dec_lane.v \
+  $(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef $(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
+  constraints/dec_top_$(1).sdc constraints/dec_top_func.sdc flow/handoff/model.tcl \
+  $(foreach flavour,RVT LVT SLVT,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(2)_nldm_220123.lib)
+	@mkdir -p $(HANDOFF_WORK)
+	@echo $$@
+	@MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_LIBERTY=$(FLAT_LIBERTY) MODEL_SDC=constraints/dec_top_$(1).sdc \
+	  TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
+	  TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef TILE_SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
+	  MODEL_LIB=$$@ $(HANDOFF_TIMER) flow/handoff/model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Model check against flat timing
+# ----------------------------------------------------------------------------
+
+# Each model of the slow and fast corners against flat timing of the handed-
+# off netlists and parasitics, with the handed-off constraints. The
+# tolerance is the specification's.
+HANDOFF_CHECK_MODES   ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_TOLERANCE_PS  := 4
+
+check_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(FLAT_LIBERTY) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+  CHECK_TABLE=$(HANDOFF_WORK)/check/$(1)_$(2).flat CHECK_SDC=$(HANDOFF_DIR)/sdc/dec_top_$(1).sdc \
+  CHECK_TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v CHECK_TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
+  CHECK_TOP_SPEF=$(HANDOFF_DIR)/dec_top_$(call lower,$(2)).spef CHECK_TILE_SPEF=$(HANDOFF_DIR)/dec_lane_$(call lower,$(2)).spef \
+  CHECK_MODEL=$(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib
+
+# $(1) mode, $(2) corner
+check_one = run=$(HANDOFF_WORK)/check/$(1)_$(2); \
+  { env $(call check_env,$(1),$(2)) CHECK_SIDE=flat $(call check_timer,$(1)) scripts/handoff/check_models.tcl > $$run.flat.log 2>&1 && \
+    env $(call check_env,$(1),$(2)) CHECK_SIDE=model $(call check_timer,$(1)) scripts/handoff/check_models.tcl > $$run.log 2>&1; } || status=1; \
+  grep -hE '^FAIL' $$run.flat.log $$run.log 2>/dev/null | head -5; \
+  grep -hE '^$(1) ' $$run.log 2>/dev/null >> $(HANDOFF_DIR)/model_check.txt || { echo "FAIL $(1) $(2): no result, see $$run.flat.log"; status=1; };
+
+handoff-check-models: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach flavour,RVT LVT SLVT,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+	@rm -rf $(HANDOFF_WORK)/check && mkdir -p $(HANDOFF_WORK)/check
+	@printf '%-6s  %-6s  %5s  %s\n' mode corner ports "largest difference of each arc in ps, model less flat, and its port" > $(HANDOFF_DIR)/model_check.txt
+	@status=0; \
+	$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call check_one,$(mode),$(corner)))) \
+	cat $(HANDOFF_DIR)/model_check.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clamp list and its check
+# ----------------------------------------------------------------------------
+
+CLAMP_LIST  := signoff/dec_top_clamps.txt
+CLAMP_BUILT := $(BUILD)/dec_top/dec_top_clamps.txt
+
+# $(1) netlist, $(2) list written, $(3) committed list or empty, $(4) log,
+# $(5) the tile's slow view
+clamp_run = CLAMP_UPF=upf/dec_top.upf CLAMP_NETLIST=$(1) CLAMP_TILE_LIB=$(5) CLAMP_TOP=dec_top \
+  CLAMP_OUT=$(2) CLAMP_COMMITTED=$(3) $(HANDOFF_TIMER) scripts/handoff/clamps.tcl > $(4) 2>&1
+
+# The list is written from the layout's final netlist ahead of sign-off, whose
+# [[rebuilt]] entry holds the committed copy equal to it.
+$(CLAMP_BUILT): $(BUILD)/dec_top/6_final.v $(BUILD)/dec_lane/dec_lane_ss.lib upf/dec_top.upf scripts/handoff/clamps.tcl
+	@$(call clamp_run,$<,$@,,$(@D)/clamps.log,$(BUILD)/dec_lane/dec_lane_ss.lib) || { grep '^FAIL' $(@D)/clamps.log; rm -f $@; exit 1; }
+	@grep -E '^PASS' $(@D)/clamps.log
+
+$(HANDOFF_DIR)/dec_top_clamps.txt: $(CLAMP_BUILT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The list, the UPF and sign-off's final netlist agree, and the committed
+# list is the one that the netlist gives.
+handoff-check-clamps: $(HANDOFF_DIR)/dec_top.v $(HANDOFF_DIR)/dec_lane_ss.lib
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call clamp_run,$(HANDOFF_DIR)/dec_top.v,$(HANDOFF_WORK)/clamps_check.txt,$(CLAMP_LIST),$(HANDOFF_WORK)/clamps_check.log,$(HANDOFF_DIR)/dec_lane_ss.lib); \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/clamps_check.log | tee $(HANDOFF_DIR)/clamp_check.txt | grep . || \
+	  { echo "FAIL clamps: no result, see $(HANDOFF_WORK)/clamps_check.log"; exit 1; }; exit $$status
+
+# The list, the UPF and the layout's final netlist agree, and the committed
+# list is the one that the netlist gives.
+check-clamps: $(BUILD)/dec_top/6_final.v $(BUILD)/dec_lane/dec_lane_ss.lib upf/dec_top.upf scripts/handoff/clamps.tcl
+	@echo $@
+	@$(call clamp_run,$<,$(BUILD)/dec_top/clamps_check.txt,$(CLAMP_LIST),$(BUILD)/dec_top/clamps_check.log,$(BUILD)/dec_lane/dec_lane_ss.lib); \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/dec_top/clamps_check.log | grep . || \
+	  { echo "FAIL clamps: no result, see $(BUILD)/dec_top/clamps_check.log"; exit 1; }; exit $$status
+
+# The committed list, renewed from the layout's netlist
+clamp-list: $(CLAMP_BUILT)
+	@cmp -s $< $(CLAMP_LIST) || { cp $< $(CLAMP_LIST); echo "$(CLAMP_LIST) updated"; }
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff/manifest.py
+	@$(MAKE) --no-print-directory handoff-check-models handoff-check-clamps
+	@python3 scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --build $(BUILD) \
+	  --lane-signoff $(HANDOFF_LANE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	  $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) model_check.txt clamp_check.txt
