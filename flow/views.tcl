@@ -5,9 +5,9 @@
 source $::env(FLOW_DIR)/kit.tcl
 read_db $::env(INPUT_DB)
 
-# The view's own clock alone, so that the top adds its drivers and derates
-# once. Each corner is written in a session of its own, so that the view
-# holds that corner's delays alone.
+# The view's clock and derates, with no driver, since the driver's delay
+# would count in every arc. Each corner is written in a session of its own,
+# so that the view holds that corner's delays alone.
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 

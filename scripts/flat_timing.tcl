@@ -84,6 +84,11 @@ if {[llength $bare]} {
 # Constraints of the mode
 # ----------------------------------------------------------------------------
 
+# Settings of the timer in use, from the make include
+if {[info exists ::env(FLAT_TIMER_SETUP)]} {
+  eval $::env(FLAT_TIMER_SETUP)
+}
+
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $sdc
