@@ -11,7 +11,7 @@ endif
 #
 # Joint-input delays are off, as sign-off's timer has none. In narrow mode
 # laypnr took the S1 registers of a switched lane, whose S0 inputs are
-# clamped, for one signal and added 7 to 14 ps to each gate that they share
+# clamped, for one signal and added 5 to 15 ps to each gate that they share
 # (-90.2 against +72.0 ps at SS).
 FLAT_TIMER = env FLAT_TIMER_SETUP='set_joint_inputs 0' taskset -c $(LAYOUT_CORES) laypnr -threads $(THREADS) -exit
 
