@@ -222,13 +222,14 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its RTL to GDS with its ECO stage, a whole sign-off run of
-# the tile and then of the top, one at a time, and the project's own checks.
+# Every level from its RTL to GDS with its ECO stage and the clamp list, a
+# whole sign-off run of the tile and then of the top, one at a time, and the
+# project's own checks.
 # Every part runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
 
-signoff: final
+signoff: final $(CLAMP_BUILT)
 	@passed=0; failed=0; \
 	for level in dec_lane dec_top; do \
 	  echo "=== signoff $$level"; \
