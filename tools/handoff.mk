@@ -89,9 +89,19 @@ $(HANDOFF_DIR)/dec_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(shell echo %
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints written out as plain SDC, with the port budgets'
+# reference resolved on the routed layout. $(1) level, $(2) mode.
+define handoff_sdc
+$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc: $(HANDOFF_$(if $(filter dec_top,$(1)),TOP,LANE)_SIGNOFF)/report.json constraints/$(1)_$(2).sdc \
+  constraints/dec_top_func.sdc flow/handoff/sdc.tcl flow/kit.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	FLOW_DIR=flow INPUT_DB=$(BUILD)/$(1)/6_final.odb MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	  TILE_LIB=$(if $(filter dec_top,$(1)),$(BUILD)/dec_lane/dec_lane_ss.lib) \
+	  $(HANDOFF_TIMER) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,func narrow shift,$(eval $(call handoff_sdc,dec_top,$(mode))))
+$(foreach mode,func shift,$(eval $(call handoff_sdc,dec_lane,$(mode))))
 
 $(HANDOFF_DIR)/dec_top.upf: upf/dec_top.upf
 	@mkdir -p $(@D)
@@ -148,7 +158,7 @@ HANDOFF_CHECK_CORNERS ?= SS FF
 HANDOFF_TOLERANCE_PS  := 4
 
 check_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(FLAT_LIBERTY) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-  CHECK_TABLE=$(HANDOFF_WORK)/check/$(1)_$(2).flat CHECK_SDC=$(HANDOFF_DIR)/sdc/dec_top_$(1).sdc \
+  CHECK_TABLE=$(HANDOFF_WORK)/check/$(1)_$(2).flat CHECK_SDC=constraints/dec_top_$(1).sdc \
   CHECK_TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v CHECK_TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
   CHECK_TOP_SPEF=$(HANDOFF_DIR)/dec_top_$(call lower,$(2)).spef CHECK_TILE_SPEF=$(HANDOFF_DIR)/dec_lane_$(call lower,$(2)).spef \
   CHECK_MODEL=$(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib
