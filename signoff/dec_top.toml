@@ -128,6 +128,7 @@ build   = "sh tests/faults/flat_tile_parasitics.sh"
 command = "make flat-timing KEPT=1 FLAT_MODES=func FLAT_CORNERS=SS THREADS=4"
 says    = "negative slack"
 needs   = ["build/checks_sta/kept/*/layout/final.v", "build/checks_sta/kept/*/parasitics/SS.spef"]
+release = true
 
 [[fault]]
 name    = "ir_top_drop"
@@ -135,6 +136,7 @@ build   = "sh tests/faults/ir_top_drop.sh"
 command = "make ir-combined KEPT=1"
 says    = "FAIL ir: above 3 % on VDD"
 needs   = ["build/checks_sta/kept/*/ir/*.voltage.csv"]
+release = true
 
 # ----------------------------------------------------------------------------
 # Hand-off
