@@ -570,30 +570,55 @@ y (um)  x = 23    x = 73   x = 123   x = 173  x = 223
 
 M8 and M9 carry 1.8 um straps at 11.2 um pitch in the order VDD, VSS, VDD_SW
 and VSS, cut back to the switched region for VDD_SW, and M1 to M7 carry the
-grid below them (run 04).
+grid below them (run 04). Over the switched half the north strip's
+always-on cells cannot reach VDD through the tiles below them, so a 0.48 um
+VDD strap on M8 runs along the strip and joins its M7 straps to the M9 mesh.
 
-The sizes follow from the measured cell areas, at 60% utilization in each tile
-and 52% in the band. The plan estimated 20,000 cells for a tile, but the tile's
-complete function synthesizes to about 4,200 cells and 586 um2, a quarter of
-the estimate, while the band (about 17,200 cells at ``QUEUE_DEPTH`` 16) is
-close to its 18,000. The tile was therefore reshaped so that the outline keeps
-its 3.5 to 1, and the sizes below replace the plan's first estimate (42 x 80 um
-tiles on a die of about 360 x 100 um). They come from the first placement runs
-(runs 01, 02 and 06).
+The sizes were derived from the measured cell areas at 60% utilization in
+each tile and 52% in the band. The plan estimated 20,000 cells for a tile, but
+the tile's complete function synthesizes to about 4,200 cells and 586 um2, a
+quarter of the estimate, while the band (about 17,200 cells at
+``QUEUE_DEPTH`` 16) is close to its 18,000. The tile was therefore reshaped so
+that the outline keeps its 3.5 to 1, and the sizes below replace the plan's
+first estimate (42 x 80 um tiles on a die of about 360 x 100 um). The outline
+was fixed at RTL freeze, when the specification's limits took it as goals on
+die area (at most 1,140 um2 for the tile and 17,400 um2 for the top). The
+floorplan scripts hold these sizes as fixed figures and report the
+utilization that results, so a later netlist changes the utilization and
+never the outline.
 
 The floorplan's sizes are given in the following table.
 
-==============  ========================  ==========================================
-Region          Size (um)                 Derivation
-==============  ========================  ==========================================
-tile die        27.92 x 40.77             638.6 um2 of cells with scan flops at 60%,
-                                          aspect chosen for the top's 3.5 to 1
-channel         3.19                      tile step of 31.104 um, a multiple of the
-                                          site and the M5 pitch
-north strip     1.08 (4 rows)             the window port buffers and ``win_ready``
-band            245.8 x 25.38 (94 rows)   3,239 um2 of band cells at 52%
-die             246.89 x 70.47            3.50 to 1
-==============  ========================  ==========================================
+==============  ==========================  ==========================================
+Region          Size (um)                   Derivation at freeze
+==============  ==========================  ==========================================
+tile die        27.918 x 40.770             core of 497 sites by 147 rows, 638.6 um2
+                                            of cells with scan flops at 60%, aspect
+                                            chosen for the top's 3.5 to 1
+channel         3.19                        tile step of 576 sites (31.104 um), a
+                                            multiple of the site and the M5 pitch
+north strip     245.808 x 1.08 (4 rows)     the window port buffers and ``win_ready``
+                                            at 50%, four rows at least
+band            245.808 x 25.38 (94 rows)   3,239 um2 of band cells and port buffers
+                                            at 52%
+die             246.888 x 70.470            3.50 to 1, 17,398 um2
+==============  ==========================  ==========================================
+
+Utilization is taken at the floorplan, once the scan flip-flops are in, over
+the standard cells of the synthesized netlist (taps and fill aside). The
+tile's cells are counted over its core. The band's cells are every cell of
+the top but the ``win_ready`` registers, with one BUFx2 for each port other
+than the window inputs, counted over the band's rows. These are the cells on
+which the outline was sized, and at the floorplan they depend on the RTL and
+synthesis alone. Port buffers, electrical and timing repair, the clock tree
+and hold repair come later, and what they add depends on slack and on the
+layout tool's settings, so that a figure taken after them would not show
+whether the netlist still fits its outline. The placer adds no cells, so the
+figure also holds after global placement. The floorplan check holds it to
+within one point of 60% in the tile and 52% in the band. The run table also
+gives the placed utilization (after timing repair, before the clock tree)
+and the routed one, each as every standard cell over the same rows, the
+band's cells by their place below the tiles.
 
 14 Clocks
 =========
@@ -657,3 +682,20 @@ The outputs come straight from the output buffer's registers and feed the S0
 logic and the segment sums, so they are given 750 ps of output delay, which
 leaves the tile 361 ps from its clock to each output pin and the band about
 680 ps after setup, uncertainty and derate.
+
+16.1 Timing models
+------------------
+
+The timing models of ``dec_top`` that the hand-off carries are held to flat
+timing of the routed netlists with their parasitics, in every mode at SS and
+FF. Each port is driven with a 20 ps edge, about what the BUFx4 driver gives,
+and loaded with 10 fF. Its setup and hold times and its latest and earliest
+clock-to-output delays are counted from the clock edge at the clock port,
+since that is where the level above times the model.
+
+A model arc may differ from flat timing by at most 4 ps. The level above
+times the block's ports from the models with the 8 ps of hold uncertainty
+that the block's own sign-off uses, and this is the smallest margin at those
+ports. Half of it is allowed for the model's error, so that the other half
+still covers the clock variation that it was set for. The 30 ps of setup
+uncertainty does not bind.

@@ -31,7 +31,7 @@ read_sdc $::env(SDC_FILE)
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 legalize
 
 estimate_parasitics -placement

@@ -50,16 +50,20 @@ if {[dict size $signoff_spefs] == [dict size $scenes]} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   puts "eco: parasitics extracted here"
 }
+read_sdc $::env(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # What needs repair
 # ----------------------------------------------------------------------------
 
 # The block's own edits stand in its eco.tcl. Without them, and with setup,
-# hold, slew and load met, the database goes on unchanged.
+# slew and load met and hold at its final margin, the database goes on
+# unchanged. The detailed route takes a few ps of hold off paths that repair
+# on the global route left at the margin, so hold is repaired again here, to
+# a margin a little under that one, which pads only the paths that fell.
 set own_edits  [file join $::env(FLOW_DIR) $::env(DESIGN) eco.tcl]
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
-set hold_miss  [expr {[sta::worst_slack -min] < $hold_margin / 2.0}]
+set hold_miss  [expr {[sta::worst_slack -min] < $final_hold_margin}]
 set limit_miss [limit_misses]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load misses" [sta::worst_slack -max] [sta::worst_slack -min] $limit_miss]
 
@@ -96,7 +100,7 @@ if {$setup_miss || $hold_miss || $limit_miss || [file exists $own_edits]} {
     repair_timing -setup
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $final_hold_margin
   }
   if {[file exists $own_edits]} {
     source $own_edits
@@ -128,6 +132,7 @@ if {$setup_miss || $hold_miss || $limit_miss || [file exists $own_edits]} {
 
 write_stage $stage
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 report_timing_stage $folder/$stage.timing
 if {[info procs stage_finish] ne ""} {
   stage_finish $stage

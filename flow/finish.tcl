@@ -38,6 +38,7 @@ if {$stage eq "6_final"} {
 # patches.
 write_stage $stage
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 report_timing_stage $folder/$stage.timing
 report_clock_stage $folder/$stage.clock
 report_route_stage $folder/$stage.route

@@ -51,6 +51,10 @@ if {[info exists ::two_corners] && $::two_corners} {
 # The scan flip-flops may be sized.
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Hold repair alone may take the kit's delay cells, which give more delay for
+# their area than a buffer.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 set tap_master TAPCELL_ASAP7_75t_R
 set site_name  asap7sc7p5t
 

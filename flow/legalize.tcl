@@ -33,24 +33,34 @@ proc legalize {} {
   check_placement -verbose
 }
 
-# The functional constraints hold the scan enable by case analysis, which
-# repair passes by, so slew and load are repaired a second time with that
-# hold lifted. That builds the enable's buffer tree and keeps it sharp.
+# The functional constraints hold the scan enable and the test mode at 0 by
+# case analysis, which repair passes by, so slew and load are repaired a
+# second time with that hold lifted. That builds the enable's buffer tree
+# and keeps it sharp, and buffers the test mode's long nets, which sign-off
+# holds to the slew limit like any other.
 proc repair_limits {args} {
   repair_design {*}$args
-  unset_case_analysis [get_ports scan_en]
+  set held [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $held
   repair_design {*}$args
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $held
 }
 
-# Slew and load misses at each scene, the scan enable's tree included.
+# Slew and load misses at each scene, the nets of the test controls included.
 proc limit_misses {} {
-  unset_case_analysis [get_ports scan_en]
+  set held [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $held
   set count 0
   foreach scene [dict keys $::scenes] {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $scene }
     incr count [regexp -all -line {VIOLATED} $text]
   }
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $held
   return $count
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }

@@ -15,8 +15,11 @@ if {[info exists ::env(STAGE_HOOK)]} {
 # Global placement and scan stitching
 # ----------------------------------------------------------------------------
 
+# The placer weights nets by timing but adds and sizes no cells. Its own
+# repair kept 400 buffers in the tile, where no path missed, while the stages
+# below buffer and size only for slew, load and setup.
 if {$stage eq "3_1_global"} {
-  global_placement -timing_driven -density $place_density
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
   source $::env(FLOW_DIR)/scan_stitch.tcl
   source $::env(FLOW_DIR)/$::env(DESIGN)/scan.tcl
   stitch_block_chains
@@ -49,7 +52,7 @@ if {$stage eq "3_2_resized"} {
   foreach inst $held {
     $inst setDoNotTouch 0
   }
-  buffer_ports
+  buffer_ports -buffer_cell $port_buffer
   foreach inst $held {
     $inst setDoNotTouch 1
   }
@@ -72,6 +75,12 @@ if {$stage eq "3_3_detailed"} {
 if {$stage eq "3_4_repaired"} {
   estimate_parasitics -placement
   repair_timing -setup
+
+  # A block with slack to spare gives it back as area down to its recovery
+  # margin, which leaves room for what the tree and the routes take.
+  if {$recover_margin ne ""} {
+    repair_timing -recover_power 100 -setup_margin $recover_margin
+  }
   legalize
 }
 

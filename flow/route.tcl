@@ -24,13 +24,19 @@ if {$stage eq "5_1_grt"} {
   global_route -congestion_report_file $folder/5_1_grt.congestion
   report_route_use $folder/5_1_grt.use first
 
+  # The port budgets count from the registers' mean clock arrival, which the
+  # constraints take from the parasitics at hand when they are read. They are
+  # read again on the routes' parasitics, as after each later extraction, or
+  # hold on the input ports reads up to 6 ps better here than at sign-off.
+  estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+
   # Slew and load are repaired again on the routes, with a margin for what
   # extraction adds to long nets across the band.
-  estimate_parasitics -global_routing
   global_route -start_incremental
   repair_limits -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   legalize
   global_route -end_incremental -congestion_report_file $folder/5_1_grt.congestion
   report_route_use $folder/5_1_grt.use last
@@ -59,6 +65,7 @@ if {$stage eq "5_2_route"} {
 write_stage $stage
 if {$stage eq "5_2_route"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $::env(SDC_FILE)
   report_route_stage $folder/$stage.route
 }
 report_timing_stage $folder/$stage.timing

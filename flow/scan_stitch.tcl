@@ -53,6 +53,30 @@ proc serpentine {insts band_height} {
   return $order
 }
 
+# Serpentine order clock net by clock net, the nets west to east by the mean
+# place of their flip-flops. Each clock gate's flip-flops get a branch of the
+# tree of their own, which may arrive up to 30 ps apart from the next one, so
+# a link between two branches needs hold buffers and one within a branch none.
+proc serpentine_by_clock {insts band_height} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set placed {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [inst_centre $inst] 0]
+    }
+    lappend placed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $placed] {
+    lappend order {*}[serpentine [lindex $entry 1] $band_height]
+  }
+  return $order
+}
+
 # A synchronizer's first stage may sit inside a chain but never at its end,
 # where the chain's output would carry its unsettled value to a port.
 proc end_off_synchronizers {chain} {

@@ -72,7 +72,7 @@ proc chain_next {net} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB[1-4]xp67)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal]} {
               lappend next [$out getNet]
@@ -100,7 +100,7 @@ proc scan_port_after {net} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|AND2|NAND2|OR2|NOR2)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB[1-4]xp67|AND2|NAND2|OR2|NOR2)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal]} {
               lappend next [$out getNet]
@@ -131,6 +131,24 @@ proc trace_chain {port} {
     set net [[$inst findITerm [expr {[is_tile $inst] ? "scan_out" : "QN"}]] getNet]
   }
   return [list $members ""]
+}
+
+# The cell that drives a net, behind the buffers that the layout tool puts
+# on ports and long nets.
+proc driver_behind_buffers {net} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $driver
 }
 
 # The clock port that reaches a flip-flop, through gates and buffers.
@@ -207,17 +225,36 @@ expect {$kept_out == 0} "$kept_out cells in placement blockages"
 # Level targets
 # ----------------------------------------------------------------------------
 
-# The outlines are sized for 60 % in the tile and 52 % in the band, and
-# placement and repair may add up to 12 points.
+# Utilization is read on the floorplan's database of the same build, where
+# the synthesized netlist with its scan flip-flops meets the fixed outline
+# before the layout tool adds or sizes any cell: the tile's cells over its
+# core, and the band's cells with a buffer for each of its ports over the
+# band's rows. The cells come from that DEF's components.
+set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : \
+  [file join [file dirname $::env(CHECK_DEF)] 2_floorplan.def]}]
+set channel [open $floorplan_def]
+set text [read $channel]
+close $channel
+set floorplan_cells [dict create]
+set components [string range $text [string first "\nCOMPONENTS" $text] [string first "\nEND COMPONENTS" $text]]
+foreach {match name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $components] {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell ne "NULL" && [$cell getType] eq "CORE"} {
+    dict set floorplan_cells [string map {\\ {}} $name] [expr {[um [$cell getWidth]] * [um [$cell getHeight]]}]
+  }
+}
+expect {[dict size $floorplan_cells] > 0} "no cells in the floorplan $floorplan_def"
+set utilization_tolerance 1.0
+
 set flops [lmap inst [$block getInsts] { expr {[is_flop $inst] ? $inst : [continue]} }]
 set tiles [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
   [lmap inst [$block getInsts] { expr {[is_tile $inst] ? $inst : [continue]} }]]
 
 if {$design eq "dec_lane"} {
-  set cells [expr {[tcl::mathop::+ 0.0 {*}[lmap inst [$block getInsts] { expr {[is_cell $inst] ? [area $inst] : [continue]} }]]}]
+  set cells [tcl::mathop::+ 0.0 {*}[dict values $floorplan_cells]]
   set utilization [expr {100.0 * $cells / ([um [$core dx]] * [um [$core dy]])}]
   puts [format "utilization %.1f %%" $utilization]
-  expect {$utilization >= 57.0 && $utilization <= 72.0} [format "utilization %.1f %%, not 60 %% with room for repair" $utilization]
+  expect {abs($utilization - 60.0) <= $utilization_tolerance} [format "utilization %.1f %%, not 60 %%" $utilization]
 
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -248,12 +285,29 @@ if {$design eq "dec_top"} {
   puts [format "outline %.1f x %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]
   expect {$aspect >= 3.0 && $aspect <= 4.0} [format "outline %.2f to 1, not about 3.5 to 1" $aspect]
 
-  # Band: the cells below the tiles, over the rows there.
+  # Band: every cell of the floorplan but the north strip's win_ready
+  # registers, and a buffer for each port but the window inputs, over the
+  # rows below the tiles.
   set band_top [[[lindex $tiles 0] getBBox] yMin]
-  set cells 0.0
-  foreach inst [$block getInsts] {
-    if {[is_cell $inst] && [lindex [$inst getLocation] 1] < $band_top} {
-      set cells [expr {$cells + [area $inst]}]
+  set strip_cells {}
+  set band_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match win_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+      continue
+    }
+    incr band_ports
+    if {[string match win_ready* [$bterm getName]]} {
+      lappend strip_cells [driver_behind_buffers [$bterm getNet]]
+    }
+  }
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set cells [expr {$band_ports * [um [$port_buffer getWidth]] * [um [$port_buffer getHeight]]}]
+  set cells [expr {$cells + [tcl::mathop::+ 0.0 {*}[dict values $floorplan_cells]]}]
+  foreach inst $strip_cells {
+    set name [$inst getName]
+    expect {[dict exists $floorplan_cells $name]} "win_ready register $name is not in the floorplan"
+    if {[dict exists $floorplan_cells $name]} {
+      set cells [expr {$cells - [dict get $floorplan_cells $name]}]
     }
   }
   set rows 0.0
@@ -265,7 +319,7 @@ if {$design eq "dec_top"} {
   }
   set utilization [expr {100.0 * $cells / $rows}]
   puts [format "band utilization %.1f %%" $utilization]
-  expect {$utilization >= 49.0 && $utilization <= 64.0} [format "band utilization %.1f %%, not 52 %% with room for repair" $utilization]
+  expect {abs($utilization - 52.0) <= $utilization_tolerance} [format "band utilization %.1f %%, not 52 %%" $utilization]
 
   # Clamps: each output of lanes four to seven on a net with its clamp alone,
   # which stands under the tile within reach of the pin.

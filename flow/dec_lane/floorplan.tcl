@@ -11,22 +11,21 @@ source $::env(FLOW_DIR)/pins.tcl
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the cells with their scan twins at the target utilization, in
-# the shape of the planned tile. The margin leaves room for the edge pins.
+# The outline was fixed at RTL freeze. Its core held the cells of the frozen
+# netlist with their scan twins at 60 %, in the shape that the top's 3.5 to 1
+# asks of a tile, and the margin of two rows leaves room for the edge pins. A
+# later netlist shows as utilization and leaves the outline as it is.
 set site        [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set row_height  [ord::dbu_to_microns [$site getHeight]]
 set site_width  [ord::dbu_to_microns [$site getWidth]]
 set margin      [expr {2 * $row_height}]
-set cell_area   [scan_cell_area {}]
-set core_area   [expr {$cell_area / $utilization}]
-set rows        [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-set sites       [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set cell_area   [scan_cell_area {}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2 with scan, utilization %.1f %%" \
+  $die_width $die_height $core_width $core_height $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -9,11 +9,10 @@ set_thread_count $::env(THREADS)
 # Targets
 # ----------------------------------------------------------------------------
 
-# The plan's 42 x 80 um tile held 20,000 cells. The first synthesis gave 4,204
-# cells and 586 um2, and the top's 3.5 to 1 outline over eight tiles and a
-# band at 52 % then needs a tile of about 27 x 39.5 um.
-set utilization    0.60
-set aspect         [expr {39.5 / 27.0}]
+# The outline, fixed at RTL freeze: a die of 27.918 x 40.770 um around a core
+# of 497 sites by 147 rows (26.838 x 39.690 um).
+set core_sites     497
+set core_rows      147
 set signal_layers  M2-M5
 set clock_layers   M4-M5
 set pin_layer      M5
@@ -22,11 +21,18 @@ set tap_distance   25
 set place_density  0.70
 
 # Clock tree, repair and routing. Hold inside the tile reads 4 to 6 ps worse
-# in flat timing than alone, so its repair keeps 10 ps in hand.
+# in flat timing than alone, so its repair keeps 10 ps in hand, and at least
+# 9.5 ps after the detailed route.
 set clock_skew        20
 set hold_margin       10
+set final_hold_margin 9.5
 set route_adjustment  0.25
 set slew_margin       10
+
+# Ports get the smallest buffer of the regular flavour. Setup slack beyond
+# 80 ps at placement goes back as area, which leaves about 60 ps routed.
+set port_buffer       BUFx2_ASAP7_75t_R
+set recover_margin    80
 
 # ----------------------------------------------------------------------------
 # Design

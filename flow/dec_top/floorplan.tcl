@@ -18,12 +18,19 @@ proc master_area {master} {
 }
 
 # ----------------------------------------------------------------------------
-# Sizes from the netlist
+# Outline
 # ----------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze, from the tile's outline and from the
+# frozen netlist at 52 % in the band and 50 % in the strip. A later netlist
+# shows as utilization and leaves the outline as it is, so a tile of another
+# size stops the floorplan.
 set tile        [[ord::get_db] findMaster dec_lane]
 set tile_width  [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
+if {abs($tile_width - $tile_size_x) > 0.0005 || abs($tile_height - $tile_size_y) > 0.0005} {
+  error [format "floorplan: the tile is %.3f x %.3f um, not the fixed %.3f x %.3f um" $tile_width $tile_height $tile_size_x $tile_size_y]
+}
 set tiles       {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $tile} {
@@ -33,15 +40,21 @@ foreach inst [$block getInsts] {
 set tiles       [lsort $tiles]
 
 # Tile origins step by a multiple of both the site and the M5 pitch, so that
-# every tile's pins lie on the top's tracks. The channels come out at 3 um or
-# a little more.
-set grid_step   [expr {8 * $site_width}]
-set tile_step   [expr {ceil(($tile_width + $channel) / $grid_step) * $grid_step}]
-set core_width  [expr {7 * $tile_step + ceil($tile_width / $grid_step) * $grid_step}]
+# every tile's pins lie on the top's tracks. The channels come out at 3.19 um.
+set tile_step    [expr {$tile_step_sites * $site_width}]
+set core_width   [expr {$core_sites * $site_width}]
+set band_height  [expr {$band_rows * $row_height}]
+set strip_height [expr {$strip_rows * $row_height}]
+set tile_bottom  [expr {$margin + $band_height + $tile_halo}]
+set tile_top     [expr {$tile_bottom + $tile_height}]
+set core_height  [expr {$band_height + 2 * $tile_halo + $tile_height + $strip_height}]
+set die_width    [expr {$core_width + 2 * $margin}]
+set die_height   [expr {$core_height + 2 * $margin}]
+set middle       [expr {$margin + 3 * $tile_step + $tile_width + ($tile_step - $tile_width) / 2}]
 
-# The north strip holds a buffer for each window input and the win_ready
-# registers. The band holds every other cell and the buffers of the other
-# ports.
+# Utilization of the band and the strip. The strip holds a buffer for each
+# window input and the win_ready registers, the band every other cell and a
+# buffer for each other port.
 set buffer      [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set window_bits 0
 set other_bits  0
@@ -64,23 +77,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set strip_area  [expr {($window_bits * [master_area $buffer] + $ready_area) / $strip_utilization}]
-set strip_rows  [expr {max(4, int(ceil($strip_area / $core_width / $row_height)))}]
-
 set scan_keep_out {*ctrl_iso*}
+set strip_cells [expr {$window_bits * [master_area $buffer] + $ready_area}]
 set band_cells  [expr {[scan_cell_area $scan_keep_out] - [llength $tiles] * [master_area $tile] - $ready_area + $other_bits * [master_area $buffer]}]
-set band_rows   [expr {int(ceil($band_cells / $band_utilization / $core_width / $row_height))}]
-
-set band_height  [expr {$band_rows * $row_height}]
-set strip_height [expr {$strip_rows * $row_height}]
-set tile_bottom  [expr {$margin + $band_height + $tile_halo}]
-set tile_top     [expr {$tile_bottom + $tile_height}]
-set core_height  [expr {$band_height + 2 * $tile_halo + $tile_height + $strip_height}]
-set die_width    [expr {$core_width + 2 * $margin}]
-set die_height   [expr {$core_height + 2 * $margin}]
-set middle       [expr {$margin + 3 * $tile_step + $tile_width + ($tile_step - $tile_width) / 2}]
-puts [format "outline: die %.3f x %.3f um (%.2f to 1), band %d rows for %.1f um2, strip %d rows, tiles %.3f x %.3f um at a step of %.3f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $band_rows $band_cells $strip_rows $tile_width $tile_height $tile_step]
+puts [format "outline: die %.3f x %.3f um (%.2f to 1), tiles %.3f x %.3f um at a step of %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $tile_step]
+puts [format "utilization: band %d rows, %.1f um2, %.1f %%; strip %d rows, %.1f um2, %.1f %%" \
+  $band_rows $band_cells [expr {100.0 * $band_cells / ($core_width * $band_height)}] \
+  $strip_rows $strip_cells [expr {100.0 * $strip_cells / ($core_width * $strip_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

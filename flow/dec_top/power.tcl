@@ -32,8 +32,7 @@ set switched_west [expr {$margin + 4 * $tile_step - ($tile_step - $tile_width) /
 # the 1 um spacing of wide metal. VSS returns the current of both domains
 # and gets every second strap. The M8 offset puts the last VSS strap across
 # the north strip's lower edge, where its M7 straps over the switched half
-# meet it, and leaves room above for pdngen's VDD strap in that channel.
-# The M9 offset puts a strap of its own net under every bump pad.
+# meet it. The M9 offset puts a strap of its own net under every bump pad.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -42,6 +41,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 12.5 -offset 1.0   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.0   -pitch 11.2 -offset 2.3   -nets {VDD VSS VDD_SW VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.0   -pitch 11.2 -offset 1.2   -nets {VDD VSS VDD_SW VSS}
+
+# Over the switched half the strip's VDD can reach M8 only within the strip,
+# since the tiles below carry VDD_SW. One VDD strap therefore runs the length
+# of the strip above the last VSS strap, which ends at 68.14 um, and joins
+# the strip's M7 straps to the M9 mesh. pdngen holds its offset and width
+# together within the core, which leaves room for 0.48 um.
+set strip_strap_width  0.48
+set strip_strap_bottom 69.20
+add_pdn_stripe -grid core -layer M8 -width $strip_strap_width -pitch $core_height -number_of_straps 1 -nets {VDD} \
+  -offset [expr {$strip_strap_bottom + $strip_strap_width / 2 - $margin}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -21,21 +21,36 @@ set_thread_count $::env(THREADS)
 # Targets
 # ----------------------------------------------------------------------------
 
-set band_utilization  0.52
-set strip_utilization 0.50
-set channel           3.0
+# The outline, fixed at RTL freeze: a core of 4,552 sites (245.808 um) by
+# 94 band rows, two halos of 1.08 um around the tiles and 4 strip rows
+# (69.390 um), in a die of 246.888 x 70.470 um. Tiles of 27.918 x 40.770 um
+# stand at a step of 576 sites (31.104 um).
+set core_sites        4552
+set band_rows         94
+set strip_rows        4
 set tile_halo         1.08
+set tile_size_x       27.918
+set tile_size_y       40.770
+set tile_step_sites   576
 set signal_layers     M2-M7
 set clock_layers      M6-M7
 set tap_distance      25
 set place_density     0.60
 set clamp_rows        3
 
-# Clock tree, repair and routing
+# Clock tree, repair and routing. The detailed route took up to 3.6 ps of
+# hold off the paths that repair on the global routes had left at 8 ps, so
+# that repair keeps 10 ps in hand, and at least 7.5 ps stay after the route.
 set clock_skew        15
-set hold_margin       8
+set hold_margin       10
+set final_hold_margin 7.5
 set route_adjustment  0.25
 set slew_margin       20
+
+# Ports get the smallest buffer of the regular flavour. The top keeps its
+# setup slack, which the global route takes most of.
+set port_buffer       BUFx2_ASAP7_75t_R
+set recover_margin    {}
 
 # ----------------------------------------------------------------------------
 # Design
