@@ -34,9 +34,11 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_VIEWS) $(FLO
 	$(call keyed,$(call layout_env,$*) NETLIST=$< \
 	  $(LAYOUT_RUN) flow/$*/floorplan.tcl > $(@D)/2_floorplan.log 2>&1)
 
-# Each later stage goes on from the database of the one before.
+# Each later stage goes on from the database of the one before. The top's
+# stages also follow the tile's views, which timing repair reads, so that a
+# tile whose outline stays the same still moves the top on.
 define layout_stage
-$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $(FLOW_COMMON) $$$$(call block_flow,$$$$*) $(4) tools/laypnr_stage.tcl
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $$$$($$$$*_VIEWS) $(FLOW_COMMON) $$$$(call block_flow,$$$$*) $(4) tools/laypnr_stage.tcl
 	$$(call keyed,$$(call layout_env,$$*) INPUT_DB=$$< STAGE=$(1) \
 	  $$(LAYOUT_RUN) $(3) > $$(@D)/$(1).log 2>&1)
 endef
