@@ -56,10 +56,10 @@ File                                      Contents
 The netlists without supply pins and the parasitics are those that the
 sign-off runs timed. The top's netlist with supply pins is written from the
 routed database with ports ``VDD``, ``VDD_SW`` and ``VSS``. ASAP7 has one set
-of extraction rules, so both SPEF files hold the same values. The
-constraints source the sign-off command's procedure for the mean clock arrival
-(``/opt/signoff/sdc.tcl``), which the level above must provide or replace by
-fixed reference pins.
+of extraction rules, so both SPEF files hold the same values. The project's
+constraints set the port budgets against the mean clock arrival of the built
+tree, so the hand-off's SDC files are written out from the routed layout with
+that reference resolved to one register clock pin (``-reference_pin``) at SS.
 
 3 Pins
 ======
@@ -252,9 +252,8 @@ shift   SS      2268   -1.8 (scan_in[7])           +0.4 (scan_iso)       +0.6 (u
 shift   FF      2268   -1.8 (scan_in[7])           +0.1 (scan_iso)       +0.5 (scan_out[3])    -0.3 (scan_out[3])
 ======  ======  =====  ==========================  ====================  ====================  ====================
 
-Differences are in ps. Every model passes. Narrow mode is timed flat in
-OpenSTA, since the layout tool read that mode 162 ps slow in flat timing,
-and the other modes in the layout tool.
+Differences are in ps. Every model passes. The flat side of narrow mode is
+timed in OpenSTA and that of the other modes in the layout tool.
 
 11 Test
 =======

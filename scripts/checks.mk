@@ -28,7 +28,7 @@ TARGET_LANE_DEF ?= $(BUILD)/dec_lane/6_final.def
 TARGET_TOP_DEF  ?= $(BUILD)/dec_top/6_final.def
 TARGET_TILE_LEF ?= $(BUILD)/dec_lane/dec_lane.lef
 
-.PHONY: layout-checks keep-signoff ir-combined check-targets
+.PHONY: layout-checks keep-signoff ir-combined check-targets utilization
 
 layout-checks: keep-signoff flat-timing ir-combined check-targets
 
@@ -104,3 +104,14 @@ check-targets:
 	  grep -hE '^(dec_lane|dec_top|PASS|FAIL) ' $(CHECKS_DIR)/targets_$$level.log; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Utilization by stage
+# ----------------------------------------------------------------------------
+
+# At the floorplan as the floorplan check takes it, then every standard cell
+# after placement repair and after routing, over the same rows, with the
+# routed cells by class.
+utilization: check-floorplan check-floorplan-top $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb
+	@python3 scripts/utilization.py --build $(BUILD) --platform $(PLATFORM_DIR) dec_lane dec_top
+
