@@ -20,8 +20,9 @@ HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/dec_top
 # narrow mode, and scalar constraints.
 HANDOFF_TIMER = taskset -c $(LAYOUT_CORES) laypnr -threads $(THREADS) -exit
 
-# laypnr read narrow mode 162 ps worse than OpenSTA in flat timing
-# (tools/sta.mk), so the model check times narrow mode in sta.
+# With its joint-input term on, laypnr reads narrow mode 162 ps worse than
+# OpenSTA (README.rst, section 4), so the flat side of the model check times
+# narrow mode in sta, where sign-off's own timer agrees.
 HANDOFF_CHECK_TIMER        = $(HANDOFF_TIMER)
 HANDOFF_CHECK_TIMER_narrow = sta -no_init -no_splash -exit
 check_timer                = $(or $(HANDOFF_CHECK_TIMER_$(1)),$(HANDOFF_CHECK_TIMER))
