@@ -3,32 +3,32 @@ dec_lane,bench_cycles,4094
 dec_lane,bench_latency_cycles,7
 dec_lane,bench_narrow_ipc,4
 dec_lane,bench_wide_ipc,8
-dec_lane,cell_area_um2,730.356
+dec_lane,cell_area_um2,697.405
 dec_lane,core_area_um2,1065.2
 dec_lane,die_area_um2,1138.22
 dec_lane,excepted_endpoints,0
 dec_lane,exceptions,2
-dec_lane,hold_slack_ns,0.008862
+dec_lane,hold_slack_ns,0.010216
 dec_lane,period_ns,1.111
-dec_lane,power_mw,2.04385
-dec_lane,setup_slack_ns,0.146933
+dec_lane,power_mw,1.9055
+dec_lane,setup_slack_ns,0.07193
 dec_lane,synth_cells,4204
 dec_lane,timed_endpoints,4668
-dec_lane,wire_length_um,25785.6
+dec_lane,wire_length_um,24942.4
 dec_top,bench_cycles,4094
 dec_top,bench_latency_cycles,7
 dec_top,bench_narrow_ipc,4
 dec_top,bench_wide_ipc,8
-dec_top,cell_area_um2,3956.79
+dec_top,cell_area_um2,3906.07
 dec_top,core_area_um2,17056.6
 dec_top,die_area_um2,17398.2
-dec_top,excepted_endpoints,828
+dec_top,excepted_endpoints,840
 dec_top,exceptions,18
-dec_top,hold_slack_ns,0.007094
+dec_top,hold_slack_ns,0.010273
 dec_top,max_delays_ns,1.111
 dec_top,period_ns,1.111
-dec_top,power_mw,28.9571
-dec_top,setup_slack_ns,0.071986
-dec_top,synth_cells,17944
-dec_top,timed_endpoints,36029
-dec_top,wire_length_um,360495
+dec_top,power_mw,28.1061
+dec_top,setup_slack_ns,0.046329
+dec_top,synth_cells,18497
+dec_top,timed_endpoints,36085
+dec_top,wire_length_um,386440
