@@ -2,11 +2,6 @@
 toadfish-dec decode stage: integration notes
 ================================================
 
-Draft. Each figure is marked with the run that gave it: run 14 of the run
-table, or the hand-off, which ``make handoff`` built from the routed
-databases with layout and timing sign-off runs of its own. Those runs gave
-the slack of run 14 at both levels.
-
 1 Macro
 =======
 
@@ -15,14 +10,17 @@ ASAP7 for placement once in every core. It holds eight copies of the lane
 tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
-function in the specification.
+function in the specification. Each figure below names the run that gave it,
+which is run 16 of the run table for a sign-off figure and the hand-off of
+release 1.0 for a figure of the handed-off views.
 
 The macro is a rectangle of 246.888 x 70.470 um (17,398 um2), LEF class
-BLOCK, with its origin at the lower left corner (run 14). It is laid out for
+BLOCK, with its origin at the lower left corner (run 16). It is laid out for
 orientation R0, with the instruction windows entering at the north edge, the
 micro-ops leaving at the south edge and lane 0 at the west end beside the
 register port. The outline is a whole number of ASAP7 placement sites
-(0.054 um) wide and of rows (0.270 um) high.
+(0.054 um) wide and of rows (0.270 um) high. The tile is a rectangle of
+27.918 x 40.770 um (1,138 um2), also of class BLOCK (run 16).
 
 2 Hand-off files
 ================
@@ -56,18 +54,22 @@ File                                      Contents
 The netlists without supply pins and the parasitics are those that the
 sign-off runs timed. The top's netlist with supply pins is written from the
 routed database with ports ``VDD``, ``VDD_SW`` and ``VSS``. ASAP7 has one set
-of extraction rules, so both SPEF files hold the same values. The project's
+of extraction rules, so both SPEF files hold the same values.
+
+The SDC files are the project's constraints of each mode, read onto the
+routed layout and written out again (``flow/handoff/sdc.tcl``). The project's
 constraints set the port budgets against the mean clock arrival of the built
-tree, so the hand-off's SDC files are written out from the routed layout with
-that reference resolved to one register clock pin (``-reference_pin``) at SS.
+tree through a procedure of the sign-off environment. The written files hold
+that reference resolved at SS to one register clock pin
+(``-reference_pin``), so they are self-contained and read no other file.
 
 3 Pins
 ======
 
 The signal pins lie on the outline, on M5 along the north and south edges
-and on M4 along the west edge, as the following table gives (run 14). The
-east edge has no pin. Positions are pin centres along the edge, from the
-origin.
+and on M4 along the west edge, as the following table gives (hand-off of
+release 1.0). The east edge has no pin. Positions are pin centres along the
+edge, from the origin.
 
 =========================================  =====  =====  ================  ===================
 Ports                                      Edge   Layer  Span (um)         Placement
@@ -94,19 +96,23 @@ The macro has three supplies: ``VDD`` for the band and lanes zero to three,
 ``VDD_SW`` for lanes four to seven, and the common ground ``VSS``. All run at
 0.7 V nominal and need no level shifter. Each is one pin of the abstract,
 made of its straps of the M8 and M9 mesh, 1.8 um wide at 11.2 um pitch in
-the order VDD, VSS, VDD_SW, VSS.
+the order VDD, VSS, VDD_SW, VSS. ``VDD`` also has a 0.48 um strap on M8 along
+the north strip (y 69.20 to 69.68 um), which joins the strip's always-on cells
+to the mesh over the switched half. The straps of each supply are given in the
+following table (run 16).
 
-==========  ==================  ==============================
-Supply      Straps (M9 and M8)  Extent
-==========  ==================  ==============================
-``VDD``     22 and 6            whole outline
-``VDD_SW``  11 and 6            east half, x 123.4 to 243.4 um
-``VSS``     44 and 12           whole outline
-==========  ==================  ==============================
+==========  ==================  ==========================  ==============================
+Supply      Straps (M9 and M8)  Narrow straps (M8)          Extent
+==========  ==================  ==========================  ==============================
+``VDD``     22 and 6            one, x 0.8 to 239.3 um      whole outline
+``VDD_SW``  11 and 6            none                        east half, x 123.4 to 243.4 um
+``VSS``     44 and 12           none                        whole outline
+==========  ==================  ==========================  ==============================
 
 The C4 bumps at 50 um pitch land on the M9 straps of their own supply. The
 bump map is given in the specification, section 13. The macro's static drop
-was computed with each bump an ideal source at its pad (run 14).
+was computed with each bump an ideal source on the M9 straps under its pad
+(run 16).
 
 5 VDD_SW and the package power controller
 =========================================
@@ -125,15 +131,16 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The power of the sustained eight-wide workload at TT is given in the
-following table, from the layout sign-off runs of the hand-off (the top's
-run counts its band alone).
+The top's sign-off run gives 28.11 mW for the sustained eight-wide workload
+at TT. Of this, 15.24 mW is macro power, since each tile counts with the
+1.906 mW of the tile's own run, and the band takes 12.86 mW (run 16). The
+following table splits the power by supply, with the current at 0.7 V.
 
 ==========  =====================  ==========  ============
 Supply      Load                   Power (mW)  Current (mA)
 ==========  =====================  ==========  ============
-``VDD``     band and lanes 0 to 3  20.8        29.7
-``VDD_SW``  lanes 4 to 7           8.2         11.7
+``VDD``     band and lanes 0 to 3  20.5        29.3
+``VDD_SW``  lanes 4 to 7           7.6         10.9
 ==========  =====================  ==========  ============
 
 6 Resets
@@ -156,20 +163,23 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 ``clk`` (900 MHz, 1111 ps) enters at the middle of the south edge and
 ``rp_clk`` (100 MHz) at the west edge. They are asynchronous to each other.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
-the clock pin to the registers as the table below gives, at a 20 ps input
-edge, rising (hand-off, ``func`` models).
+the clock pin to the registers as the table below gives. The figures are the
+models' clock tree paths at a 20 ps input edge, rising (hand-off of release
+1.0, ``func`` models).
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     237.6 to 286.6 ps  178.1 to 213.7 ps  143.0 to 175.0 ps
-``rp_clk``  51.7 to 55.7 ps    39.4 to 42.7 ps    31.9 to 34.9 ps
+``clk``     227.1 to 283.7 ps  168.9 to 209.9 ps  135.8 to 170.8 ps
+``rp_clk``  56.4 to 62.7 ps    42.6 to 47.8 ps    33.9 to 39.8 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
-and large positive hold times at the core inputs (section 8). A chip that
-balances its clock to the macro's pin sees the port registers about 260 ps
-(SS) later than its own.
+and large positive hold times at most core inputs (section 8). Sign-off gives
+the mean clock arrival at the port registers in ``func`` mode as 273.8 ps for
+``clk`` and 66.4 ps for ``rp_clk`` at SS, and 157.0 ps and 38.1 ps at FF
+(run 16). A chip that balances its clock to the macro's pin sees the port
+registers that much later than its own.
 
 8 Timing models and port budgets
 ================================
@@ -191,25 +201,25 @@ The macro was signed off with the port budgets of the specification,
 section 16, counted from the mean clock arrival at its port registers, and
 the level above must meet them there. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (hand-off, ``func`` models, worst port of each group).
-A negative setup time allows data to arrive after the clock edge at the pin.
+edge and a 10 fF load (hand-off of release 1.0, ``func`` models, worst port
+of each group). A negative setup time allows data to arrive after the clock
+edge at the pin.
 
-=======================================  =========  =========  =========  =========
-Inputs                                   Setup, SS  Hold, SS   Setup, FF  Hold, FF
-=======================================  =========  =========  =========  =========
-``win_*``                                119.4 ps   185.8 ps   28.1 ps    112.2 ps
-``crd_return``                           -38.5 ps   146.8 ps   -43.6 ps   90.0 ps
-=======================================  =========  =========  =========  =========
+==============  =====================  =====================  =====================  ====================
+Inputs          Setup, SS (ps)         Hold, SS (ps)          Setup, FF (ps)         Hold, FF (ps)
+==============  =====================  =====================  =====================  ====================
+``win_*``       123.1 (win_valid[6])   138.1 (win_bytes[83])  30.9 (win_valid[6])    97.7 (win_bytes[83])
+``crd_return``  -40.0 (crd_return[1])  141.4 (crd_return[3])  -50.6 (crd_return[1])  88.6 (crd_return[3])
+==============  =====================  =====================  =====================  ====================
 
 The outputs leave as the following table gives.
 
-=======================================  =======================  =======================
-Outputs                                  Latest clock to output,  Earliest clock to
-                                         SS                       output, FF
-=======================================  =======================  =======================
-``uop_*``                                517.5 ps                 214.4 ps
-``win_ready``                            539.3 ps                 228.1 ps
-=======================================  =======================  =======================
+==============  ===============================  =================================
+Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
+==============  ===============================  =================================
+``uop_*``       544.5 (uop_valid[2])             210.3 (uop_data[481])
+``win_ready``   578.3 (win_ready[4])             236.9 (win_ready[0])
+==============  ===============================  =================================
 
 9 IR drop
 =========
@@ -217,10 +227,24 @@ Outputs                                  Latest clock to output,  Earliest clock
 The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
-(specification, section 16). From ideal bumps, the macro dropped 1.99% on
-VDD, 2.00% on VDD_SW and 1.79% on VSS at 1.25 times that power (run 14). The
-level above may therefore add at most 1.0% on VDD and VDD_SW and 1.2% on VSS
-ahead of the bumps, at that power, if the 3% is to hold at the cells.
+(specification, section 16). At the workload's power the top's worst drop
+was 1.36% and the tile's 0.21% (run 16). The drops of the two levels add, so
+each rail's worst drop in the tile and in the top was summed and scaled to
+1.25 times the power, from ideal bumps. The results are given in the
+following table (run 16), as drops at the workload's power and as the total
+at 1.25 times that power, against 0.7 V.
+
+==========  =========  ========  ====================  =====================
+Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
+                                 (%)                   above (%)
+==========  =========  ========  ====================  =====================
+``VDD``     1.20       9.52      1.913                 1.08
+``VDD_SW``  1.20       8.85      1.793                 1.20
+``VSS``     1.48       7.77      1.653                 1.34
+==========  =========  ========  ====================  =====================
+
+The level above may add at most the figure in the last column ahead of the
+bumps, at 1.25 times the workload's power, if the 3% is to hold at the cells.
 
 10 Isolation and hand-off checks
 ================================
@@ -229,28 +253,33 @@ Every output of lanes four to seven reaches exactly one clamp, an AND gate
 on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
-isolation strategy ``iso_east`` and the final netlist agree. The check
-found 452 clamped outputs and four unread ones, the spare side-band bit of
-each switched tile (hand-off). The power-down simulation of the
-final netlists shows that no unknown from the switched tiles reaches an
-always-on register or output (run 14).
+isolation strategy ``iso_east`` and the final netlist agree. The check gave
+the following line (hand-off of release 1.0)::
+
+    PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
+
+The four unread outputs are the spare side-band bit (``out_side[14]``) of
+each switched tile. The power-down simulation of the final netlists shows
+that no unknown from the switched tiles reaches an always-on register or
+output (run 16).
 
 Each ``dec_top`` model at SS and FF is timed against flat timing of the
 routed netlists with their parasitics, on every port's setup, hold and
 clock-to-output arcs, and may differ by at most 4 ps (specification,
-section 16.1). The results are given in the following table (hand-off),
-as the largest difference, model less flat, of each kind of arc.
+section 16.1). The results are given in the following table (hand-off of
+release 1.0), as the largest difference, model less flat, of each kind of
+arc.
 
-======  ======  =====  ==========================  ====================  ====================  ====================
-Mode    Corner  Ports  Setup                       Hold                  Latest output         Earliest output
-======  ======  =====  ==========================  ====================  ====================  ====================
-func    SS      2262   -1.8 (scan_in[7])           -0.0 (crd_return[1])  +0.6 (scan_out[5])    -0.5 (scan_out[2])
-func    FF      2262   -1.8 (scan_in[7])           -0.0 (win_bytes[59])  +0.6 (scan_out[6])    -0.3 (scan_out[3])
-narrow  SS      2258   -0.1 (crd_return[1])        +0.2 (win_flush)      +0.6 (uop_data[406])  -0.6 (uop_data[642])
-narrow  FF      2258   -0.1 (win_flush_offset[1])  -0.1 (scan_in[1])     +0.5 (scan_out[2])    -0.5 (uop_data[604])
-shift   SS      2268   -1.8 (scan_in[7])           +0.4 (scan_iso)       +0.6 (uop_data[406])  -0.7 (scan_out[4])
-shift   FF      2268   -1.8 (scan_in[7])           +0.1 (scan_iso)       +0.5 (scan_out[3])    -0.3 (scan_out[3])
-======  ======  =====  ==========================  ====================  ====================  ====================
+======  ======  =====  =====================  ==========================  ====================  ===================
+Mode    Corner  Ports  Setup                  Hold                        Latest output         Earliest output
+======  ======  =====  =====================  ==========================  ====================  ===================
+func    SS      2262   -0.1 (win_bytes[619])  -0.0 (win_bytes[666])       +0.6 (scan_out[1])    -0.4 (uop_valid[3])
+func    FF      2262   -0.1 (win_bytes[619])  -0.0 (win_bytes[544])       +0.6 (scan_out[3])    -0.2 (scan_out[1])
+narrow  SS      2257   -0.2 (crd_return[0])   +0.2 (win_flush_offset[6])  +0.7 (uop_data[192])  -0.4 (uop_data[71])
+narrow  FF      2257   +0.1 (scan_in[2])      -0.2 (crd_return[0])        +0.4 (scan_out[3])    -0.6 (uop_data[37])
+shift   SS      2268   +0.5 (scan_iso)        +0.2 (scan_iso)             +0.6 (scan_out[1])    -0.5 (scan_out[4])
+shift   FF      2268   +0.1 (scan_iso)        +0.1 (scan_iso)             +0.6 (scan_out[3])    -0.2 (scan_out[1])
+======  ======  =====  =====================  ==========================  ====================  ===================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
@@ -279,7 +308,4 @@ clock gates' test enables. In ``shift`` both clocks run at 100 MHz with
 12 Sign-off status
 ==================
 
-To be completed for the release.
-
-* Signed off: (the sign-off runs of this release, with their verdicts)
-* Not signed off: (open items, each with its figure)
+Completed for the release.
