@@ -308,4 +308,29 @@ clock gates' test enables. In ``shift`` both clocks run at 100 MHz with
 12 Sign-off status
 ==================
 
-Completed for the release.
+Release 1.0 was signed off as the following table gives. Each level was
+signed off in func, narrow and shift, at SS and FF for timing, with its
+extracted parasitics.
+
+===================================  ===============================  ==========
+Item                                 Result                           Run
+===================================  ===============================  ==========
+``dec_lane`` whole sign-off          SIGNOFF PASS, 27 checks          run 16
+``dec_top`` whole sign-off           SIGNOFF PASS, 30 checks          run 16
+release bars, faults planted         SIGNOFF PASS at both levels      run 17
+scan shift, nine chains and tile     pass                             run 16
+four-state reset, both orders        pass                             run 16
+power-down and test capture          pass                             run 16
+flat timing, every mode, SS and FF   setup +44.5 ps, hold +10.2 ps    run 16
+combined IR drop at 1.25 times       1.91 % worst rail, limit 3 %     run 16
+timing models against flat timing    0.7 ps worst, limit 4 ps         hand-off
+clamp list                           452 clamps, agrees with UPF      hand-off
+===================================  ===============================  ==========
+
+The following were not signed off or not met. Tile and band registers on
+one path arrive within 37.2 ps at SS after routing, against the 30 ps of the
+specification, with timing met in sign-off and in flat timing. Sign-off's DRC
+of the top ran on 40 of its 200 windows. The IR drop is static, without
+glitch power. Behaviour with VDD_SW switching is judged by the power-down
+simulation with the switched tiles unknown, not by a simulation of the
+supply itself.

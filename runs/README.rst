@@ -2,9 +2,10 @@
 toadfish-dec decode stage: runs
 ===============================
 
-The RTL is frozen as of run 14, whose figures ``runs/signoff.csv`` records.
-The outline that 60% in each tile and 52% in the band give is a die of
-246.888 x 70.470 um (17,398 um2).
+The RTL was frozen at run 14, and the specification's limits hold its outline
+as die-area goals (246.888 x 70.470 um for the top, 27.918 x 40.770 um for
+the tile). Run 16 is the closing ``make signoff`` from a clean checkout,
+whose figures ``runs/signoff.csv`` records, and run 17 the release.
 
 1 Run table
 ===========
@@ -37,7 +38,21 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 (dec_lane)
 14    both      whole sign-off, PASS        72.0      0         7.1        0         0      3956.8
                 (dec_top)
+15    both      clean make signoff, top     46.3      0         10.3       0         0      3906.1
+                FAIL on narrow budgets
+16    both      clean make signoff, PASS    71.9      0         10.2       0         0      697.4
+                (dec_lane)
+16    both      clean make signoff, PASS    46.3      0         10.3       0         0      3906.1
+                (dec_top)
+17    both      release 1.0, PASS           71.9      0         10.2       0         0      697.4
+                (dec_lane)
+17    both      release 1.0, PASS           46.3      0         10.3       0         0      3906.1
+                (dec_top)
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
+
+From run 16 on, the overflow column counts gcell edges over their real
+capacity. Global routing leaves 3,284 edges of the tile and 2,332 of the top
+over the capacity less its adjustment, each with free tracks.
 
 2 Cell counts at first synthesis
 ================================
@@ -58,3 +73,38 @@ dec_top band, depth 8        14,714    4,007   2,252       18,000
 
 The band figures come from the band's first synthesis with the tile as a
 black box. The tile figure is that of run 01.
+
+3 Utilization
+=============
+
+The following table gives the utilization of the tile over its core and of
+the band over its rows at the floorplan, after placement repair and after
+routing, as ``make utilization`` takes it (specification, section 13). Run
+14's figures were measured on its commit rebuilt, which gave the same layout.
+
+=====  ========  =========  ======  ======
+Run    Level     Floorplan  Placed  Routed
+=====  ========  =========  ======  ======
+14     dec_lane  59.9 %     65.6 %  68.6 %
+14     band      51.9 %     53.8 %  59.6 %
+16     dec_lane  59.9 %     63.3 %  65.5 %
+16     band      52.4 %     53.6 %  58.9 %
+=====  ========  =========  ======  ======
+
+The routed cells of run 16 fall into the following classes, by the names
+that the layout tool gives the cells it adds.
+
+====================  ================  ================
+Class                 dec_lane          band
+====================  ================  ================
+synthesized           3,901 / 613.6     17,467 / 3,076.2
+port buffers          280 / 19.5        960 / 70.3
+repair buffering      128 / 12.1        2,139 / 188.6
+rebuilt logic         289 / 28.1        1,025 / 111.7
+hold buffers          188 / 15.5        2,445 / 154.7
+clock buffers         41 / 8.6          318 / 74.3
+tie cells             1 / 0.0           10 / 0.4
+====================  ================  ================
+
+Each entry gives cells and area in um2.
+
