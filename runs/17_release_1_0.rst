@@ -90,7 +90,21 @@ manifest script now names the layout as the SDC files' source. The
 hand-off is built again from the same databases at the tagged commit, so
 that it carries the run table with this record.
 
-5 Open
+5 Hand-off at the tag
+=====================
+
+``make handoff`` ran again in the same checkout at commit 5667359, from the
+same databases and the release run's outputs, in 5 min 36 s. The model and
+clamp checks gave the same lines as in section 4, and the manifest named 35
+files at that commit, each view with the digest of the first build. Only the
+SPEF files' digests differ, by their date line, and the run table and the SDC
+files' source::
+
+    # toadfish-dec hand-off, commit 5667359d9412e5133781a3f6a1ce684dcd30b8a0
+    sdc/dec_top_func.sdc    dec_top   func    SS      0bfa32adda954b94  layout build/dec_top/6_final.odb 24b1fdf06370
+    runs.rst                both      all     none    96fd594be5da34c9  committed
+
+6 Open
 ======
 
 Tile and band registers on one path arrive within 37.2 ps at SS after
