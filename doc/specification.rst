@@ -631,6 +631,17 @@ registers on one path arrive within 30 ps. ``rp_clk`` clocks only the register
 port at the band's west end. Clock gates are ``dec_clock_gate`` wrappers of the
 ICG cell, with ``scan_en`` on the test enable.
 
+As built (run 16), the tree of ``clk`` has 340 buffers, and the registers of
+the top see the clock at a mean of 274 ps at SS and 157 ps at FF. The tiles'
+views carry 138.2 ps of insertion at SS and 81.8 ps at FF behind their clock
+pins. After the clock tree, tile and band registers on one path arrive within
+14.9 ps at SS. After routing the figure is 37.2 ps at SS and 22.5 ps at FF,
+which misses the 30 ps above. The nets from the tree to the band's clock
+gates are 150 to 265 um long and route about 1.3 times their half-perimeter,
+so that only the band's registers come later than the tree builder
+estimated. Setup and hold are met with this spread, in sign-off and in flat
+timing across both levels.
+
 15 Test
 =======
 

@@ -180,6 +180,23 @@ Each finding's fix and the run or test that shows it is listed below.
 8. The stack run holds nine directed cases of add and sub of RSP that reach
    zero, with and without an RSP read after them, and fails with fewer.
 
+The views were measured against flat timing in OpenSTA on run 14's layout,
+with the same netlists, parasitics and constraints, on the worst path
+through each tile pin. The following table gives the view's slack less the
+flat one, in ps, where a positive figure means the view is optimistic.
+
+=========================  ============  ============  ============  ============
+Paths                      SS setup      SS hold       FF setup      FF hold
+=========================  ============  ============  ============  ============
+tile to band, 896 pins     -6.5 to -1.8  +1.2 to +5.5  -2.7 to -0.9  +0.5 to +2.5
+band to tile, old views    +5.8 to 24.6  +7.5 to 21.8  +3.6 to 13.1  +4.5 to 11.1
+band to tile, new views    -4.3 to -0.4  -5.2 to +2.9  -1.5 to 0.0   -2.5 to +1.3
+=========================  ============  ============  ============  ============
+
+The remaining hold optimism on tile-to-band paths comes from the early
+clock-to-output arcs, which take no derate. Flat timing covers those paths and
+passes.
+
 7 Misses and limits of this run
 ===============================
 
