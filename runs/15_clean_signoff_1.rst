@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 15: make signoff from a clean checkout, narrow budgets
-=========================================================
+==========================================================
 
 1 Run
 =====

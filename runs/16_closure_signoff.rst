@@ -105,8 +105,8 @@ top setup at SS, hold at FF (ps)           +72.0, +7.1            +46.3, +10.3
 flat timing, worst setup, worst hold (ps)  +71.3, +5.7            +44.5, +10.2
 tile cells synthesized, area routed (um2)  4,204, 730.4           4,204, 697.4
 top cells synthesized, area routed (um2)   17,944, 3,956.8        18,497, 3,906.1
-tile utilization (floorplan/placed/routed) 59.9 / 65.6 / 68.6 %   59.9 / 63.3 / 65.5 %
-band utilization (floorplan/placed/routed) 51.9 / 53.8 / 59.6 %   52.4 / 53.6 / 58.9 %
+tile utilization by stage                  59.9 / 65.6 / 68.6 %   59.9 / 63.3 / 65.5 %
+band utilization by stage                  51.9 / 53.8 / 59.6 %   52.4 / 53.6 / 58.9 %
 tile hold buffers, band hold buffers       341, 2,800             188, 2,445
 tile and band clock arrival, one path      30.3 ps SS, 24.1 FF    37.2 ps SS, 22.5 FF
 IR at 1.25 times (VDD, VDD_SW, VSS)        1.99, 2.00, 1.79 %     1.91, 1.79, 1.65 %
