@@ -207,7 +207,12 @@ the band to its clock gates route 1.24 to 1.33 times their half-perimeter and
 gain 29 to 60 % of capacitance over the placement estimate, and only the
 band's registers sit behind them. Run 14's layout already stood at 30.3 ps.
 Pricing M6 and M7 30 % higher while the tree is built gave 33.9 ps on this
-layout, so it was not adopted. Timing is met with this spread in sign-off and
+layout, so it was not adopted. A BUFx4 on each tile's clock pin after the
+tree moved the tiles' registers 33 ps later at SS and gave 33.7 ps, with the
+band's registers alone spread over 27.5 ps after routing, so a delay on the
+tile pins leaves little margin at best. A lasting remedy shortens the band's
+gated clock nets, for example by splitting the stack engine's S0 and S1
+clock gates, which is an RTL change and was not made. Timing is met with this spread in sign-off and
 in flat timing. The top's hold repair after routing pads about 1,000
 endpoints whenever it triggers (968 in this run), which keeps the band at
 58.9 % routed.
