@@ -47,12 +47,29 @@ of 20, with 101 surviving.
 3 Own checks
 ============
 
-The project's own checks ran in run 16 on the same layouts and passed: scan
-shift through the tile's chain of 719 and the top's nine chains, the
-four-state reset in both release orders, power-down, test capture, flat
-timing (setup +44.5 ps, hold +10.2 ps at worst), combined IR drop (VDD
-1.913 %, VDD_SW 1.793 %, VSS 1.653 % at 1.25 times) and the SLVT share (tile
-0.7 %, top 18.7 %). Run 16's record gives their lines.
+The project's own checks ran in run 16, within its ``make signoff``, on the
+same layouts, and gave the following lines::
+
+    SCAN PASS: tile chain of 719 flip-flops
+    SCAN PASS: 9 chains in 2232 cycles
+    RESET PASS: core_first, no control output unknown and every register at its reset value
+    RESET PASS: port_first, no control output unknown and every register at its reset value
+    POWER-DOWN PASS: no unknown reached an always-on flip-flop or output
+    CAPTURE PASS: the always-on chains unload no unknown
+    PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each,
+      holding 0 with iso_enable high, and 4 unread
+    func    SS   setup 44.5   hold 26.6   PASS
+    func    FF   setup 243.6  hold 10.2   PASS
+    narrow  SS   setup 46.3   hold 26.6   PASS
+    narrow  FF   setup 279.4  hold 10.2   PASS
+    shift   SS   setup 57.7   hold 26.6   PASS
+    shift   FF   setup 521.5  hold 10.2   PASS
+    PASS ir: every rail within 3 %   (VDD 1.913, VDD_SW 1.793, VSS 1.653 % at 1.25 times)
+    PASS dec_lane: SLVT is 0.7 % of 4827 cells, at most 25 %
+    PASS dec_top: SLVT is 18.7 % of 26331 cells, at most 25 %
+
+The flat timing lines are shortened here to the worst setup and hold slack
+in ps. Each check's fault was planted by the release run (section 2).
 
 4 Hand-off
 ==========
