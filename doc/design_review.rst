@@ -201,3 +201,61 @@ REX prefix selects SPL to DIL, lengths over 15 bytes, the raw ModRM and SIB
 tests, the ``reg`` field of group opcodes, the flush cycle and offset, a
 request held through a register port reset, the cycle in which ``win_ready``
 follows ``CTRL``, and the size of a narrow-mode row.
+
+4 Review of the signed-off layout
+=================================
+
+The layout that first passed sign-off at both levels (run 14) was reviewed
+against the requirements, the specification and its own run records. The
+findings are listed in the following table, each with its fix and the run or
+test that shows it; run 16's record gives the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - LR-1
+     - high
+     - Flat timing of narrow mode in the layout tool read -90.2 ps at SS where OpenSTA read +72.0 ps on the same path, and the tile's timing views read band-to-tile setup and hold up to 24.6 ps better than flat timing.
+     - The layout tool's joint-input term, which timed 19 gates fed by clamp-constant S1 bits as switching together, is off in every timing run (tools README, section 4). The view constraints carry the tile's derates.
+     - Run 16: flat timing in every mode at SS and FF, and the view-against-flat table of its section 6
+   * - LR-2
+     - medium
+     - The tile grew from 60 % utilization at sizing to 68.7 % routed, and the band from 52 % to 58.5 %, with no statement of where utilization is taken or a check that holds it.
+     - Utilization is taken at the floorplan over the synthesized netlist with scan flops (specification, section 13), the outlines are fixed sizes, placement adds no cells, port buffers are the smallest, hold repair may use delay cells, the tile recovers area to 80 ps of slack, and the chains are stitched clock gate by clock gate.
+     - ``make check-floorplan``, ``make check-floorplan-top`` and the fault ``floorplan_outline``; run 16's utilization table
+   * - LR-3
+     - medium
+     - Tile mutants 9 and 108 and top mutant 101 survived the benches.
+     - The tile's own bench drives hold and take apart. Top mutant 101 changes no port in any cycle, and a bench check on the gate enable would reach inside the design.
+     - Tile bench ``dec_lane_tb`` in sign-off's mutants check (30 of 30 and 20 of 20); mutant 101 stays a listed survivor
+   * - LR-4
+     - medium
+     - The project's own checks had demonstration targets in place of faults that sign-off plants, so their failure on a bad input was not shown in sign-off.
+     - Every own check has a ``[[fault]]`` in its level's configuration; the demonstration targets are gone.
+     - Sign-off's faults check: seven faults at the levels and three at a release (runs 16 and 17)
+   * - LR-5
+     - high
+     - The interface required ``rst_n`` to be released after ``rp_rst_n`` had acted; released the other way, a register port request could be lost.
+     - The register port's core side is held in reset by ``rp_rst_n`` through its own synchronizer into ``clk``, so the resets may be released in either order (change after RTL freeze).
+     - ``make check-reset`` in both orders; bench runs ``core_reset`` and ``rp_reset``; the crossing's entry in the top's configuration
+   * - LR-6
+     - low
+     - The north strip's always-on cells over the switched half reached VDD only through a narrow channel strap.
+     - A 0.48 um VDD strap on M8 joins them to the mesh.
+     - Run 16: combined IR drop, the strip's worst drop 7.33 mV at workload power
+   * - LR-7
+     - low
+     - A run record named the layout tool's own options where the project speaks of the placer.
+     - The record speaks of the placer, and the option names stand in the tools README.
+     - Review of the run records of run 6 and the tools README
+   * - LR-8
+     - low
+     - No bench case reached an RSP of zero by add or sub.
+     - The stack run holds nine directed cases of add and sub of RSP that reach zero, with and without an RSP read after them.
+     - Bench run ``stack``, which fails with fewer cases

@@ -7,7 +7,8 @@ Run 15: make signoff from a clean checkout, narrow budgets
 
 ``make signoff THREADS=8 SIGNOFF_CORES=10`` ran once on commit 832dbe7, in a
 fresh clone with an empty ``build``, and took 20 min 36 s. It carried the
-findings of issue 7 up to that commit: the register port's reset, the fixed
+fixes for the findings of the review of the signed-off layout (design review,
+section 4) up to that commit: the register port's reset, the fixed
 outline, the new utilization basis, the north strip's VDD strap, the view
 derates and flat timing in one timer. The tile passed and the top failed one
 check::

@@ -120,10 +120,12 @@ synchronizer, whose two flops and reset gates changed the band's synthesis.
 The tile's setup slack went into area recovery. The top's SLVT share rose
 from 9.8 to 18.7 %, within the bound of 25 %.
 
-6 Findings of issue 7
-=====================
+6 Findings of the review of the signed-off layout
+=================================================
 
-Each finding's fix and the run or test that shows it is listed below.
+Each finding's fix and the run or test that shows it is listed below, in the
+order of rows LR-1 to LR-8 of the design review (section 4, Review of the
+signed-off layout), which gives them in the table's form.
 
 1. Narrow-mode flat timing. The layout tool's joint-input term, on by
    default, timed 19 gates whose inputs all come from lane 4's S1 bits as
