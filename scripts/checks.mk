@@ -28,9 +28,9 @@ TARGET_LANE_DEF ?= $(BUILD)/dec_lane/6_final.def
 TARGET_TOP_DEF  ?= $(BUILD)/dec_top/6_final.def
 TARGET_TILE_LEF ?= $(BUILD)/dec_lane/dec_lane.lef
 
-.PHONY: layout-checks keep-signoff ir-combined check-targets utilization
+.PHONY: layout-checks keep-signoff ir-combined check-targets utilization check-arrival check-views
 
-layout-checks: keep-signoff flat-timing ir-combined check-targets
+layout-checks: keep-signoff flat-timing check-arrival check-views ir-combined check-targets
 
 # ----------------------------------------------------------------------------
 # Kept copies of the sign-off outputs
@@ -73,6 +73,58 @@ $(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY=$(FLAT_LIBERTY) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_PARASITICS)/$(2).spef
+
+# ----------------------------------------------------------------------------
+# Clock arrival of tile and band registers on one path
+# ----------------------------------------------------------------------------
+
+# The specification's 30 ps (section 14, Clocks), after routing at SS and FF,
+# in func over every tile and in narrow over lanes zero to three, from both
+# levels' sign-off netlists and parasitics timed flat. The timer is the flat
+# timing's (FLAT_TIMER).
+ARRIVAL_MODES   ?= func narrow
+ARRIVAL_CORNERS ?= SS FF
+
+check-arrival: $(FLAT_VIEWS)
+	@rm -rf $(CHECKS_DIR)/arrival && mkdir -p $(CHECKS_DIR)/arrival
+	@status=0; \
+	for mode in $(ARRIVAL_MODES); do for corner in $(ARRIVAL_CORNERS); do \
+	  run=$(CHECKS_DIR)/arrival/$${mode}_$$corner; \
+	  $(call flat_env,$$mode,$$corner) FLAT_PREFIX=$$run $(FLAT_TIMER) scripts/clock_arrival.tcl > $$run.log 2>&1 || status=1; \
+	  grep -qE "^PASS $$mode $$corner:" $$run.log || status=1; \
+	  grep -E "^(PASS|FAIL) " $$run.log | tail -1 | grep . || echo "FAIL $$mode $$corner: no result, see $$run.log"; \
+	done; done; \
+	cat $(CHECKS_DIR)/arrival/*.txt > $(CHECKS_DIR)/arrival.txt 2>/dev/null; \
+	if [ $$status = 0 ]; then echo "ARRIVAL PASS: every tile and its band registers within 30 ps"; \
+	else echo "ARRIVAL FAIL: see $(CHECKS_DIR)/arrival"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Tile views against flat timing
+# ----------------------------------------------------------------------------
+
+# Hold through each tile pin in func at SS and FF, once with the tiles as the
+# timing views that the top's sign-off reads and once flat, on the same
+# netlists, parasitics and constraints. Tile-to-band and port-to-tile hold
+# must be no more optimistic by the views than flat.
+VIEW_CORNERS ?= SS FF
+
+check-views: $(FLAT_VIEWS)
+	@rm -rf $(CHECKS_DIR)/views && mkdir -p $(CHECKS_DIR)/views
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  run=$(CHECKS_DIR)/views/func_$$corner; \
+	  view=$(BUILD)/dec_lane/dec_lane_$$(echo $$corner | tr A-Z a-z).lib; \
+	  $(call flat_env,func,$$corner) FLAT_PREFIX=$$run.view FLAT_TILE_VIEW=$$view $(FLAT_TIMER) scripts/view_paths.tcl > $$run.view.log 2>&1 || \
+	    { echo "FAIL func $$corner: the view run failed, see $$run.view.log"; status=1; continue; }; \
+	  $(call flat_env,func,$$corner) FLAT_PREFIX=$$run.flat $(FLAT_TIMER) scripts/view_paths.tcl > $$run.flat.log 2>&1 || \
+	    { echo "FAIL func $$corner: the flat run failed, see $$run.flat.log"; status=1; continue; }; \
+	  python3 scripts/view_compare.py --label "func $$corner" $$run.view.tsv $$run.flat.tsv > $$run.txt 2>&1 || status=1; \
+	  cat $$run.txt; \
+	done; \
+	if [ $$status = 0 ]; then echo "VIEWS PASS: no view optimistic on tile-to-band or port-to-tile hold"; \
+	else echo "VIEWS FAIL: see $(CHECKS_DIR)/views"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Combined IR drop
