@@ -213,12 +213,12 @@ proc view_insertion {file} {
 
 # The registers that a path from the tiles' outputs or to their inputs
 # reaches through logic alone.
-proc tile_path_registers {} {
+proc tile_path_registers {{only {}}} {
   set block [ord::get_db_block]
   set forward {}
   set backward {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
+    if {[[$inst getMaster] getType] ne "BLOCK" || ([llength $only] && $inst ni $only)} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -281,6 +281,10 @@ proc report_clock_columns {file} {
     lappend edges [[$tile getBBox] xMin]
   }
   set related [tile_path_registers]
+  set related_by_tile [dict create]
+  foreach tile $tiles {
+    dict set related_by_tile $tile [tile_path_registers [list $tile]]
+  }
   set channel [open $file w]
   foreach scene [dict keys $::scenes] {
     set insertion [view_insertion [dict get $::tile_views $scene]]
@@ -321,6 +325,23 @@ proc report_clock_columns {file} {
       if {$time ne ""} {
         lappend shared $time
       }
+    }
+    # Each tile against the band registers that share a path with it
+    foreach tile $tiles time $tile_times {
+      set own {}
+      foreach inst [dict get $related_by_tile $tile] {
+        set value [clock_arrival [get_pins [$inst getName]/CLK] $scene]
+        if {$value ne ""} {
+          lappend own $value
+        }
+      }
+      if {![llength $own]} {
+        continue
+      }
+      set low  [tcl::mathfunc::min {*}$own $time]
+      set high [tcl::mathfunc::max {*}$own $time]
+      puts $channel [format "tile %s: %d band registers %.1f to %.1f, tile %.1f, within %.1f ps" [$tile getName] [llength $own] \
+        [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $time [expr {$high - $low}]]
     }
     set low  [tcl::mathfunc::min {*}$shared {*}$tile_times]
     set high [tcl::mathfunc::max {*}$shared {*}$tile_times]
