@@ -82,7 +82,7 @@ include tools/handoff.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff all synth floorplan place views final eco dec_lane dec_top images pictures readme-image check-floorplan equivalence early early-top early-top-synth ci ci-function clean
+.PHONY: signoff all synth floorplan place views final eco dec_lane dec_top images pictures readme-image check-floorplan equivalence equivalence-final early early-top early-top-synth ci ci-function clean
 
 all: final
 
@@ -175,6 +175,9 @@ check-floorplan-top: $(BUILD)/dec_top/3_4_repaired.odb
 	@grep -E 'checked' $(BUILD)/dec_top/check_floorplan.log
 
 equivalence: $(BUILD)/dec_lane/eq/equivalent
+
+# The final netlists of both levels against the RTL
+equivalence-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eq_final/equivalent)
 
 # Sign-off's early checks of the constraints on each level's placed DEF.
 early: $(BUILD)/dec_lane/3_1_global.odb

@@ -87,30 +87,41 @@ EQ_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach kind,INVBUF_$(flavour)_SS_nld
   SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
   OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)))
 
-$(BUILD)/%/eq/equivalent: $(BUILD)/%/3_1_global.odb $(BUILD)/%/1_synth.v $$($$*_RTL)
-	@echo $@
-	@rm -rf $(@D) && mkdir -p $(@D)/in
-	@$(SYNTHESIS) ref --top $* $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$($*_BOXES)) \
-	  --remove-port scan_out --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $($*_RTL) > $(@D)/ref.log 2>&1
-	@FLOW_DIR=flow INPUT_DB=$< NETLIST_OUT=$(@D)/in/placed.v $(LAYOUT) tools/write_netlist.tcl > $(@D)/netlist.log 2>&1
+define equivalence_rule
+$(BUILD)/%/$(1)/equivalent: $(BUILD)/%/$(2).odb $(BUILD)/%/1_synth.v $$$$($$$$*_RTL)
+	@echo $$@
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@$$(SYNTHESIS) ref --top $$* $$(addprefix --lib ,$$(EQ_LIBS)) $$(addprefix --blackbox ,$$($$*_BOXES)) \
+	  --remove-port scan_out --findings $$(@D)/in/ref.found -o $$(@D)/in/ref.v $$($$*_RTL) > $$(@D)/ref.log 2>&1
+	@FLOW_DIR=flow INPUT_DB=$$< NETLIST_OUT=$$(@D)/in/placed.v $$(LAYOUT) tools/write_netlist.tcl > $$(@D)/netlist.log 2>&1
 	@perl -0pe 's/\n\s*output (\[[0-9:]+\] )?scan_out;//; s/\n\s*assign scan_out(\[[0-9]+\])? = [^;]*;//g; \
-	  s/,(\s*)scan_out(\s*)\)/$$1$$2)/; s/(\(|,)(\s*)scan_out,/$$1$$2/' $(@D)/in/placed.v > $(@D)/in/net.v
-	@cp -r $(BUILD)/$*/1_synth_stages $(@D)/in/stages
+	  s/,(\s*)scan_out(\s*)\)/$$$$1$$$$2)/; s/(\(|,)(\s*)scan_out,/$$$$1$$$$2/; \
+	  s/\.(\w+)\(scan_out(\[[0-9]+\])?\)/.$$$$1()/g' $$(@D)/in/placed.v > $$(@D)/in/net.v
+	@cp -r $$(BUILD)/$$*/1_synth_stages $$(@D)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$*'"; \
-	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "verilog_design1_top: '$$*'"; \
+	  echo "verilog_design2_top: '$$*'"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(EQ_LIBS),'$$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $$(@D)/in/ref.found; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$($*_CLOCKS),'$(clock)'))]"; \
-	  $(if $(word 2,$($*_CLOCKS)),echo "control_rule: off";) \
+	  echo "clock: [$$(subst $$(space),$$(comma) ,$$(foreach clock,$$($$*_CLOCKS),'$$(clock)'))]"; \
+	  $$(if $$(word 2,$$($$*_CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 900"; } > $(@D)/job.yaml
-	@cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
-	@grep -m1 'Verdict' $(@D)/eqcheck.log
-	@touch $@
+	  echo "threads: $$(THREADS)"; \
+	  $$(if $(3),echo "$(3)";) \
+	  echo "budget_wall_s: 900"; } > $$(@D)/job.yaml
+	@cd "$$$$(realpath $$(@D))" && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $$(@D)/eqcheck.log
+	@touch $$@
+endef
+
+# The netlist after global placement (scan stitched), and the final one,
+# whose clock gates the clock stage may have cloned by column: a register's
+# gate may then be a copy of the golden's (cloned_gates, which the verdict
+# line names).
+$(eval $(call equivalence_rule,eq,3_1_global))
+$(eval $(call equivalence_rule,eq_final,6_final,cloned_gates: allow))

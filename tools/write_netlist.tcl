@@ -4,4 +4,4 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 read_db $::env(INPUT_DB)
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST_OUT)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)
