@@ -11,8 +11,9 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 
-# The routed block's own wires and clock tree go into the view.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The routed block's own wires and clock tree go into the view, from the
+# parasitics that flow/extract.tcl wrote for all corners.
+read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
