@@ -69,11 +69,19 @@ $(BUILD)/%/3_1_global.checked: $(BUILD)/%/3_1_global.odb flow/checks.tcl
 # Tile views for the top
 # ----------------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own, from the routed tile.
-$(TILE_VIEWS) &: $(BUILD)/dec_lane/6_final.odb constraints/dec_lane_view.sdc flow/views.tcl flow/kit.tcl
-	$(call keyed,for corner in SS TT FF; do \
+# Each corner's view is written in a session of its own, from the routed tile,
+# on parasitics that OpenROAD's extractor writes from the tile's DEF, as
+# sign-off's does (flow/extract.tcl).
+EXTRACTOR := openroad -no_splash -no_init -threads 1 -exit
+
+$(TILE_VIEWS) &: $(BUILD)/dec_lane/6_final.odb constraints/dec_lane_view.sdc flow/views.tcl flow/extract.tcl flow/view_guard.py flow/kit.tcl
+	$(call keyed,EXTRACT_DEF=$(BUILD)/dec_lane/6_final.def EXTRACT_SPEF=$(BUILD)/dec_lane/6_final.spef \
+	  $(EXTRACTOR) flow/extract.tcl > $(BUILD)/dec_lane/extract.log 2>&1 && \
+	for corner in SS TT FF; do \
 	  FLOW_DIR=flow DESIGN=dec_lane BLOCK_DIR=$(BUILD)/dec_lane INPUT_DB=$< VIEW_SDC=constraints/dec_lane_view.sdc KIT_CORNER=$$corner \
+	    VIEW_SPEF=$(BUILD)/dec_lane/6_final.spef \
 	    $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/dec_lane/views_$$corner.log 2>&1 || exit 1; \
+	  python3 flow/view_guard.py $(BUILD)/dec_lane/dec_lane_$$(echo $$corner | tr A-Z a-z).lib >> $(BUILD)/dec_lane/views_$$corner.log || exit 1; \
 	done)
 
 # ----------------------------------------------------------------------------
