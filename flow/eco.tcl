@@ -56,16 +56,20 @@ read_sdc $::env(SDC_FILE)
 # What needs repair
 # ----------------------------------------------------------------------------
 
-# The block's own edits stand in its eco.tcl. Without them, and with setup,
-# slew and load met and hold at its final margin, the database goes on
-# unchanged. The detailed route takes a few ps of hold off paths that repair
-# on the global route left at the margin, so hold is repaired again here, to
-# a margin a little under that one, which pads only the paths that fell.
+# The block's own edits stand in its eco.tcl, and come first, since they may
+# move clock arrivals. Without them, and with setup, slew and load met and
+# hold at its final margin, the database goes on unchanged. The detailed
+# route takes a few ps of hold off paths that repair on the global route left
+# at the margin, so hold is repaired again here, to a margin a little under
+# that one, which pads only the paths that fell.
 set own_edits  [file join $::env(FLOW_DIR) $::env(DESIGN) eco.tcl]
-set setup_miss [expr {[sta::worst_slack -max] < 0}]
-set hold_miss  [expr {[sta::worst_slack -min] < $final_hold_margin}]
-set limit_miss [limit_misses]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load misses" [sta::worst_slack -max] [sta::worst_slack -min] $limit_miss]
+proc eco_misses {} {
+  set ::setup_miss [expr {[sta::worst_slack -max] < 0}]
+  set ::hold_miss  [expr {[sta::worst_slack -min] < $::final_hold_margin}]
+  set ::limit_miss [limit_misses]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and load misses" [sta::worst_slack -max] [sta::worst_slack -min] $::limit_miss]
+}
+eco_misses
 
 # Each net's pins and places, to find the nets that the edits touch.
 proc net_signatures {} {
@@ -93,6 +97,10 @@ if {$setup_miss || $hold_miss || $limit_miss || [file exists $own_edits]} {
 
   remove_fillers
   global_route -start_incremental
+  if {[file exists $own_edits]} {
+    source $own_edits
+    eco_misses
+  }
   if {$limit_miss} {
     repair_limits
   }
@@ -101,9 +109,6 @@ if {$setup_miss || $hold_miss || $limit_miss || [file exists $own_edits]} {
   }
   if {$hold_miss} {
     repair_hold $final_hold_margin
-  }
-  if {[file exists $own_edits]} {
-    source $own_edits
   }
   legalize
 
