@@ -121,7 +121,7 @@ command = "make check-capture THREADS=4"
 says    = "CAPTURE FAIL"
 needs   = ["build/dec_top/6_final.v"]
 
-# These two read the sign-off outputs that make layout-checks kept last.
+# These read the sign-off outputs that make layout-checks kept last.
 [[fault]]
 name    = "flat_tile_parasitics"
 build   = "sh tests/faults/flat_tile_parasitics.sh"
@@ -136,6 +136,26 @@ build   = "sh tests/faults/ir_top_drop.sh"
 command = "make ir-combined KEPT=1"
 says    = "FAIL ir: above 3 % on VDD"
 needs   = ["build/checks_sta/kept/*/ir/*.voltage.csv"]
+release = true
+
+# The clock net into lane 5's tile ten times as loaded: the tile sees the
+# clock after the band registers on its paths by more than 30 ps.
+[[fault]]
+name    = "arrival_tile_clock"
+build   = "sh tests/faults/arrival_tile_clock.sh"
+command = "make check-arrival KEPT=1 ARRIVAL_MODES=func ARRIVAL_CORNERS=SS THREADS=4"
+says    = "ARRIVAL FAIL"
+needs   = ["build/checks_sta/kept/*/layout/final.v", "build/checks_sta/kept/*/parasitics/SS.spef"]
+release = true
+
+# The tile's SS view with its delays 5 % too long: the top then reads
+# tile-to-band hold better than flat timing does.
+[[fault]]
+name    = "view_early_arcs"
+build   = "sh tests/faults/view_early_arcs.sh"
+command = "make check-views KEPT=1 VIEW_CORNERS=SS THREADS=4"
+says    = "VIEWS FAIL"
+needs   = ["build/dec_lane/dec_lane_ss.lib", "build/checks_sta/kept/*/layout/final.v", "build/checks_sta/kept/*/parasitics/SS.spef"]
 release = true
 
 # ----------------------------------------------------------------------------
