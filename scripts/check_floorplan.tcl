@@ -134,7 +134,8 @@ proc trace_chain {port} {
 }
 
 # The cell that drives a net, behind the buffers that the layout tool puts
-# on ports and long nets.
+# on ports and long nets, and behind the inverter pairs that its timing
+# repair may put there (cells named rebuffer<N>).
 proc driver_behind_buffers {net} {
   for {set depth 0} {$depth < 12} {incr depth} {
     set driver ""
@@ -143,7 +144,8 @@ proc driver_behind_buffers {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || !([string match BUF* [[$driver getMaster] getName]] ||
+        ([string match INV* [[$driver getMaster] getName]] && [string match rebuffer* [$driver getName]]))} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
@@ -304,7 +306,7 @@ if {$design eq "dec_top"} {
   set cells [expr {$band_ports * [um [$port_buffer getWidth]] * [um [$port_buffer getHeight]]}]
   set cells [expr {$cells + [tcl::mathop::+ 0.0 {*}[dict values $floorplan_cells]]}]
   foreach inst $strip_cells {
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     expect {[dict exists $floorplan_cells $name]} "win_ready register $name is not in the floorplan"
     if {[dict exists $floorplan_cells $name]} {
       set cells [expr {$cells - [dict get $floorplan_cells $name]}]

@@ -28,7 +28,7 @@ TARGET_LANE_DEF ?= $(BUILD)/dec_lane/6_final.def
 TARGET_TOP_DEF  ?= $(BUILD)/dec_top/6_final.def
 TARGET_TILE_LEF ?= $(BUILD)/dec_lane/dec_lane.lef
 
-.PHONY: layout-checks keep-signoff ir-combined check-targets utilization check-arrival check-views
+.PHONY: layout-checks keep-signoff ir-combined check-targets utilization check-arrival check-views hold-classes clock-nets
 
 layout-checks: keep-signoff flat-timing check-arrival check-views ir-combined check-targets
 
@@ -167,3 +167,27 @@ check-targets:
 utilization: check-floorplan check-floorplan-top $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb
 	@python3 scripts/utilization.py --build $(BUILD) --platform $(PLATFORM_DIR) dec_lane dec_top
 
+
+# ----------------------------------------------------------------------------
+# Hold cells of the top by class
+# ----------------------------------------------------------------------------
+
+# The top's hold cells by the paths that they pad, on the routed top of this
+# build (scripts/hold_classes.tcl), into build/dec_top/hold_classes.txt.
+hold-classes: $(BUILD)/dec_top/6_final.odb
+	@$(call layout_env,dec_top) INPUT_DB=$< HOLD_CLASSES_OUT=$(BUILD)/dec_top/hold_classes.txt \
+	  $(LAYOUT_RUN) scripts/hold_classes.tcl > $(BUILD)/dec_top/hold_classes.log 2>&1 || \
+	  { tail -5 $(BUILD)/dec_top/hold_classes.log; exit 1; }
+	@cat $(BUILD)/dec_top/hold_classes.txt
+
+# ----------------------------------------------------------------------------
+# Routed clock gates of the top
+# ----------------------------------------------------------------------------
+
+# The top's clock gates, their routed input nets and their registers' spans
+# and arrivals (scripts/clock_nets.tcl), into build/dec_top/clock_nets.txt.
+clock-nets: $(BUILD)/dec_top/6_final.odb
+	@$(call layout_env,dec_top) INPUT_DB=$< CLOCK_NETS_OUT=$(BUILD)/dec_top/clock_nets.txt \
+	  $(LAYOUT_RUN) scripts/clock_nets.tcl > $(BUILD)/dec_top/clock_nets.log 2>&1 || \
+	  { tail -5 $(BUILD)/dec_top/clock_nets.log; exit 1; }
+	@cat $(BUILD)/dec_top/clock_nets.txt

@@ -15,7 +15,7 @@ STAGES = [("placed", "3_4_repaired"), ("routed", "6_final")]
 CLASSES = [
     ("tie cells",          r"TIE"),
     ("hold buffers",       r"hold\d"),
-    ("clock buffers",      r"(clkbuf|clkload|clk_|cts)"),
+    ("clock buffers",      r"(clkbuf|clkload|clk_|cts|clock_balance)"),
     ("port buffers",       r"(input|output)\d"),
     ("repair buffering",   r"(rebuffer|split|wire|buffer|max_|load_slew|repair|gpl)"),
     ("rebuilt logic",      r"(remap|clone|restruct)"),
