@@ -33,10 +33,14 @@ if {$stage eq "5_1_grt"} {
 
   # Slew and load are repaired again on the routes, with a margin for what
   # extraction adds to long nets across the band.
+  # Hold is repaired here unless the block leaves it to its ECO stage on the
+  # extracted wires (route_hold_repair 0 in its setup.tcl).
   global_route -start_incremental
   repair_limits -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup
-  repair_hold $hold_margin
+  if {![info exists route_hold_repair] || $route_hold_repair} {
+    repair_hold $hold_margin
+  }
   legalize
   global_route -end_incremental -congestion_report_file $folder/5_1_grt.congestion
   report_route_use $folder/5_1_grt.use last

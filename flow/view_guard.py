@@ -10,7 +10,8 @@ at the load and clock slew that the top gives the pin, where flat timing
 sees the block's own wires and the top's as one network. On the tile views
 characterized on sign-off's parasitics, the top's sign-off still read
 tile-to-band hold up to 2.3 ps better than flat timing at SS and 1.1 ps at
-FF (run 18), and port-to-tile hold 1.0 ps better at SS. So that the top is
+FF (run 18), and port-to-tile hold 1.0 ps better at SS (2.3 ps on a later
+layout, run 20). So that the top is
 never the more optimistic:
 
 * each clock-to-output timing group gets an early copy whose delays are
@@ -19,16 +20,21 @@ never the more optimistic:
   reads the copy and setup the original;
 * each hold check gets HOLD ps more.
 
-EARLY is 1.5 % (4 ps of a 270 ps arc at SS, 2.3 ps of 150 at FF), HOLD is
-2 ps, each about twice the largest optimism seen. make check-views measures
-what is left after them."""
+EARLY is 1.5 % (4 ps of a 270 ps arc at SS, 2.3 ps of 150 at FF), about
+twice the largest optimism seen. HOLD was first 2 ps, and a later layout
+read port-to-tile hold 0.3 ps better by the views than flat (run 20): a part
+of that path's difference moves with the layout, since its input delay
+counts from the register nearest the mean clock arrival, taken over the
+band alone with the tiles as views and over the tiles' registers too flat.
+HOLD is now 4 ps, about twice the 2.3 ps seen without a guard. make
+check-views measures what is left after them."""
 
 import argparse
 import re
 import sys
 
 EARLY = 0.015
-HOLD = 2.0
+HOLD = 4.0
 
 
 def blocks(text, start):

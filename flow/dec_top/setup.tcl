@@ -44,6 +44,13 @@ set clamp_rows        3
 set clock_skew        15
 set hold_margin       10
 set final_hold_margin 7.5
+
+# Hold is not repaired on the global routes: their parasitics put the band's
+# registers' clock about 20 ps later, against the tiles, than extraction after
+# the detailed route does. In run 19 repair there had padded 849 tile-to-band
+# paths, such as lane 3's out_uop[32], which routed with 45 ps of hold to
+# spare. The ECO stage repairs hold on the extracted wires alone (run 20).
+set route_hold_repair 0
 set route_adjustment  0.25
 set slew_margin       20
 
