@@ -136,6 +136,7 @@ define handoff_model
 $(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib: $(HANDOFF_DIR)/dec_top.v $(HANDOFF_DIR)/dec_lane.v \
   $(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef $(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
   constraints/dec_top_$(1).sdc constraints/dec_top_func.sdc flow/handoff/model.tcl \
+  scripts/handoff/anchor_models.py scripts/handoff/check_models.tcl \
   $(foreach flavour,RVT LVT SLVT,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(2)_nldm_220123.lib)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo $$@
@@ -144,7 +145,26 @@ $(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib: $(HANDOFF_DIR)/dec_top.v $(H
 	  TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef TILE_SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
 	  MODEL_LIB=$$@ $(HANDOFF_TIMER) flow/handoff/model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
+	$(if $(filter SS FF,$(2)),@$$(call anchor_model,$(1),$(2),$$@))
 endef
+
+# The model writer's setup and hold tables that read more than 1 ps below
+# flat timing at the check's operating point are raised to it
+# (scripts/handoff/anchor_models.py), from a model check of the model as
+# written, in work/anchor. The model check proper runs afterwards on the
+# result. $(1) mode, $(2) corner, $(3) model.
+anchor_model = mkdir -p $(HANDOFF_WORK)/anchor && run=$(HANDOFF_WORK)/anchor/$(1)_$(2) && \
+  anchor_env="CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(FLAT_LIBERTY) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+    CHECK_TABLE=$$run.flat CHECK_SDC=constraints/dec_top_$(1).sdc \
+    CHECK_TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v CHECK_TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
+    CHECK_TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef CHECK_TILE_SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
+    CHECK_MODEL=$(3)" && \
+  { env $$anchor_env CHECK_SIDE=flat $(call check_timer,$(1)) scripts/handoff/check_models.tcl > $$run.flat.log 2>&1 || \
+    { rm -f $(3); echo "$(3): the flat side failed, see $$run.flat.log"; exit 1; }; } && \
+  { env $$anchor_env CHECK_SIDE=model $(call check_timer,$(1)) scripts/handoff/check_models.tcl > $$run.log 2>&1; \
+    [ -s $$run.diff ] || { rm -f $(3); echo "$(3): no comparison, see $$run.log"; exit 1; }; } && \
+  python3 scripts/handoff/anchor_models.py --diff $$run.diff --label "$(1) $(2)" $(3) > $$run.anchor.txt || \
+    { rm -f $(3); cat $$run.anchor.txt; exit 1; }
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
