@@ -127,9 +127,8 @@ $(BUILD)/%/$(1)/equivalent: $(BUILD)/%/$(2).odb $(BUILD)/%/1_synth.v $$$$($$$$*_
 	@touch $$@
 endef
 
-# The netlist after global placement (scan stitched), and the final one,
-# whose clock gates the clock stage may have cloned by column: a register's
-# gate may then be a copy of the golden's (cloned_gates, which the verdict
-# line names).
+# The netlist after global placement (scan stitched), and the final one. The
+# top's final netlist, whose clock gates the clock stage cloned by column,
+# gets no answer (tools README, section 3).
 $(eval $(call equivalence_rule,eq,3_1_global))
-$(eval $(call equivalence_rule,eq_final,6_final,cloned_gates: allow))
+$(eval $(call equivalence_rule,eq_final,6_final))
