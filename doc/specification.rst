@@ -631,16 +631,24 @@ registers on one path arrive within 30 ps. ``rp_clk`` clocks only the register
 port at the band's west end. Clock gates are ``dec_clock_gate`` wrappers of the
 ICG cell, with ``scan_en`` on the test enable.
 
-As built (run 16), the tree of ``clk`` has 340 buffers, and the registers of
-the top see the clock at a mean of 274 ps at SS and 157 ps at FF. The tiles'
-views carry 138.2 ps of insertion at SS and 81.8 ps at FF behind their clock
-pins. After the clock tree, tile and band registers on one path arrive within
-14.9 ps at SS. After routing the figure is 37.2 ps at SS and 22.5 ps at FF,
-which misses the 30 ps above. The nets from the tree to the band's clock
-gates are 150 to 265 um long and route about 1.3 times their half-perimeter,
-so that only the band's registers come later than the tree builder
-estimated. Setup and hold are met with this spread, in sign-off and in flat
-timing across both levels.
+Each clock gate whose registers lie under more than one tile is copied
+once for each tile column that holds its registers, before the tree is
+built, and each copy is placed among its registers, so that no gated clock
+net leaves its column; the copies share the gate's clock, enable and test
+enable. After routing, the top's ECO stage reads each tile's arrival and
+the range of the band registers on its paths on the extracted wires, and a
+tile that lies more than 5 ps before the middle of that range at SS gets
+one buffer ahead of its clock pin, the one that leaves the least spread at
+SS and FF.
+
+As built for release 1.1 (run 21), the RTL's 35 clock gates stand as 63
+(28 copies), the tree of ``clk`` has 597 buffers and four tiles have a
+balance buffer (BUFx12f). The tiles' views carry 137.2 ps of insertion at
+SS and 81.5 ps at FF. After routing, tile and band registers on one path
+arrive within 23.0 ps at SS and 22.0 ps at FF, timed flat on both levels'
+sign-off parasitics (``make check-arrival``, which fails above 30 ps), in
+func over every tile and in narrow over lanes zero to three. Release 1.0's
+layout gave 38.1 and 24.1 ps by the same check.
 
 15 Test
 =======
@@ -710,3 +718,11 @@ that the block's own sign-off uses, and this is the smallest margin at those
 ports. Half of it is allowed for the model's error, so that the other half
 still covers the clock variation that it was set for. The 30 ps of setup
 uncertainty does not bind.
+
+The models are written by the layout tool, one mode and corner a session.
+Where a written setup or hold table reads more than 1 ps below flat timing
+at the check's 20 ps edges, the hand-off raises that table by the
+difference before the check (release 1.1: ``scan_iso``'s setup at FF in
+shift mode by 6.1 ps, ``win_flush_offset[1]`` and ``[5]`` by 1.2 and
+1.5 ps), so that no model is more optimistic than flat timing by more than
+1 ps at that point. The TT models are not checked and stand as written.

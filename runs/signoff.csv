@@ -19,16 +19,16 @@ dec_top,bench_cycles,4094
 dec_top,bench_latency_cycles,7
 dec_top,bench_narrow_ipc,4
 dec_top,bench_wide_ipc,8
-dec_top,cell_area_um2,3822.73
+dec_top,cell_area_um2,3804.93
 dec_top,core_area_um2,17056.6
 dec_top,die_area_um2,17398.2
 dec_top,excepted_endpoints,840
 dec_top,exceptions,18
-dec_top,hold_slack_ns,0.00947
+dec_top,hold_slack_ns,0.00816
 dec_top,max_delays_ns,1.111
 dec_top,period_ns,1.111
-dec_top,power_mw,27.6036
-dec_top,setup_slack_ns,0.092009
+dec_top,power_mw,27.5596
+dec_top,setup_slack_ns,0.079667
 dec_top,synth_cells,18497
 dec_top,timed_endpoints,36169
-dec_top,wire_length_um,362907
+dec_top,wire_length_um,360638
