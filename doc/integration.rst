@@ -11,16 +11,18 @@ tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
 function in the specification. Each figure below names the run that gave it,
-which is run 16 of the run table for a sign-off figure and the hand-off of
-release 1.0 for a figure of the handed-off views.
+which is run 21 of the run table for a sign-off figure and the hand-off of
+release 1.1 (run 22) for a figure of the handed-off views. Where a figure
+did not change from release 1.0 (the pin positions, the outline and the
+power straps), it names release 1.0's run or hand-off.
 
 The macro is a rectangle of 246.888 x 70.470 um (17,398 um2), LEF class
-BLOCK, with its origin at the lower left corner (run 16). It is laid out for
+BLOCK, with its origin at the lower left corner (runs 16 and 21). It is laid out for
 orientation R0, with the instruction windows entering at the north edge, the
 micro-ops leaving at the south edge and lane 0 at the west end beside the
 register port. The outline is a whole number of ASAP7 placement sites
 (0.054 um) wide and of rows (0.270 um) high. The tile is a rectangle of
-27.918 x 40.770 um (1,138 um2), also of class BLOCK (run 16).
+27.918 x 40.770 um (1,138 um2), also of class BLOCK (runs 16 and 21).
 
 2 Hand-off files
 ================
@@ -131,15 +133,16 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The top's sign-off run gives 28.11 mW for the sustained eight-wide workload
+The top's sign-off run gives 27.56 mW for the sustained eight-wide workload
 at TT. Of this, 15.24 mW is macro power, since each tile counts with the
-1.906 mW of the tile's own run, and the band takes 12.86 mW (run 16). The
-following table splits the power by supply, with the current at 0.7 V.
+1.906 mW of the tile's own run, and the band takes 12.32 mW (run 21; 12.86 mW
+in release 1.0). The following table splits the power by supply, with the
+current at 0.7 V.
 
 ==========  =====================  ==========  ============
 Supply      Load                   Power (mW)  Current (mA)
 ==========  =====================  ==========  ============
-``VDD``     band and lanes 0 to 3  20.5        29.3
+``VDD``     band and lanes 0 to 3  19.9        28.5
 ``VDD_SW``  lanes 4 to 7           7.6         10.9
 ==========  =====================  ==========  ============
 
@@ -165,20 +168,20 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
 the clock pin to the registers as the table below gives. The figures are the
 models' clock tree paths at a 20 ps input edge, rising (hand-off of release
-1.0, ``func`` models).
+1.1, ``func`` models).
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     227.1 to 283.7 ps  168.9 to 209.9 ps  135.8 to 170.8 ps
-``rp_clk``  56.4 to 62.7 ps    42.6 to 47.8 ps    33.9 to 39.8 ps
+``clk``     237.9 to 275.8 ps  175.2 to 208.2 ps  139.2 to 169.9 ps
+``rp_clk``  65.5 to 71.0 ps    50.1 to 55.0 ps    40.8 to 45.5 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
 and large positive hold times at most core inputs (section 8). Sign-off gives
-the mean clock arrival at the port registers in ``func`` mode as 273.8 ps for
-``clk`` and 66.4 ps for ``rp_clk`` at SS, and 157.0 ps and 38.1 ps at FF
-(run 16). A chip that balances its clock to the macro's pin sees the port
+the mean clock arrival at the port registers in ``func`` mode as 274.5 ps for
+``clk`` and 78.2 ps for ``rp_clk`` at SS, and 157.2 ps and 45.5 ps at FF
+(run 21). A chip that balances its clock to the macro's pin sees the port
 registers that much later than its own.
 
 8 Timing models and port budgets
@@ -201,24 +204,24 @@ The macro was signed off with the port budgets of the specification,
 section 16, counted from the mean clock arrival at its port registers, and
 the level above must meet them there. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (hand-off of release 1.0, ``func`` models, worst port
+edge and a 10 fF load (hand-off of release 1.1, ``func`` models, worst port
 of each group). A negative setup time allows data to arrive after the clock
 edge at the pin.
 
-==============  =====================  =====================  =====================  ====================
-Inputs          Setup, SS (ps)         Hold, SS (ps)          Setup, FF (ps)         Hold, FF (ps)
-==============  =====================  =====================  =====================  ====================
-``win_*``       123.1 (win_valid[6])   138.1 (win_bytes[83])  30.9 (win_valid[6])    97.7 (win_bytes[83])
-``crd_return``  -40.0 (crd_return[1])  141.4 (crd_return[3])  -50.6 (crd_return[1])  88.6 (crd_return[3])
-==============  =====================  =====================  =====================  ====================
+==============  =====================  ======================  =====================  ====================
+Inputs          Setup, SS (ps)         Hold, SS (ps)           Setup, FF (ps)         Hold, FF (ps)
+==============  =====================  ======================  =====================  ====================
+``win_*``       107.5 (win_valid[3])   145.5 (win_bytes[822])  26.4 (win_valid[3])    103.6 (win_bytes[55])
+``crd_return``  -10.3 (crd_return[3])  126.4 (crd_return[1])   -29.4 (crd_return[3])  81.6 (crd_return[1])
+==============  =====================  ======================  =====================  ====================
 
 The outputs leave as the following table gives.
 
 ==============  ===============================  =================================
 Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
 ==============  ===============================  =================================
-``uop_*``       544.5 (uop_valid[2])             210.3 (uop_data[481])
-``win_ready``   578.3 (win_ready[4])             236.9 (win_ready[0])
+``uop_*``       541.6 (uop_valid[2])             212.0 (uop_data[675])
+``win_ready``   577.2 (win_ready[3])             236.9 (win_ready[7])
 ==============  ===============================  =================================
 
 9 IR drop
@@ -228,19 +231,19 @@ The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
 (specification, section 16). At the workload's power the top's worst drop
-was 1.36% and the tile's 0.21% (run 16). The drops of the two levels add, so
+was 1.31% and the tile's 0.21% (run 21). The drops of the two levels add, so
 each rail's worst drop in the tile and in the top was summed and scaled to
 1.25 times the power, from ideal bumps. The results are given in the
-following table (run 16), as drops at the workload's power and as the total
+following table (run 21), as drops at the workload's power and as the total
 at 1.25 times that power, against 0.7 V.
 
 ==========  =========  ========  ====================  =====================
 Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
                                  (%)                   above (%)
 ==========  =========  ========  ====================  =====================
-``VDD``     1.20       9.52      1.913                 1.08
+``VDD``     1.20       9.17      1.851                 1.14
 ``VDD_SW``  1.20       8.85      1.793                 1.20
-``VSS``     1.48       7.77      1.653                 1.34
+``VSS``     1.48       7.75      1.648                 1.35
 ==========  =========  ========  ====================  =====================
 
 The level above may add at most the figure in the last column ahead of the
@@ -254,32 +257,36 @@ on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
 isolation strategy ``iso_east`` and the final netlist agree. The check gave
-the following line (hand-off of release 1.0)::
+the following line (hand-off of release 1.1)::
 
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
 
 The four unread outputs are the spare side-band bit (``out_side[14]``) of
 each switched tile. The power-down simulation of the final netlists shows
 that no unknown from the switched tiles reaches an always-on register or
-output (run 16).
+output (run 21).
 
 Each ``dec_top`` model at SS and FF is timed against flat timing of the
 routed netlists with their parasitics, on every port's setup, hold and
 clock-to-output arcs, and may differ by at most 4 ps (specification,
-section 16.1). The results are given in the following table (hand-off of
-release 1.0), as the largest difference, model less flat, of each kind of
-arc.
+section 16.1). Before that check, each SS and FF model's setup and hold
+tables that read more than 1 ps below flat timing are raised to it; in
+release 1.1 that raised ``scan_iso``'s setup at FF in shift mode by 6.1 ps,
+and ``win_flush_offset[1]`` and ``[5]``'s setup by 1.2 and 1.5 ps in func
+and shift at SS and FF. The TT models are not checked. The results are
+given in the following table (hand-off of release 1.1), as the largest
+difference, model less flat, of each kind of arc.
 
-======  ======  =====  =====================  ==========================  ====================  ===================
+======  ======  =====  =====================  ==========================  ====================  ====================
 Mode    Corner  Ports  Setup                  Hold                        Latest output         Earliest output
-======  ======  =====  =====================  ==========================  ====================  ===================
-func    SS      2262   -0.1 (win_bytes[619])  -0.0 (win_bytes[666])       +0.6 (scan_out[1])    -0.4 (uop_valid[3])
-func    FF      2262   -0.1 (win_bytes[619])  -0.0 (win_bytes[544])       +0.6 (scan_out[3])    -0.2 (scan_out[1])
-narrow  SS      2257   -0.2 (crd_return[0])   +0.2 (win_flush_offset[6])  +0.7 (uop_data[192])  -0.4 (uop_data[71])
-narrow  FF      2257   +0.1 (scan_in[2])      -0.2 (crd_return[0])        +0.4 (scan_out[3])    -0.6 (uop_data[37])
-shift   SS      2268   +0.5 (scan_iso)        +0.2 (scan_iso)             +0.6 (scan_out[1])    -0.5 (scan_out[4])
-shift   FF      2268   +0.1 (scan_iso)        +0.1 (scan_iso)             +0.6 (scan_out[3])    -0.2 (scan_out[1])
-======  ======  =====  =====================  ==========================  ====================  ===================
+======  ======  =====  =====================  ==========================  ====================  ====================
+func    SS      2262   -0.5 (scan_in[7])      +0.0 (win_bytes[13])        +0.6 (uop_data[193])  -0.6 (scan_out[3])
+func    FF      2262   -0.5 (scan_in[7])      +0.0 (win_bytes[249])       +0.6 (scan_out[6])    -0.5 (scan_out[6])
+narrow  SS      2257   +0.2 (crd_return[0])   -0.2 (scan_in[5])           +0.7 (scan_out[1])    -0.6 (uop_data[674])
+narrow  FF      2257   +0.1 (scan_in[6])      -0.2 (scan_in[5])           +0.6 (scan_out[3])    -0.4 (uop_data[692])
+shift   SS      2268   -0.5 (scan_in[7])      +0.3 (scan_iso)             +0.7 (scan_out[6])    -0.6 (scan_out[3])
+shift   FF      2268   -0.5 (scan_in[7])      +0.0 (win_bytes[249])       +0.5 (scan_out[4])    -0.2 (scan_out[3])
+======  ======  =====  =====================  ==========================  ====================  ====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
@@ -308,29 +315,31 @@ clock gates' test enables. In ``shift`` both clocks run at 100 MHz with
 12 Sign-off status
 ==================
 
-Release 1.0 was signed off as the following table gives. Each level was
+Release 1.1 was signed off as the following table gives. Each level was
 signed off in func, narrow and shift, at SS and FF for timing, with its
 extracted parasitics.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 27 checks          run 16
-``dec_top`` whole sign-off           SIGNOFF PASS, 30 checks          run 16
-release bars, faults planted         SIGNOFF PASS at both levels      run 17
-scan shift, nine chains and tile     pass                             run 16
-four-state reset, both orders        pass                             run 16
-power-down and test capture          pass                             run 16
-flat timing, every mode, SS and FF   setup +44.5 ps, hold +10.2 ps    run 16
-combined IR drop at 1.25 times       1.91 % worst rail, limit 3 %     run 16
-timing models against flat timing    0.7 ps worst, limit 4 ps         hand-off
-clamp list                           452 clamps, agrees with UPF      hand-off
+``dec_lane`` whole sign-off          SIGNOFF PASS, 27 checks          run 21
+``dec_top`` whole sign-off           SIGNOFF PASS, 30 checks          run 21
+release bars, faults planted         SIGNOFF PASS at both levels      run 22
+scan shift, nine chains and tile     pass                             run 21
+four-state reset, both orders        pass                             run 21
+power-down and test capture          pass                             run 21
+flat timing, every mode, SS and FF   setup +71.9 ps, hold +9.0 ps     run 21
+tile and band clock arrival, flat    23.0 ps at SS, 22.0 ps at FF,    run 21
+                                     limit 30 ps
+tile views against flat timing       no view optimistic on hold       run 21
+combined IR drop at 1.25 times       1.85 % worst rail, limit 3 %     run 21
+timing models against flat timing    0.7 ps worst, limit 4 ps         run 22
+clamp list                           452 clamps, agrees with UPF      run 22
 ===================================  ===============================  ==========
 
-The following were not signed off or not met. Tile and band registers on
-one path arrive within 37.2 ps at SS after routing, against the 30 ps of the
-specification, with timing met in sign-off and in flat timing. Sign-off's DRC
-of the top ran on 40 of its 200 windows. The IR drop is static, without
-glitch power. Behaviour with VDD_SW switching is judged by the power-down
-simulation with the switched tiles unknown, not by a simulation of the
-supply itself.
+The following were not signed off. Sign-off's DRC of the top ran on 40 of
+its 200 windows. The IR drop is static, without glitch power. Behaviour with
+VDD_SW switching is judged by the power-down simulation with the switched
+tiles unknown, not by a simulation of the supply itself. The project's own
+equivalence check gets no answer on the top's final netlist, whose clock
+gates were copied by column; sign-off's equiv and rtl checks prove it.

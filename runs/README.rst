@@ -4,8 +4,10 @@ toadfish-dec decode stage: runs
 
 The RTL was frozen at run 14, and the specification's limits hold its outline
 as die-area goals (246.888 x 70.470 um for the top, 27.918 x 40.770 um for
-the tile). Run 16 is the closing ``make signoff`` from a clean checkout,
-whose figures ``runs/signoff.csv`` records, and run 17 the release.
+the tile). Runs 16 and 17 are release 1.0's ``make signoff`` from a clean
+checkout and its release run; runs 21 and 22 are release 1.1's, and
+``runs/signoff.csv`` records run 21's figures. Rows 18 and 20 are series of
+layouts with partial sign-off runs, each described in its record.
 
 1 Run table
 ===========
@@ -48,6 +50,22 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 (dec_lane)
 17    both      release 1.0, PASS           46.3      0         10.3       0         0      3906.1
                 (dec_top)
+18    dec_top   clock gates by column,      92.0      0         9.5        0         0      3822.7
+                views, tile balance
+19    both      clean make signoff, PASS;   71.9      0         10.2       0         0      697.4
+                hand-off FAIL (dec_lane)
+19    both      clean make signoff, PASS;   92.0      0         9.5        0         0      3822.7
+                hand-off FAIL (dec_top)
+20    dec_top   hold on extracted wires,    79.7      0         8.2        0         0      3804.9
+                model anchors
+21    both      clean make signoff, PASS    71.9      0         10.2       0         0      697.4
+                (dec_lane)
+21    both      clean make signoff, PASS    79.7      0         8.2        0         0      3804.9
+                (dec_top)
+22    both      release 1.1, PASS           71.9      0         10.2       0         0      697.4
+                (dec_lane)
+22    both      release 1.1, PASS           79.7      0         8.2        0         0      3804.9
+                (dec_top)
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
@@ -89,22 +107,29 @@ Run    Level     Floorplan  Placed  Routed
 14     band      51.9 %     53.8 %  59.6 %
 16     dec_lane  59.9 %     63.3 %  65.5 %
 16     band      52.4 %     53.6 %  58.9 %
+19     band      52.4 %     53.3 %  57.5 %
+21     dec_lane  59.9 %     63.3 %  65.5 %
+21     band      52.4 %     53.3 %  57.2 %
 =====  ========  =========  ======  ======
 
-The routed cells of run 16 fall into the following classes, by the names
-that the layout tool gives the cells it adds.
+The routed cells of runs 16 and 21 fall into the following classes, by the
+names that the layout tool gives the cells it adds. The tile's did not
+change. In run 21 the band's clock gate copies count as synthesized and its
+tile balance buffers as clock buffers.
 
-====================  ================  ================
-Class                 dec_lane          band
-====================  ================  ================
-synthesized           3,901 / 613.6     17,467 / 3,076.2
-port buffers          280 / 19.5        960 / 70.3
-repair buffering      128 / 12.1        2,139 / 188.6
-rebuilt logic         289 / 28.1        1,025 / 111.7
-hold buffers          188 / 15.5        2,445 / 154.7
-clock buffers         41 / 8.6          318 / 74.3
-tie cells             1 / 0.0           10 / 0.4
-====================  ================  ================
+====================  ================  ================  ================
+Class                 dec_lane          band, run 16      band, run 21
+====================  ================  ================  ================
+synthesized           3,901 / 613.6     17,467 / 3,076.2  17,529 / 3,085.8
+port buffers          280 / 19.5        960 / 70.3        961 / 70.6
+repair buffering      128 / 12.1        2,139 / 188.6     2,153 / 212.8
+rebuilt logic         289 / 28.1        1,025 / 111.7     802 / 79.5
+hold buffers          188 / 15.5        2,445 / 154.7     578 / 34.0
+clock buffers         41 / 8.6          318 / 74.3        537 / 84.5
+tie cells             1 / 0.0           10 / 0.4          10 / 0.4
+====================  ================  ================  ================
 
-Each entry gives cells and area in um2.
+Each entry gives cells and area in um2, over the band's rows; the north
+strip's cells are left out, so the band's hold buffers are fewer than the
+top's hold cells in ``make hold-classes`` (2,480 and 673).
 
