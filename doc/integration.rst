@@ -58,6 +58,13 @@ sign-off runs timed. The top's netlist with supply pins is written from the
 routed database with ports ``VDD``, ``VDD_SW`` and ``VSS``. ASAP7 has one set
 of extraction rules, so both SPEF files hold the same values.
 
+The tile's models are characterized on the parasitics of sign-off's
+extractor, and carry guard bands: each clock-to-output arc has an early copy
+at 1.5 % less delay, which a timer takes for hold, and each hold check 4 ps
+more (runs 18d and 20). The top was signed off with these models; timed so
+in func mode at SS and FF, its hold on tile-to-band and port-to-tile paths
+was no more optimistic than flat timing of both levels (run 21).
+
 The SDC files are the project's constraints of each mode, read onto the
 routed layout and written out again (``flow/handoff/sdc.tcl``). The project's
 constraints set the port budgets against the mean clock arrival of the built

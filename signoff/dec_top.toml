@@ -138,8 +138,8 @@ says    = "FAIL ir: above 3 % on VDD"
 needs   = ["build/checks_sta/kept/*/ir/*.voltage.csv"]
 release = true
 
-# The clock net into lane 5's tile ten times as loaded: the tile sees the
-# clock after the band registers on its paths by more than 30 ps.
+# The clock net into lane 5's tile a hundred times as loaded: the tile sees
+# the clock after the band registers on its paths by more than 30 ps.
 [[fault]]
 name    = "arrival_tile_clock"
 build   = "sh tests/faults/arrival_tile_clock.sh"
