@@ -140,6 +140,10 @@ Field              Bits  Meaning
 
 Slots that are not valid carry zeros in every field.
 
+A 32-bit move onto its own register (mov eax, eax, mov r9d, r9d) reaches the
+slots as kind 0 from release 1.2 on, and as kind 4 in release 1.1
+(specification section 5). A 64-bit one (mov rax, rax) is kind 4 in both.
+
 5 Register port
 ===============
 

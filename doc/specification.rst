@@ -407,8 +407,17 @@ is register 4 with the REX (or VEX) extension bit clear.
 
 The idiom class is none unless the stack class is none. A zero idiom is xor or
 sub (31, 33, 29, 2B) with mod = 3, reg equal to rm (with their REX extensions), and operand size
-32 or 64. A
-register move is mov (89, 8B) with mod = 3 and operand size 32 or 64.
+32 or 64. A register move is mov (89, 8B) with mod = 3 and operand size 32 or
+64, except at operand size 32 when reg equals rm with their REX extensions.
+
+That exception is a 32-bit move onto its own register (mov eax, eax as 89 C0
+or 8B C0, mov r9d, r9d with REX.R and REX.B), which zero-extends the register.
+Rename can't mark the upper half of a shared physical register as zero in
+place, so the instruction must execute. Its idiom class is none, its micro-op
+gets kind 0, and ``ELIM_COUNT`` does not count it. A move at operand size 64
+onto its own register (mov rax, rax) stays a register move. The exception is
+carried from release 1.2 (release 1.1 with ECO 1) on. Release 1.1 classes the
+instruction as a register move.
 
 6 Stack engine
 ==============
