@@ -73,6 +73,8 @@ include tools/checks.mk
 include scripts/checks.mk
 include tools/sta.mk
 include tools/handoff.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # Every stage's database stays, so that a run restarts from the stage that
 # changed.
@@ -192,10 +194,13 @@ early-top-synth: $(BUILD)/dec_top/1_synth.v
 	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v --out $(BUILD)/signoff/dec_top.early
 
 # The lock, the design description, every bench run on the RTL, coverage and
-# mutants at the top, and the mutants of the tile, tested where it stands.
-ci-function:
+# mutants at the top, and the mutants of the tile, tested where it stands;
+# then the same but coverage for ECO 1's patched copy.
+ci-function: eco1-src
 	signoff run signoff/dec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dec_lane.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/dec_top_eco1.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_eco1
+	signoff run signoff/dec_lane_eco1.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_lane_eco1
 
 # The continuous integration run: the bench, the tile through global
 # placement with the run's own checks, its equivalence with the RTL, the
@@ -225,21 +230,23 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its RTL to GDS with its ECO stage and the clamp list, a
-# whole sign-off run of the tile and then of the top, one at a time, and the
-# project's own checks.
+# Every level from its RTL to GDS with its ECO stage and the clamp list, and
+# ECO 1's layouts from those; a whole sign-off run of the tile and then of
+# the top, one at a time, for release 1.1 and then for ECO 1, and the
+# project's own checks on both.
 # Every part runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
 
-signoff: final $(CLAMP_BUILT)
+signoff: final $(CLAMP_BUILT) eco1-eco-layouts
 	@passed=0; failed=0; \
-	for level in dec_lane dec_top; do \
-	  echo "=== signoff $$level"; \
-	  if signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== signoff $$level failed"; fi; \
+	for config in dec_lane dec_top dec_lane_eco1 dec_top_eco1; do \
+	  case $$config in *_eco1) out="--out $(ECO1)/signoff/$${config%_eco1}";; *) out="";; esac; \
+	  echo "=== signoff $$config"; \
+	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record $$out; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== signoff $$config failed"; fi; \
 	done; \
-	for step in netlist-checks layout-checks; do \
+	for step in netlist-checks layout-checks eco1-netlist-checks eco1-layout-checks eco1-check-frozen-top; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
