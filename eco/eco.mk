@@ -62,15 +62,19 @@ eco-layouts: $(BUILD)/dec_lane/1_synth.v $(BUILD)/dec_top/1_synth.v final $(CLAM
 
 # The top's layout must stay release 1.1's byte for byte. This stands in for
 # sign-off's frozen check of the top, which stops on a layout equal to its
-# start (signoff/pending).
-check-frozen-top: $(BUILD)/dec_top/6_final.odb
-	@before=$$(sha256sum < $(ECO_OF)/dec_top/6_final.def | cut -d' ' -f1); \
-	after=$$(sha256sum < $(BUILD)/dec_top/6_final.def | cut -d' ' -f1); \
-	if [ -z "$$before" ] || [ "$$before" != "$$after" ]; then \
-	  echo "FROZEN FAIL dec_top: $(BUILD)/dec_top/6_final.def differs from $(ECO_OF)/dec_top/6_final.def"; exit 1; \
-	fi; \
-	cmp -s $(ECO_OF)/dec_top/6_final.v $(BUILD)/dec_top/6_final.v || \
-	  { echo "FROZEN FAIL dec_top: the netlist differs from release 1.1's"; exit 1; }; \
+# start (signoff/pending). It reads the files alone, so that a fault can
+# plant a change in them.
+FROZEN_TOP ?= $(BUILD)/dec_top/6_final
+
+check-frozen-top:
+	@for file in $(ECO_OF)/dec_top/6_final.def $(ECO_OF)/dec_top/6_final.v $(FROZEN_TOP).def $(FROZEN_TOP).v; do \
+	  [ -s $$file ] || { echo "FROZEN FAIL dec_top: no $$file"; exit 1; }; \
+	done; \
+	after=$$(sha256sum < $(FROZEN_TOP).def | cut -d' ' -f1); \
+	cmp -s $(ECO_OF)/dec_top/6_final.def $(FROZEN_TOP).def || \
+	  { echo "FROZEN FAIL dec_top: $(FROZEN_TOP).def differs from $(ECO_OF)/dec_top/6_final.def"; exit 1; }; \
+	cmp -s $(ECO_OF)/dec_top/6_final.v $(FROZEN_TOP).v || \
+	  { echo "FROZEN FAIL dec_top: $(FROZEN_TOP).v differs from release 1.1's netlist"; exit 1; }; \
 	echo "FROZEN PASS dec_top: DEF and netlist equal release 1.1's (DEF sha256 $$after)"
 
 netlist-diff: $(BUILD)/netlist_diff.txt

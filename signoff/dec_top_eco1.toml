@@ -158,6 +158,15 @@ says    = "VIEWS FAIL"
 needs   = ["build/eco1/dec_lane/dec_lane_ss.lib", "build/eco1/checks_sta/kept/*/layout/final.v", "build/eco1/checks_sta/kept/*/parasitics/SS.spef"]
 release = true
 
+# One cell of the ECO's top moved by a site: the check that stands in for
+# sign-off's frozen check of the top must see it.
+[[fault]]
+name    = "eco_top_moved"
+build   = "sh tests/faults/eco_top_moved.sh"
+command = "make eco1-check-frozen-top"
+says    = "FROZEN FAIL"
+needs   = ["build/dec_top/6_final.def", "build/dec_top/6_final.v", "build/eco1/dec_top/6_final.def", "build/eco1/dec_top/6_final.v"]
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
