@@ -16,6 +16,16 @@ release 1.1 (run 22) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
 
+Release 1.2 is release 1.1 with ECO 1, which makes a 32-bit move onto its
+own register an ordinary micro-op of kind 0 (specification, section 5). The
+ECO changed the tile's logic and wiring alone. The top's layout, the pins,
+the outline, the supplies and every timing figure of the top are release
+1.1's (runs 23 and 24), so the figures below hold for both releases unless
+a section says otherwise. Release 1.2's hand-off has the same files, built
+by ``make eco1-handoff`` into ``build/eco1/handoff`` (run 25). Its tile GDS,
+tile netlists and tile models differ from release 1.1's, and with them the
+macro's GDS and its flat timing models.
+
 The macro is a rectangle of 246.888 x 70.470 um (17,398 um2), LEF class
 BLOCK, with its origin at the lower left corner (runs 16 and 21). It is laid out for
 orientation R0, with the instruction windows entering at the north edge, the
