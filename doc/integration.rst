@@ -308,6 +308,12 @@ shift   FF      2268   -0.5 (scan_in[7])      +0.0 (win_bytes[249])       +0.5 (
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
 
+Release 1.2's hand-off (run 25) passed the same checks with the same
+largest difference in every column. Only the port of the largest hold
+difference moved, at 0.0 ps, to ``win_end[110]`` in func at SS and to
+``win_bytes[708]`` in func and shift at FF. Its clamp check gave the same
+line. Its top LEF and netlists equal release 1.1's file for file.
+
 11 Test
 =======
 

@@ -46,7 +46,7 @@ report = "build/eco1/signoff/dec_lane/report.json"
 # Release 1.1's routed top is the start, and nothing of its own may change.
 # The ECO tile comes in through its views, netlist and GDS.
 [frozen]
-start  = "build/eco1/dec_top/start_copy.def"
+start  = "build/dec_top/6_final.def"
 keep   = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "ECO 1 changes the tiles alone"
 
