@@ -20,9 +20,9 @@ Release 1.2 is release 1.1 with ECO 1, which makes a 32-bit move onto its
 own register an ordinary micro-op of kind 0 (specification, section 5). The
 ECO changed the tile's logic and wiring alone. The top's layout, the pins,
 the outline, the supplies and every timing figure of the top are release
-1.1's (runs 23 and 24), so the figures below hold for both releases unless
+1.1's (runs 23 and 25), so the figures below hold for both releases unless
 a section says otherwise. Release 1.2's hand-off has the same files, built
-by ``make eco1-handoff`` into ``build/eco1/handoff`` (run 25). Its tile GDS,
+by ``make eco1-handoff`` into ``build/eco1/handoff`` (run 26). Its tile GDS,
 tile netlists and tile models differ from release 1.1's, and with them the
 macro's GDS and its flat timing models.
 
@@ -308,7 +308,7 @@ shift   FF      2268   -0.5 (scan_in[7])      +0.0 (win_bytes[249])       +0.5 (
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
 
-Release 1.2's hand-off (run 25) passed the same checks with the same
+Release 1.2's hand-off (run 26) passed the same checks with the same
 largest difference in every column. Only the port of the largest hold
 difference moved, at 0.0 ps, to ``win_end[110]`` in func at SS and to
 ``win_bytes[708]`` in func and shift at FF. Its clamp check gave the same

@@ -1,6 +1,6 @@
-==================================================================
-Run 24: make signoff for release 1.2, release 1.1 and ECO 1
-==================================================================
+=========================================================================
+Run 24: make signoff for release 1.2, the ECO top's frozen check misread
+=========================================================================
 
 1 Run
 =====
@@ -29,11 +29,20 @@ open on its frozen check and the goals on that check's figures::
     SIGNOFF OPEN dec_top_eco1 (not signed off): 28 passed; open: frozen, goals; not applicable: lock, antenna, faults, record
     signoff: 9 passed, 0 failed
 
-The open items are those of ``signoff/pending``. Sign-off's frozen check
-stops with "frozen.start is the final layout itself" on the top, whose DEF
-the ECO leaves equal to release 1.1's, and then measures none of the
-figures that five of the top's goals bound. ``make eco1-check-frozen-top``
-stands in::
+The open items are those of ``signoff/pending``, but the frozen check of
+``dec_top_eco1`` did not stop for the reason that its row gives. Its start
+named ``build/eco1/dec_top/start_copy.def``, a copy of release 1.1's DEF
+made in the project's build to try the check by hand (run 23, section 4),
+which a clean build does not have::
+
+    OPEN  frozen       0 of 1 items passed, 0 s
+            error run: frozen.start: there is no file build/eco1/dec_top/start_copy.def [open: tool: ...]
+
+The row held that error open as well, so this run does not sign off the
+ECO's top as intended. Commit 9fb80d8 starts the check from release 1.1's
+DEF, with which it stops with "frozen.start is the final layout itself",
+and run 25 repeats ``make signoff`` on it. The rest of this run stands.
+``make eco1-check-frozen-top`` passed::
 
     FROZEN PASS dec_top: DEF and netlist equal release 1.1's (DEF sha256 766487c8bffbc0746d0dd724e6aac82d7ac926498a5c1419f07b25dbb4e35bf3)
 
@@ -118,5 +127,9 @@ top survives as in release 1.1.
 =============
 
 Sign-off's frozen check and the goals on its figures at the top (section
-2). The TT models and the equivalence target of the top's final netlist
+2), which read a missing start file in this run. A hand-off of this run's
+layouts (``make eco1-handoff``, 8 min 49 s) passed its model and clamp
+checks. The tile's release run then passed (SIGNOFF PASS dec_lane_eco1, 28
+checks, 4 min 58 s), and the top's was stopped once the start file was
+found missing. Run 26 gives both on run 25's build. The TT models and the equivalence target of the top's final netlist
 stay as release 1.1 left them (README, section 5).

@@ -5,9 +5,14 @@ toadfish-dec decode stage: runs
 The RTL was frozen at run 14, and the specification's limits hold its outline
 as die-area goals (246.888 x 70.470 um for the top, 27.918 x 40.770 um for
 the tile). Runs 16 and 17 are release 1.0's ``make signoff`` from a clean
-checkout and its release run; runs 21 and 22 are release 1.1's, and
-``runs/signoff.csv`` records run 21's figures. Rows 18 and 20 are series of
-layouts with partial sign-off runs, each described in its record.
+checkout and its release run; runs 21 and 22 are release 1.1's. Release
+1.2 is release 1.1 with ECO 1, made on release 1.1's layouts (run 23); runs
+25 and 26 are its ``make signoff`` from a clean checkout, which signs off
+release 1.1 and the ECO, and its hand-off and release runs, and
+``runs/signoff.csv`` records run 25's figures of all four configurations.
+Run 24 was a first such ``make signoff`` whose ECO top read a wrong start
+file. Rows 18 and 20 are series of layouts with partial sign-off runs, each
+described in its record.
 
 1 Run table
 ===========
@@ -66,6 +71,16 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 (dec_lane)
 22    both      release 1.1, PASS           79.7      0         8.2        0         0      3804.9
                 (dec_top)
+23    dec_lane  ECO 1 on release 1.1's      71.9      0         10.2       0         0      697.8
+                tile, PASS
+23    dec_top   ECO 1 tile views, top       79.7      0         8.2        0         0      3804.9
+                unchanged, OPEN
+24    both      clean make signoff, ECO     79.7      0         8.2        0         0      3804.9
+                top frozen start missing
+25    both      clean make signoff,         71.9      0         10.2       0         0      697.8
+                ECO tile PASS, top OPEN
+26    both      release 1.2 hand-off and    79.7      0         8.2        0         0      3804.9
+                release runs
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
@@ -110,7 +125,13 @@ Run    Level     Floorplan  Placed  Routed
 19     band      52.4 %     53.3 %  57.5 %
 21     dec_lane  59.9 %     63.3 %  65.5 %
 21     band      52.4 %     53.3 %  57.2 %
+25     dec_lane  59.9 %     63.3 %  65.5 %
+25     band      52.4 %     53.3 %  57.2 %
 =====  ========  =========  ======  ======
+
+Run 25's ECO tile is release 1.1's with four cells of 0.38 um2 added, which
+leaves its routed figure at 65.5 %; its floorplan and placed figures are
+release 1.1's, from which it starts, and its band is release 1.1's.
 
 The routed cells of runs 16 and 21 fall into the following classes, by the
 names that the layout tool gives the cells it adds. The tile's did not
