@@ -1,6 +1,6 @@
-=======================================================
+======================================================
 Run 23: ECO 1 on release 1.1's layouts, first sign-off
-=======================================================
+======================================================
 
 1 Change
 ========

@@ -1,6 +1,6 @@
-=========================================================================
+========================================================================
 Run 24: make signoff for release 1.2, the ECO top's frozen check misread
-=========================================================================
+========================================================================
 
 1 Run
 =====

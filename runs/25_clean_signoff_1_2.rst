@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Run 25: make signoff for release 1.2, from a clean clone
-=======================================================
+========================================================
 
 1 Run
 =====
