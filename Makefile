@@ -194,13 +194,10 @@ early-top-synth: $(BUILD)/dec_top/1_synth.v
 	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v --out $(BUILD)/signoff/dec_top.early
 
 # The lock, the design description, every bench run on the RTL, coverage and
-# mutants at the top, and the mutants of the tile, tested where it stands;
-# then the same but coverage for ECO 1's patched copy.
-ci-function: eco1-src
+# mutants at the top, and the mutants of the tile, tested where it stands.
+ci-function:
 	signoff run signoff/dec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dec_lane.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_lane
-	signoff run signoff/dec_top_eco1.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_eco1
-	signoff run signoff/dec_lane_eco1.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_lane_eco1
 
 # The continuous integration run: the bench, the tile through global
 # placement with the run's own checks, its equivalence with the RTL, the
@@ -230,23 +227,21 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its RTL to GDS with its ECO stage and the clamp list, and
-# ECO 1's layouts from those; a whole sign-off run of the tile and then of
-# the top, one at a time, for release 1.1 and then for ECO 1, and the
-# project's own checks on both.
+# Every level from its RTL to GDS with its ECO stage and the clamp list; a
+# whole sign-off run of the tile and then of the top, one at a time, and the
+# project's own checks.
 # Every part runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
 
-signoff: final $(CLAMP_BUILT) eco1-eco-layouts
+signoff: final $(CLAMP_BUILT)
 	@passed=0; failed=0; \
-	for config in dec_lane dec_top dec_lane_eco1 dec_top_eco1; do \
-	  case $$config in *_eco1) out="--out $(ECO1)/signoff/$${config%_eco1}";; *) out="";; esac; \
+	for config in dec_lane dec_top; do \
 	  echo "=== signoff $$config"; \
-	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record $$out; then passed=$$((passed + 1)); \
+	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== signoff $$config failed"; fi; \
 	done; \
-	for step in netlist-checks layout-checks eco1-netlist-checks eco1-layout-checks eco1-check-frozen-top; do \
+	for step in netlist-checks layout-checks; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \

@@ -415,9 +415,9 @@ or 8B C0, mov r9d, r9d with REX.R and REX.B), which zero-extends the register.
 Rename can't mark the upper half of a shared physical register as zero in
 place, so the instruction must execute. Its idiom class is none, its micro-op
 gets kind 0, and ``ELIM_COUNT`` does not count it. A move at operand size 64
-onto its own register (mov rax, rax) stays a register move. The exception is
-carried from release 1.2 (release 1.1 with ECO 1) on. Release 1.1 classes the
-instruction as a register move.
+onto its own register (mov rax, rax) stays a register move. The exception
+entered the design at release 1.2. Releases 1.0 and 1.1 class the instruction
+as a register move.
 
 6 Stack engine
 ==============

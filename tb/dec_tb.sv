@@ -255,6 +255,7 @@ module dec_tb;
   int               malformed_count;
   int               fold_count;
   int               vex_count;
+  int               self_move_count;
   int               multirow_count;
   int               flush_count;
   int               ready_drops;
@@ -384,6 +385,7 @@ module dec_tb;
       if (lanes[$].malformed) malformed_count++;
       if (lanes[$].fold && !lanes[$].ucode) fold_count++;
       if (!lanes[$].ucode && lanes[$].uop[31]) vex_count++;
+      if (self_move(lanes[$])) self_move_count++;
       if (fetch_q[i].measure_begin) measure_begin_serial = serial_next + i;
       if (fetch_q[i].measure_end) measure_end_serial = serial_next + i;
     end
@@ -1580,6 +1582,11 @@ module dec_tb;
     if (ipc < 4.0)
       fail($sformatf("narrow_ipc %0.3f below 4", ipc));
     check_quiet_registers();
+
+    // self moves four-wide
+    run_cases("tests/cases/self_move.hex");
+    check_quiet_registers();
+    counted_idiom_stream(4);
   endtask
 
   task automatic run_stack();
@@ -1603,7 +1610,22 @@ module dec_tb;
     power_up_wide();
     run_cases("tests/cases/idiom.hex");
     check_quiet_registers();
-    stream(PROFILE_IDIOM, 600);
+    run_cases("tests/cases/self_move.hex");
+    check_quiet_registers();
+    counted_idiom_stream(6);
+  endtask
+
+  // idiom stream with ELIM_COUNT read under it
+  task automatic counted_idiom_stream(int reads);
+    gen.set_profile(PROFILE_IDIOM);
+    resync_gen();
+    gen_on = 1;
+    fetch_on = 1;
+    repeat (reads) begin
+      wait_cycles(60);
+      reg_check(ADDR_ELIM);
+    end
+    gen_on = 0;
     drain();
     check_quiet_registers();
   endtask
@@ -2189,6 +2211,7 @@ module dec_tb;
     malformed_count = 0;
     fold_count = 0;
     vex_count = 0;
+    self_move_count = 0;
     multirow_count = 0;
     flush_count = 0;
     east_clamped = 0;
@@ -2266,6 +2289,7 @@ module dec_tb;
              kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
              class_count[0], class_count[1], class_count[2], class_count[3], malformed_count, fold_count,
              vex_count, multirow_count, flush_count);
+    $display("32-bit self moves %0d", self_move_count);
     $display("flow checks %0d at queue depth %0s, exact register reads %0d",
              flow_checks, (queue_depth() == 0) ? "8 or 16" : $sformatf("%0d", queue_depth()), exact_reads);
     $display("RSP addresses %0d, reads %0d, add and sub flags %0d (carry %0d, overflow %0d, zero %0d)",

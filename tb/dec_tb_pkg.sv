@@ -43,6 +43,13 @@ package dec_tb_pkg;
 
   typedef logic [7:0] byte_q [$];
 
+  // mov of a 32-bit register onto itself, which zero-extends it
+  function automatic bit self_move(lane_t lane);
+    return !lane.ucode && lane.stack == STACK_NONE && lane.uop[31:29] == 3'd0 &&
+           lane.uop[28:21] inside {8'h89, 8'h8B} && lane.uop[15:14] == 2'd0 && !lane.uop[18] &&
+           lane.uop[20:19] != 2'd1 && lane.uop[13:10] == lane.uop[9:6];
+  endfunction
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -250,6 +257,7 @@ package dec_tb_pkg;
       logic [2:0] field;
       logic [3:0] reg_a;
       logic [3:0] reg_b;
+      logic [3:0] reg_rm;
       int         choice;
 
       case (category)
@@ -389,14 +397,17 @@ package dec_tb_pkg;
           choice = rng.below(10);
           reg_a = 4'(rng.below(16));
           reg_b = (choice < 4) ? reg_a : 4'(rng.below(16));
+          // Choice 9 moves a register onto itself. It draws as the other
+          // moves do, to keep the rest of each stream as it was.
+          reg_rm = (choice == 9) ? reg_a : reg_b;
           if (rng.chance(8)) head.push_back(8'h66);
           if (reg_a[3] || reg_b[3] || rng.chance(50))
-            head.push_back({4'h4, rng.chance(50), reg_a[3], 1'b0, reg_b[3]});
+            head.push_back({4'h4, rng.chance(50), reg_a[3], 1'b0, reg_rm[3]});
           if (choice < 6)
             head.push_back(pick('{8'h31, 8'h33, 8'h29, 8'h2B}));
           else
             head.push_back(pick('{8'h89, 8'h8B}));
-          head.push_back({2'b11, reg_a[2:0], reg_b[2:0]});
+          head.push_back({2'b11, reg_a[2:0], reg_rm[2:0]});
         end
 
         CAT_UCODE: begin

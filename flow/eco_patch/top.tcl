@@ -1,5 +1,5 @@
 # ============================================================================
-# top.tcl : ECO 1 stage of the top, on the ECO tile's views
+# top.tcl : ECO stage of the top, on the ECO tile's views
 # ============================================================================
 
 set two_corners 1
@@ -13,8 +13,8 @@ if {[info exists ::env(STAGE_HOOK)]} {
 }
 set folder $::env(BLOCK_DIR)
 
-# Release 1.1's top stands unchanged: no sign-off report has called for an
-# edit of the top with the ECO tile.
+# The release's top stands unchanged: an edit goes here only where a
+# sign-off report of the top with the ECO tile calls for it.
 
 write_verilog -remove_cells $netlist_skip $folder/6_final.v
 write_stage $stage

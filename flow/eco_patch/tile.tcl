@@ -1,5 +1,5 @@
 # ============================================================================
-# tile.tcl : ECO 1 on the routed lane tile
+# tile.tcl : functional ECO on the routed lane tile
 # ============================================================================
 
 set two_corners 1
