@@ -48,7 +48,7 @@ dec_top_VIEWS   = $(TILE_VIEWS)
 TILE_VIEWS  := $(foreach view,dec_lane.lef dec_lane_ss.lib dec_lane_tt.lib dec_lane_ff.lib,$(BUILD)/dec_lane/$(view))
 LEVELS      := dec_lane dec_top
 STAGES      := 2_floorplan 3_1_global 3_2_resized 3_3_detailed 3_4_repaired 4_1_cts 5_1_grt 5_2_route 5_3_fill 6_1_eco 6_final
-FLOW_COMMON := flow/kit.tcl flow/pins.tcl flow/place.tcl flow/report.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/scan_swap.tcl
+FLOW_COMMON := flow/kit.tcl flow/pins.tcl flow/place.tcl flow/report.tcl flow/legalize.tcl flow/scan_stitch.tcl flow/scan_swap.tcl flow/spares.tcl
 
 # A block's own scripts up to placement. Its clock tree and ECO scripts count
 # only from their own stages on.

@@ -735,3 +735,123 @@ difference before the check (release 1.1: ``scan_iso``'s setup at FF in
 shift mode by 6.1 ps, ``win_flush_offset[1]`` and ``[5]`` by 1.2 and
 1.5 ps), so that no model is more optimistic than flat timing by more than
 1 ps at that point. The TT models are not checked and stand as written.
+
+17 Spare cells
+==============
+
+From release 2.0 both levels carry groups of spare cells, so that a later
+fix can be made in metal alone, without a change to the base layers. Every
+spare cell and every tie cell that holds one has an instance name that
+begins with ``spare_``, followed by the group's name and the cell's kind
+(``spare_w1_nand2``, ``spare_n5_clamp_2``).
+
+17.1 Group contents
+-------------------
+
+The mix covers the simple gates that each level's netlist uses most (INV,
+AND2, AND3, OR2, OR3, NAND2, NOR2, XOR2 and XNOR2) and the gates of the
+release 1.2 fix (NOR3, AND3, INV and AND2). The AOI and OAI gates stand in
+for the level's AO and OA cells, which an inverter completes. Every cell is
+RVT at its smallest drive, so that it costs the least leakage, with one
+BUFx4 to drive a long net. The flip-flop is the level's own scan flip-flop,
+so that a register can be added with its scan pins tied. A group holds the
+following cells, one each.
+
+===========  ======  ==========  ==============================================
+Cell         Kind    Width (um)  Use
+===========  ======  ==========  ==============================================
+SDFHx1       flop    1.350       the levels' scan flip-flop
+XOR2xp5      xor2    0.486       parity, compare and mask logic
+XNOR2xp5     xnor2   0.486       parity, compare and mask logic
+BUFx4        buf4    0.378       the stronger buffer, for a long net
+AND2x2       and2    0.324       the most used simple gate, and the clamp's
+AND3x1       and3    0.324       three-input terms, as in the release 1.2 fix
+OR2x2        or2     0.324       decode terms
+OR3x1        or3     0.324       decode terms
+AOI22xp5     aoi22   0.324       with an inverter, the AO22 family
+OAI22xp5     oai22   0.324       with an inverter, the OA22 family
+BUFx2        buf     0.270       a net split or a delay
+NAND3xp33    nand3   0.270       three-input terms
+NOR3xp33     nor3    0.270       three-input terms, as in the release 1.2 fix
+AOI21xp5     aoi21   0.270       with an inverter, the AO21 family
+OAI21xp5     oai21   0.270       with an inverter, the OA21 family
+NAND2xp5     nand2   0.216       two-input terms
+NOR2xp33     nor2    0.216       two-input terms
+INVx1        inv     0.162       polarity
+TIELOx1      tie     0.162       holds the group's inputs low
+===========  ======  ==========  ==============================================
+
+A group is 19 cells, 6.750 um of row and 1.823 um2. A group under a
+switched tile (section 17.2) has three more AND2x2 cells of kind ``clamp``,
+so that a clamp can be added in metal, which makes 22 cells and 2.085 um2.
+
+17.2 Placement
+--------------
+
+The groups stand on a regular grid over each level's standard-cell rows. Each
+cell takes the free site nearest its group's centre in the group's rows,
+after the taps, the clamps and the band's regions are in place. The
+distance from a logic cell to a group is the largest Manhattan distance
+between the centre of the logic cell and the centre of a cell of the group,
+so that the whole group lies within it. The bound is 15 um in the tile and
+25 um in the top.
+
+The grid of each level is given in the following table. Heights are over
+the core's south edge.
+
+===========  ======  ==================================================  =====
+Level, area  Groups  Centres                                             Rows
+===========  ======  ==================================================  =====
+tile         6       x at 1/4 and 3/4 of the core's width, y at 1/6,     4
+                     1/2 and 5/6 of its height (``spare_w0`` to
+                     ``spare_e2``)
+band, north  8       under the middle of each tile, in the band's top    3
+                     rows, beside the clamps of lanes four to seven
+                     (``spare_n0`` to ``spare_n7``)
+band, south  9       under each channel and at both ends, 6.5 um above   4
+                     the band's south edge (``spare_s0`` to
+                     ``spare_s8``)
+north strip  6       at the middles of six equal lengths of the strip    4
+                     (``spare_t0`` to ``spare_t5``)
+===========  ======  ==================================================  =====
+
+The tile's two columns leave at most 6.7 um across and the three rows 6.6 um
+along, so a whole group lies within about 14.5 um of every tile cell. The
+band's two rows are staggered by half a tile step (15.6 um). A band cell
+far from one row is near the other, and the worst case, on the south edge
+under a north group, lies about 23 um from a south group. The band's groups
+stand where its units are: the register port at the west end
+(``spare_s0``), the queue and the compaction crossbar along the south rows,
+and the stack engine's and the idiom unit's registers under each tile at the
+north. The groups under lanes four to seven (``spare_n4`` to ``spare_n7``)
+stand on VDD, in the always-on rows of the clamps.
+
+The spare area is 10.93 um2 in each tile (6 groups, 1.7% of the tile's
+632.8 um2 of cells) and 42.97 um2 in the top, of which 32.03 um2 in the
+band (0.98% of its 3,266 um2) and 10.94 um2 in the strip. The tile needs
+six groups for its distance, above the 1% that the band holds. Spares count
+in utilization at the floorplan, where the tile stands at 60.4% and the
+band at 52.9%, within one point of 60% and 52% (section 13), and the strip
+at 39.8%.
+
+17.3 Hook-up and supply
+-----------------------
+
+Every input of a group, the flip-flop's clock, scan enable and scan input
+among them, is tied low by the group's TIELOx1, and every output is left
+open. Spare flip-flops are on no scan chain and off the clock tree. The
+spares are placed with the floorplan and fixed. Resizing, buffering, timing
+and hold repair, the clock tree and the fillers leave them as they are:
+every spare gate and every tie net is dont_touch, and the flip-flops, which
+the clock tree builder refuses as dont_touch, are fixed and have no clock.
+A spare is on its level's rails, so that the tiles of lanes four to seven
+carry theirs on VDD_SW and the top's are on VDD.
+
+A metal-only change connects a spare's inputs to its new drivers and cuts
+them from the tie net, and the spare's output to its loads. The spare
+check (``make check-spares``) writes the inventory of each level (kind,
+cell, place and supply of every spare) and the largest distance from a
+logic cell to a whole group, and fails when a spare input is not tied, a
+spare output is connected, a spare flip-flop is on a chain or a clock net,
+a spare has moved since the floorplan, or the distance is past its bound.
+The hand-off carries the inventories.

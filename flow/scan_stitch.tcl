@@ -199,11 +199,12 @@ proc release_net {net} {
   puts "scan stitch: net $name renamed $fresh"
 }
 
-# The scan flip-flops of the block that the filter accepts.
+# The scan flip-flops of the block that the filter accepts. Spare
+# flip-flops stay off the chains.
 proc scan_flops {{filter {}}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {$filter eq "" || [{*}$filter $inst]} {

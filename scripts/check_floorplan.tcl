@@ -248,7 +248,10 @@ foreach {match name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $
 expect {[dict size $floorplan_cells] > 0} "no cells in the floorplan $floorplan_def"
 set utilization_tolerance 1.0
 
-set flops [lmap inst [$block getInsts] { expr {[is_flop $inst] ? $inst : [continue]} }]
+# Spare flip-flops stay off the chains, and spares count in utilization
+# where their rows are.
+proc is_spare {inst} { string match spare_* [$inst getName] }
+set flops [lmap inst [$block getInsts] { expr {[is_flop $inst] && ![is_spare $inst] ? $inst : [continue]} }]
 set tiles [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
   [lmap inst [$block getInsts] { expr {[is_tile $inst] ? $inst : [continue]} }]]
 
@@ -288,8 +291,8 @@ if {$design eq "dec_top"} {
   expect {$aspect >= 3.0 && $aspect <= 4.0} [format "outline %.2f to 1, not about 3.5 to 1" $aspect]
 
   # Band: every cell of the floorplan but the north strip's win_ready
-  # registers, and a buffer for each port but the window inputs, over the
-  # rows below the tiles.
+  # registers and spares, and a buffer for each port but the window inputs,
+  # over the rows below the tiles.
   set band_top [[[lindex $tiles 0] getBBox] yMin]
   set strip_cells {}
   set band_ports 0
@@ -305,8 +308,16 @@ if {$design eq "dec_top"} {
   set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set cells [expr {$band_ports * [um [$port_buffer getWidth]] * [um [$port_buffer getHeight]]}]
   set cells [expr {$cells + [tcl::mathop::+ 0.0 {*}[dict values $floorplan_cells]]}]
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [[$inst getBBox] yMin] >= $band_top} {
+      lappend strip_cells $inst
+    }
+  }
   foreach inst $strip_cells {
     set name [string map {\\ {}} [$inst getName]]
+    if {[is_spare $inst] && ![dict exists $floorplan_cells $name]} {
+      continue
+    }
     expect {[dict exists $floorplan_cells $name]} "win_ready register $name is not in the floorplan"
     if {[dict exists $floorplan_cells $name]} {
       set cells [expr {$cells - [dict get $floorplan_cells $name]}]

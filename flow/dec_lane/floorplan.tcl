@@ -47,6 +47,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source $::env(FLOW_DIR)/dec_lane/power.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Six groups on a grid of two columns by three rows, at the quarters of the
+# core's width and the sixths of its height, which puts a whole group within
+# 15 um of every cell.
+source $::env(FLOW_DIR)/spares.tcl
+foreach {column fraction_x} {w 0.25 e 0.75} {
+  foreach {row fraction_y} {0 0.1667 1 0.5 2 0.8333} {
+    set x [expr {$margin + $fraction_x * $core_width}]
+    set y [expr {$margin + $fraction_y * $core_height}]
+    place_spare_group spare_$column$row $x $y [spare_rows_near $x $y 4]
+  }
+}
+global_connect
+spare_report
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

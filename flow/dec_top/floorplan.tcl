@@ -135,6 +135,39 @@ source $::env(FLOW_DIR)/dec_top/clamps.tcl
 source $::env(FLOW_DIR)/dec_top/band.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The band holds a group under each tile in its top rows, beside the clamps
+# where the tile has them, and a group under each channel and at each end,
+# 6.5 um above the band's south edge. The two rows are staggered by half a
+# tile step, which puts a whole group within 25 um of every band cell. Under
+# the switched tiles the top group carries three more clamp gates. The north
+# strip holds six groups along its length.
+source $::env(FLOW_DIR)/spares.tcl
+set band_top    [expr {$margin + $band_height}]
+set clamp_gate  AND2x2_ASAP7_75t_R
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x [expr {$margin + $lane * $tile_step + $tile_width / 2}]
+  set extra [expr {$lane >= 4 ? [list clamp $clamp_gate clamp $clamp_gate clamp $clamp_gate] : {}}]
+  place_spare_group spare_n$lane $x [expr {$band_top - 0.4}] [spare_rows_near $x $band_top $clamp_rows $margin $band_top] $extra
+}
+for {set channel 0} {$channel <= 8} {incr channel} {
+  set x [expr {$margin + $channel * $tile_step - ($tile_step - $tile_width) / 2}]
+  set x [expr {min(max($x, $margin + 1.0), $margin + $core_width - 1.0)}]
+  set y [expr {$margin + 6.5}]
+  place_spare_group spare_s$channel $x $y [spare_rows_near $x $y 4 $margin $band_top]
+}
+set strip_bottom [expr {$tile_top + $tile_halo}]
+for {set index 0} {$index < 6} {incr index} {
+  set x [expr {$margin + ($index + 0.5) * $core_width / 6}]
+  place_spare_group spare_t$index $x [expr {$strip_bottom + $strip_height / 2}] \
+    [spare_rows_near $x [expr {$strip_bottom + $strip_height / 2}] $strip_rows $strip_bottom]
+}
+global_connect
+spare_report
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -381,8 +381,12 @@ def ends(members):
 
 
 def sequential_cells(module):
-    scan = [instance for instance in module.instances if SEQUENTIAL.match(instance.kind) and "SI" in instance.pins]
-    plain = [instance for instance in module.instances if SEQUENTIAL.match(instance.kind) and "SI" not in instance.pins]
+    """Scan and plain flip-flops, spares aside: those stay off the chains with
+    every input tied low."""
+    cells = [instance for instance in module.instances
+             if SEQUENTIAL.match(instance.kind) and not instance.plain_name().startswith("spare_")]
+    scan = [instance for instance in cells if "SI" in instance.pins]
+    plain = [instance for instance in cells if "SI" not in instance.pins]
     return scan, plain
 
 
