@@ -84,7 +84,7 @@ include tools/eco.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff all synth floorplan place views final eco dec_lane dec_top images pictures readme-image check-floorplan equivalence equivalence-final early early-top early-top-synth ci ci-function clean
+.PHONY: signoff all synth floorplan place views final eco dec_lane dec_top images pictures readme-image spare-image check-floorplan equivalence equivalence-final early early-top early-top-synth ci ci-function clean
 
 all: final
 
@@ -150,6 +150,13 @@ readme-image: $(BUILD)/dec_top/6_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/dec_top/6_final.def IMAGE_PNG=doc/images/dec_top.png \
 	  IMAGE_WIDTH=1000 EXTRA_LEFS=$(BUILD)/dec_lane/dec_lane.lef \
 	  openroad -exit flow/image.tcl > $(BUILD)/dec_top/readme_image.log 2>&1
+
+# The routed top with the spare groups of both levels marked, top's red and
+# tiles' green.
+spare-image: $(BUILD)/dec_top/6_final.gds $(BUILD)/dec_lane/6_final.def flow/spare_image.py
+	@mkdir -p doc/images
+	$(or $(PYTHON_EXE),python3) flow/spare_image.py --gds $(BUILD)/dec_top/6_final.gds --top-def $(BUILD)/dec_top/6_final.def \
+	  --tile-def $(BUILD)/dec_lane/6_final.def --png doc/images/dec_top_spares.png
 
 # Pictures of every stage's DEF, without the grid unless GRID=1.
 images: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).png))
@@ -241,7 +248,7 @@ signoff: final $(CLAMP_BUILT)
 	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== signoff $$config failed"; fi; \
 	done; \
-	for step in netlist-checks layout-checks; do \
+	for step in netlist-checks layout-checks check-spares; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \

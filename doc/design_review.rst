@@ -259,3 +259,63 @@ test that shows it; run 16's record gives the measurements.
      - No bench case reached an RSP of zero by add or sub.
      - The stack run holds nine directed cases of add and sub of RSP that reach zero, with and without an RSP read after them.
      - Bench run ``stack``, which fails with fewer cases
+
+5 Review of the spare cell plan
+===============================
+
+The plan for release 2.0's spare cells (specification, section 17, and the
+floorplan change that places them) was reviewed before the layout by one
+reviewer who had only the requirements, the specification and the plan,
+and who ran the placement procedure on both outlines. The findings are
+listed in the following table with their fixes and the check or run that
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SC-1
+     - medium
+     - The row search bounded heights by plus and minus 1e9 um, which overflows to the same 32-bit value in OpenROAD, so that no row qualified and the floorplan stopped at the first group.
+     - The bounds are compared in microns, and an empty bound means none.
+     - Run 27: both floorplans place every group
+   * - SC-2
+     - high
+     - Section 13 counted every top cell but the ``win_ready`` registers as a band cell, so the strip's 10.94 um2 of spares would have put the band at 53.04 %, past 53 %. The floorplan scripts printed utilization before the spares.
+     - The strip's spares count in the strip, and section 13 says so. Both floorplans print the utilization with the spares, and the floorplan check counts them where their rows are.
+     - ``make check-floorplan`` and ``make check-floorplan-top`` (tile 60.4 %, band 52.9 %) and the fault ``floorplan_outline``; run 27
+   * - SC-3
+     - medium
+     - The clamp gates of groups ``spare_n4`` to ``spare_n7`` stand 11.9 to 16.0 um into the tile's width, so within the 3 um clamp reach they serve only outputs that have a clamp already. Putting ``out_side[14]`` to use needs a clamp 13.4 um from the nearest spare clamp.
+     - A lone clamp gate with its own tie stands under every unloaded output of lanes four to seven (``spare_c40`` to ``spare_c70``, 1.84 um from the pin).
+     - Run 27: the floorplan log gives each lone clamp's distance to its pin, and ``make check-spares`` holds each to a clamp and a tie
+   * - SC-4
+     - low
+     - A spare clamp put to use keeps its ``spare_`` name, which the clamp list and the clamp checks do not take as a clamp.
+     - None in release 2.0, since no spare is in use. Section 17.3 says that a change that uses one must add it to the clamp list and to the checks' clamp patterns.
+     - Listed in the README's open items
+   * - SC-5
+     - medium
+     - ``make check-spares`` would fail every metal-only change, which unties a spare, connects its output or clocks a flip-flop.
+     - The check takes a list of the spares in use (``--used``), holds them to their place and rails only, and leaves their groups out of the distance.
+     - Tried by hand on a copy of the top's DEF in run 27 (section 3)
+   * - SC-6
+     - medium
+     - The spare flip-flops stand on no chain, and section 15 named the ISO bit of ``CTRL`` as the only flop out of the chains.
+     - Section 15 names the spare flip-flops, tied low and holding no state that a test must reach, and says that one put to use joins a chain of its own domain and clock.
+     - ``make check-scan`` and the floorplan check count the chains without the spares; ``make check-spares`` fails a spare flip-flop on a chain
+   * - SC-7
+     - low
+     - The timer lists each spare flip-flop as an unclocked register.
+     - None needed: its inputs are constant, so it has no endpoint to time. Section 17.3 says so.
+     - Sign-off's timing checks pass at both levels (run 27)
+   * - SC-8
+     - low
+     - Section 17 said every spare is at its smallest drive, but INV, NAND2, AOI21, OAI21, AOI22 and OAI22 also come in an xp33 size of the same width.
+     - The section gives the rule as chosen: the x1 or xp5 size, as wide as the xp33 and stronger.
+     - Specification, section 17.1

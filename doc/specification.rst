@@ -614,10 +614,11 @@ die             246.888 x 70.470            3.50 to 1, 17,398 um2
 ==============  ==========================  ==========================================
 
 Utilization is taken at the floorplan, once the scan flip-flops are in, over
-the standard cells of the synthesized netlist (taps and fill aside). The
-tile's cells are counted over its core. The band's cells are every cell of
-the top but the ``win_ready`` registers, with one BUFx2 for each port other
-than the window inputs, counted over the band's rows. These are the cells on
+the standard cells of the synthesized netlist (taps and fill aside) and the
+spare cells (section 17). The tile's cells are counted over its core. The
+band's cells are every cell of the top but the ``win_ready`` registers and
+the north strip's spares, with one BUFx2 for each port other than the
+window inputs, counted over the band's rows. These are the cells on
 which the outline was sized, and at the floorplan they depend on the RTL and
 synthesis alone. Port buffers, electrical and timing repair, the clock tree
 and hold repair come later, and what they add depends on slack and on the
@@ -663,7 +664,10 @@ layout gave 38.1 and 24.1 ps by the same check.
 =======
 
 Every flop is a scan flop except the ISO bit of ``CTRL``, which is kept out of
-the chains. Chains never cross between power domains or clock domains. The top
+the chains. The spare flip-flops (section 17) are scan flip-flops on no
+chain, with every input tied low, so they hold no state that a test must
+reach. One that a metal-only change puts to use joins a chain of its own
+domain and clock. Chains never cross between power domains or clock domains. The top
 has nine chains.
 
 ======  ===============  ==============================================
@@ -752,8 +756,10 @@ The mix covers the simple gates that each level's netlist uses most (INV,
 AND2, AND3, OR2, OR3, NAND2, NOR2, XOR2 and XNOR2) and the gates of the
 release 1.2 fix (NOR3, AND3, INV and AND2). The AOI and OAI gates stand in
 for the level's AO and OA cells, which an inverter completes. Every cell is
-RVT at its smallest drive, so that it costs the least leakage, with one
-BUFx4 to drive a long net. The flip-flop is the level's own scan flip-flop,
+RVT at small drive, for little leakage: the smallest size of each gate,
+except that INV, NAND2, AOI21, OAI21, AOI22 and OAI22 take the x1 or xp5
+size, which has the width of the xp33 size and drives more. One BUFx4 drives
+a long net. The flip-flop is the level's own scan flip-flop,
 so that a register can be added with its scan pins tied. A group holds the
 following cells, one each.
 
@@ -783,7 +789,12 @@ TIELOx1      tie     0.162       holds the group's inputs low
 
 A group is 19 cells, 6.750 um of row and 1.823 um2. A group under a
 switched tile (section 17.2) has three more AND2x2 cells of kind ``clamp``,
-so that a clamp can be added in metal, which makes 22 cells and 2.085 um2.
+which makes 22 cells and 2.085 um2. A clamp must stand within 3 um of its
+tile pin (section 12), so these serve only the pins above them. Each output
+of lanes four to seven that has no load today (``out_side[14]``, the side
+band's spare bit) therefore gets a lone clamp gate of its own in the clamp
+rows under its pin, with its own tie cell (``spare_c40`` to ``spare_c70``,
+1.84 um from the pin), so that the output can be put to use in metal.
 
 17.2 Placement
 --------------
@@ -813,6 +824,9 @@ band, south  9       under each channel and at both ends, 6.5 um above   4
                      ``spare_s8``)
 north strip  6       at the middles of six equal lengths of the strip    4
                      (``spare_t0`` to ``spare_t5``)
+band, clamp  4       a lone clamp under each unloaded output of lanes    3
+                     four to seven (``spare_c40`` to ``spare_c70``),
+                     not a group
 ===========  ======  ==================================================  =====
 
 The tile's two columns leave at most 6.7 um across and the three rows 6.6 um
@@ -827,8 +841,9 @@ north. The groups under lanes four to seven (``spare_n4`` to ``spare_n7``)
 stand on VDD, in the always-on rows of the clamps.
 
 The spare area is 10.93 um2 in each tile (6 groups, 1.7% of the tile's
-632.8 um2 of cells) and 42.97 um2 in the top, of which 32.03 um2 in the
-band (0.98% of its 3,266 um2) and 10.94 um2 in the strip. The tile needs
+632.8 um2 of cells) and 43.49 um2 in the top, of which 32.55 um2 in the
+band (1.0% of its 3,266 um2, the lone clamps and their ties included) and
+10.94 um2 in the strip. The tile needs
 six groups for its distance, above the 1% that the band holds. Spares count
 in utilization at the floorplan, where the tile stands at 60.4% and the
 band at 52.9%, within one point of 60% and 52% (section 13), and the strip
@@ -844,14 +859,25 @@ spares are placed with the floorplan and fixed. Resizing, buffering, timing
 and hold repair, the clock tree and the fillers leave them as they are:
 every spare gate and every tie net is dont_touch, and the flip-flops, which
 the clock tree builder refuses as dont_touch, are fixed and have no clock.
+The timer lists each spare flip-flop as an unclocked register, with no
+endpoint to time, since its inputs are constant.
 A spare is on its level's rails, so that the tiles of lanes four to seven
 carry theirs on VDD_SW and the top's are on VDD.
 
 A metal-only change connects a spare's inputs to its new drivers and cuts
-them from the tie net, and the spare's output to its loads. The spare
+them from the tie net, and the spare's output to its loads. A spare
+flip-flop put to use is stitched in metal into a chain of its own domain
+and clock, between two neighbours of that chain. A spare clamp put to use
+keeps its ``spare_`` name, so the change must also add it to the clamp list
+and to the clamp patterns of the floorplan and power-down checks, which
+look for the ``u_iso_lane`` clamps alone. The spare
 check (``make check-spares``) writes the inventory of each level (kind,
 cell, place and supply of every spare) and the largest distance from a
 logic cell to a whole group, and fails when a spare input is not tied, a
 spare output is connected, a spare flip-flop is on a chain or a clock net,
 a spare has moved since the floorplan, or the distance is past its bound.
-The hand-off carries the inventories.
+A metal-only change gives the check the list of the spares that it put to
+use. Those must still stand where the floorplan put them and stay on their
+rails, but leave the tie and open checks, and their groups no longer count
+for the distance, whose bound then holds only while no spare is in use. The
+hand-off carries the inventories.

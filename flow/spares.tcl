@@ -100,12 +100,13 @@ proc spare_free_x {row spans wanted width} {
 # ----------------------------------------------------------------------------
 
 # Creates the group NAME round the centre (microns) in the given rows: the
-# cells of spare_cells, the extra cells given as kind and master pairs, and a
-# tie cell whose output holds every input of the group low. Each cell takes
+# cells of spare_cells (or the contents given), the extra cells given as
+# kind and master pairs, and a tie cell whose output holds every input of
+# the group low. Each cell takes
 # the free site nearest the centre, and is fixed and closed to repair. The
 # flip-flop stays open to the clock tree builder, which stops on a
 # dont_touch register, but it is fixed and on the tie net like the rest.
-proc place_spare_group {name centre_x centre_y rows {extra {}}} {
+proc place_spare_group {name centre_x centre_y rows {extra {}} {contents {}}} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set cx    [ord::microns_to_dbu $centre_x]
@@ -113,7 +114,10 @@ proc place_spare_group {name centre_x centre_y rows {extra {}}} {
   set spans [spare_taken_spans $rows]
 
   set cells {}
-  foreach {kind master} [concat $::spare_cells $extra] {
+  if {$contents eq ""} {
+    set contents $::spare_cells
+  }
+  foreach {kind master} [concat $contents $extra] {
     lappend cells [list $kind $master]
   }
   lappend cells [list tie $::spare_tie_cell]
@@ -176,16 +180,16 @@ proc place_spare_group {name centre_x centre_y rows {extra {}}} {
 }
 
 # The COUNT rows nearest the given point (microns), by the height of their
-# middle and the reach to their ends, among those between the heights given.
-proc spare_rows_near {centre_x centre_y count {low_y -1e9} {high_y 1e9}} {
+# middle and the reach to their ends, among those between the heights given
+# in microns (no bound where empty).
+proc spare_rows_near {centre_x centre_y count {low_y {}} {high_y {}}} {
   set cx    [ord::microns_to_dbu $centre_x]
   set cy    [ord::microns_to_dbu $centre_y]
-  set low   [ord::microns_to_dbu $low_y]
-  set high  [ord::microns_to_dbu $high_y]
   set found {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $low || [$box yMax] > $high} {
+    if {($low_y ne "" && [ord::dbu_to_microns [$box yMin]] < $low_y - 1e-4) ||
+        ($high_y ne "" && [ord::dbu_to_microns [$box yMax]] > $high_y + 1e-4)} {
       continue
     }
     set reach [expr {max(0, [$box xMin] - $cx, $cx - [$box xMax])}]
@@ -206,4 +210,21 @@ proc spare_report {} {
     }
   }
   puts [format "spares: %d cells, %.2f um2" $cells $area]
+}
+
+# Area of the spare core cells whose origin lies between two heights
+# (microns), as the utilization counts them: tie cells aside.
+proc spare_area_between {low_y high_y} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match spare_* [$inst getName]] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+    if {$y >= $low_y - 1e-4 && $y < $high_y - 1e-4} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
 }

@@ -191,3 +191,26 @@ clock-nets: $(BUILD)/dec_top/6_final.odb
 	  $(LAYOUT_RUN) scripts/clock_nets.tcl > $(BUILD)/dec_top/clock_nets.log 2>&1 || \
 	  { tail -5 $(BUILD)/dec_top/clock_nets.log; exit 1; }
 	@cat $(BUILD)/dec_top/clock_nets.txt
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares of each final DEF against the floorplan DEF in the same folder:
+# hook-up, place, supply and the distance from the logic to a whole group.
+# Each inventory is written beside its DEF, so a fault copy keeps its own.
+SPARE_LANE_DEF ?= $(BUILD)/dec_lane/6_final.def
+SPARE_TOP_DEF  ?= $(BUILD)/dec_top/6_final.def
+
+# $(1) level, $(2) final DEF, $(3) bound in um, $(4) extra options
+spares_run = python3 scripts/check_spares.py --level $(1) --def $(2) \
+  --floorplan-def $(dir $(2))2_floorplan.def --platform $(PLATFORM_DIR) \
+  --bound $(3) --inventory $(dir $(2))spares.txt $(4)
+
+.PHONY: check-spares
+
+check-spares:
+	@status=0; \
+	$(call spares_run,dec_lane,$(SPARE_LANE_DEF),15) || status=1; \
+	$(call spares_run,dec_top,$(SPARE_TOP_DEF),25,--tile-lef $(BUILD)/dec_lane/dec_lane.lef) || status=1; \
+	exit $$status

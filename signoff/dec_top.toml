@@ -121,6 +121,15 @@ command = "make check-capture THREADS=4"
 says    = "CAPTURE FAIL"
 needs   = ["build/dec_top/6_final.v"]
 
+# A spare gate's output joined to a logic net, as a metal fix that left the
+# old driver in place would have it
+[[fault]]
+name    = "spare_output"
+build   = "sh tests/faults/spare_output.sh"
+command = "make check-spares"
+says    = "FAIL dec_top: spare output spare_s3_nand2 Y is connected"
+needs   = ["build/dec_top/6_final.def", "build/dec_top/2_floorplan.def", "build/dec_lane/6_final.def", "build/dec_lane/2_floorplan.def", "build/dec_lane/dec_lane.lef"]
+
 # These read the sign-off outputs that make layout-checks kept last.
 [[fault]]
 name    = "flat_tile_parasitics"

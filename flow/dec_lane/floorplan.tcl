@@ -63,6 +63,9 @@ foreach {column fraction_x} {w 0.25 e 0.75} {
 }
 global_connect
 spare_report
+set spare_area [spare_area_between $margin [expr {$margin + $core_height}]]
+puts [format "utilization with spares: %.1f um2 of spares, %.1f %%" $spare_area \
+  [expr {100.0 * ($cell_area + $spare_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -164,8 +164,37 @@ for {set index 0} {$index < 6} {incr index} {
   place_spare_group spare_t$index $x [expr {$strip_bottom + $strip_height / 2}] \
     [spare_rows_near $x [expr {$strip_bottom + $strip_height / 2}] $strip_rows $strip_bottom]
 }
+
+# Lone clamp gates under the outputs of lanes four to seven that have no
+# load, within reach of their pins, so that such an output can be put to use
+# in metal.
+for {set lane 4} {$lane < 8} {incr lane} {
+  set tile [$block findInst u_lane$lane]
+  set index 0
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set name spare_c$lane$index
+    incr index
+    set cells [place_spare_group $name $x [expr {$band_top - 0.4}] \
+      [spare_rows_near $x $band_top $clamp_rows $margin $band_top] {} [list clamp $clamp_gate]]
+    set box [[lindex $cells 0] getBBox]
+    puts [format "spares: %s under u_lane%d/%s, %.2f um from the pin" $name $lane [[$iterm getMTerm] getName] \
+      [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) + \
+        abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]]
+  }
+}
 global_connect
 spare_report
+set band_spares  [spare_area_between $margin $band_top]
+set strip_spares [spare_area_between $strip_bottom [expr {$strip_bottom + $strip_height}]]
+puts [format "utilization with spares: band %.1f um2 of spares, %.1f %%; strip %.1f um2, %.1f %%" \
+  $band_spares [expr {100.0 * ($band_cells + $band_spares) / ($core_width * $band_height)}] \
+  $strip_spares [expr {100.0 * ($strip_cells + $strip_spares) / ($core_width * $strip_height)}]]
 
 # ----------------------------------------------------------------------------
 # Pins
