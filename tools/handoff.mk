@@ -40,7 +40,7 @@ HANDOFF_TILE   := $(foreach name,dec_lane.gds dec_lane.lef dec_lane_ss.lib dec_l
   dec_lane.v dec_lane_pg.v dec_lane_ss.spef dec_lane_ff.spef,$(HANDOFF_DIR)/$(name))
 HANDOFF_TOP    := $(foreach name,dec_top.gds dec_top.lef dec_top.v dec_top_pg.v dec_top_ss.spef dec_top_ff.spef,$(HANDOFF_DIR)/$(name))
 HANDOFF_SDC    := $(foreach name,dec_top_func dec_top_narrow dec_top_shift dec_lane_func dec_lane_shift,$(HANDOFF_DIR)/sdc/$(name).sdc)
-HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt runs.rst signoff.csv,$(HANDOFF_DIR)/$(name))
+HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt dec_lane_spares.txt dec_top_spares.txt runs.rst signoff.csv,$(HANDOFF_DIR)/$(name))
 HANDOFF_FILES  := $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_OTHER)
 
 handoff-views: $(HANDOFF_FILES)
@@ -107,6 +107,13 @@ $(foreach mode,func shift,$(eval $(call handoff_sdc,dec_lane,$(mode))))
 $(HANDOFF_DIR)/dec_top.upf: upf/dec_top.upf
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The spare inventories, written by the spare check of the same layouts
+$(HANDOFF_DIR)/dec_lane_spares.txt $(HANDOFF_DIR)/dec_top_spares.txt &: $(HANDOFF_LANE_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json scripts/check_spares.py
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory check-spares
+	cp $(BUILD)/dec_lane/spares.txt $(HANDOFF_DIR)/dec_lane_spares.txt
+	cp $(BUILD)/dec_top/spares.txt $(HANDOFF_DIR)/dec_top_spares.txt
 
 $(HANDOFF_DIR)/runs.rst: runs/README.rst
 	@mkdir -p $(@D)
