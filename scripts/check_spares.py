@@ -175,7 +175,7 @@ def check_hookup(groups, cells, nets, macros, used, fail):
         drivers = [f"{comp} {pin}" for comp, pin in nets[tie_net] if comp == "PIN" or comp in cells
                    and macros[cells[comp]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
         strangers = [f"{comp} {pin}" + ("" if comp in cells else " (no such cell)")
-                     for comp, pin in nets[tie_net] if comp not in members or comp in used]
+                     for comp, pin in nets[tie_net] if comp not in members]
         if drivers != [f"spare_{group}_tie L"]:
             fail(f"tie net {tie_net} is driven by {', '.join(drivers) or 'nothing'}, not spare_{group}_tie L")
         if strangers:
@@ -341,8 +341,9 @@ def main():
     print("\n".join(report + failures))
     if failures:
         sys.exit(1)
-    print(f"PASS {args.level}: {count} spares in {whole} whole groups, tied, open, fixed and on VDD,"
-          f" every logic cell within {args.bound:g} um of a group")
+    reach = (f"every logic cell within {args.bound:g} um of a group" if not args.used else
+             f"the spares of {args.used} in use, so the distance is not held to {args.bound:g} um")
+    print(f"PASS {args.level}: {count} spares in {whole} whole groups, tied, open, fixed and on VDD, {reach}")
 
 
 if __name__ == "__main__":

@@ -214,3 +214,19 @@ check-spares:
 	$(call spares_run,dec_lane,$(SPARE_LANE_DEF),15) || status=1; \
 	$(call spares_run,dec_top,$(SPARE_TOP_DEF),25,--tile-lef $(BUILD)/dec_lane/dec_lane.lef) || status=1; \
 	exit $$status
+
+# Leakage of each level's spares at TT, against the level's whole leakage,
+# both with no activity, for the run records.
+spare_leakage_run = SPARE_NETLIST=$(2) SPARE_DESIGN=$(1) SPARE_EXTRA_LIBS="$(3)" \
+  sta -no_splash -exit scripts/spare_leakage.tcl > $(CHECKS_DIR)/spare_leakage_$(1).log 2>&1 && \
+  awk -v level=$(1) '$$5 ~ /^spare_/ { spares += $$3; count++ } $$1 == "Total" && NF == 6 { total = $$4 } \
+    END { if (!count || !total) { print "FAIL " level ": no leakage read"; exit 1 } \
+      printf "%s: %d spares leak %.2f nW at TT, %.2f %% of the level'"'"'s %.1f nW\n", level, count, spares * 1e9, 100 * spares / total, total * 1e9 }' \
+    $(CHECKS_DIR)/spare_leakage_$(1).log
+
+.PHONY: spare-leakage
+
+spare-leakage: $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@$(call spare_leakage_run,dec_lane,$(BUILD)/dec_lane/6_final.v,)
+	@$(call spare_leakage_run,dec_top,$(BUILD)/dec_top/6_final.v,$(BUILD)/dec_lane/dec_lane_tt.lib)

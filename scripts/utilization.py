@@ -13,6 +13,7 @@ STAGES = [("placed", "3_4_repaired"), ("routed", "6_final")]
 
 # Names that the layout tool gives the cells it adds, by class
 CLASSES = [
+    ("spare cells",        r"spare_"),
     ("tie cells",          r"TIE"),
     ("hold buffers",       r"hold\d"),
     ("clock buffers",      r"(clkbuf|clkload|clk_|cts|clock_balance)"),
