@@ -3,65 +3,32 @@ dec_lane,bench_cycles,4094
 dec_lane,bench_latency_cycles,7
 dec_lane,bench_narrow_ipc,4
 dec_lane,bench_wide_ipc,8
-dec_lane,cell_area_um2,697.405
+dec_lane,cell_area_um2,703.033
 dec_lane,core_area_um2,1065.2
 dec_lane,die_area_um2,1138.22
 dec_lane,excepted_endpoints,0
 dec_lane,exceptions,2
-dec_lane,hold_slack_ns,0.010216
+dec_lane,hold_slack_ns,0.011335
 dec_lane,period_ns,1.111
-dec_lane,power_mw,1.9055
-dec_lane,setup_slack_ns,0.07193
-dec_lane,synth_cells,4204
+dec_lane,power_mw,1.89087
+dec_lane,setup_slack_ns,0.078995
+dec_lane,synth_cells,4144
 dec_lane,timed_endpoints,4668
-dec_lane,wire_length_um,24942.4
-dec_lane_eco1,bench_cycles,4094
-dec_lane_eco1,bench_latency_cycles,7
-dec_lane_eco1,bench_narrow_ipc,4
-dec_lane_eco1,bench_wide_ipc,8
-dec_lane_eco1,cell_area_um2,697.784
-dec_lane_eco1,core_area_um2,1065.2
-dec_lane_eco1,die_area_um2,1138.22
-dec_lane_eco1,excepted_endpoints,0
-dec_lane_eco1,exceptions,2
-dec_lane_eco1,hold_slack_ns,0.010216
-dec_lane_eco1,period_ns,1.111
-dec_lane_eco1,power_mw,1.90412
-dec_lane_eco1,setup_slack_ns,0.07193
-dec_lane_eco1,synth_cells,4144
-dec_lane_eco1,timed_endpoints,4668
-dec_lane_eco1,wire_length_um,24973.8
+dec_lane,wire_length_um,24452.3
 dec_top,bench_cycles,4094
 dec_top,bench_latency_cycles,7
 dec_top,bench_narrow_ipc,4
 dec_top,bench_wide_ipc,8
-dec_top,cell_area_um2,3804.93
+dec_top,cell_area_um2,3853.9
 dec_top,core_area_um2,17056.6
 dec_top,die_area_um2,17398.2
 dec_top,excepted_endpoints,840
 dec_top,exceptions,18
-dec_top,hold_slack_ns,0.00816
+dec_top,hold_slack_ns,0.009869
 dec_top,max_delays_ns,1.111
 dec_top,period_ns,1.111
-dec_top,power_mw,27.5596
-dec_top,setup_slack_ns,0.079667
+dec_top,power_mw,27.6645
+dec_top,setup_slack_ns,0.08083
 dec_top,synth_cells,18497
 dec_top,timed_endpoints,36169
-dec_top,wire_length_um,360638
-dec_top_eco1,bench_cycles,4094
-dec_top_eco1,bench_latency_cycles,7
-dec_top_eco1,bench_narrow_ipc,4
-dec_top_eco1,bench_wide_ipc,8
-dec_top_eco1,cell_area_um2,3804.93
-dec_top_eco1,core_area_um2,17056.6
-dec_top_eco1,die_area_um2,17398.2
-dec_top_eco1,excepted_endpoints,840
-dec_top_eco1,exceptions,18
-dec_top_eco1,hold_slack_ns,0.00816
-dec_top_eco1,max_delays_ns,1.111
-dec_top_eco1,period_ns,1.111
-dec_top_eco1,power_mw,27.5423
-dec_top_eco1,setup_slack_ns,0.079667
-dec_top_eco1,synth_cells,18497
-dec_top_eco1,timed_endpoints,36169
-dec_top_eco1,wire_length_um,360638
+dec_top,wire_length_um,368914
