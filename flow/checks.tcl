@@ -19,12 +19,35 @@ proc fault {text} {
 
 # Every endpoint is timed and every register clocked.
 with_output_to_variable report {
-  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  check_setup -verbose -unconstrained_endpoints -generated_clocks -loops
 }
 if {[string trim $report] ne ""} {
   puts $report
   fault "the constraints leave endpoints or registers untimed"
 }
+
+# Spare flip-flops have their clock pin tied low, so they are the only
+# registers that may stand without a clock. Any other pin in the list, or a
+# list without pins, is a fault.
+with_output_to_variable report {
+  check_setup -verbose -no_clock
+}
+set pins   {}
+set others {}
+foreach line [split $report "\n"] {
+  set line [string trim $line]
+  if {[regexp {^\S+/\S+$} $line]} {
+    lappend pins $line
+  } elseif {$line ne ""} {
+    lappend others $line
+  }
+}
+set unclocked [lsearch -all -inline -not -regexp $pins {^spare_[^/]*_flop/CLK$}]
+if {[llength $unclocked] || [llength $others] > 1 || ([llength $others] && ![llength $pins])} {
+  puts $report
+  fault "registers without a clock: [concat $unclocked $others]"
+}
+puts "checks: [expr {[llength $pins] - [llength $unclocked]}] spare flip-flops without a clock"
 
 # ----------------------------------------------------------------------------
 # Supplies

@@ -49,6 +49,11 @@ read_sdc $::env(MODEL_SDC)
 rename set_driving_cell {}
 rename mode_set_driving_cell set_driving_cell
 
+# The timer's own settings, as flat timing has them
+if {[info exists ::env(FLAT_TIMER_SETUP)]} {
+  eval $::env(FLAT_TIMER_SETUP)
+}
+
 unset_timing_derate
 foreach clock [all_clocks] {
   set_clock_uncertainty -setup 0 $clock
