@@ -17,8 +17,10 @@ HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/dec_top
 
 # laypnr writes every model. OpenSTA's write_timing_model gave one value for
 # the earliest and latest clock to output, 20 to 48 ps above flat timing in
-# narrow mode, and scalar constraints.
-HANDOFF_TIMER = taskset -c $(LAYOUT_CORES) laypnr -threads $(THREADS) -exit
+# narrow mode, and scalar constraints. The models are written with joint
+# inputs off, as flat timing is: with them on, release 2.0's narrow models
+# read win_valid's setup 8.0 ps and hold 20.4 ps above flat timing at SS.
+HANDOFF_TIMER = env FLAT_TIMER_SETUP='set_joint_inputs 0' taskset -c $(LAYOUT_CORES) laypnr -threads $(THREADS) -exit
 
 # With its joint-input term on, laypnr reads narrow mode 162 ps worse than
 # OpenSTA (README.rst, section 4), so the flat side of the model check times
