@@ -312,8 +312,8 @@ covers them.
    * - SC-7
      - low
      - The timer lists each spare flip-flop as an unclocked register.
-     - None needed: its inputs are constant, so it has no endpoint to time. Section 17.3 says so.
-     - Sign-off's timing checks pass at both levels (run 27)
+     - Sign-off needs nothing, since its inputs are constant and it has no endpoint to time (section 17.3). The flow's own constraint check in CI did fail on the six tied clock pins of the placed tile (run 29), and now lets spare flip-flops alone stand without a clock.
+     - Sign-off's timing checks at both levels (runs 27 and 28); CI's check, which still fails with a plain flip-flop's clock cut (run 29)
    * - SC-8
      - low
      - Section 17 said every spare is at its smallest drive, but INV, NAND2, AOI21, OAI21, AOI22 and OAI22 also come in an xp33 size of the same width.
