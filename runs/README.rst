@@ -9,9 +9,12 @@ checkout and its release run; runs 21 and 22 are release 1.1's. Release
 1.2 is release 1.1 with ECO 1, made on release 1.1's layouts (run 23); runs
 25 and 26 are its ``make signoff`` from a clean checkout, which signs off
 release 1.1 and the ECO, and its hand-off and release runs, and
-``runs/signoff.csv`` records run 25's figures of all four configurations.
+``runs/signoff.csv`` recorded run 25's figures of all four configurations.
 Run 24 was a first such ``make signoff`` whose ECO top read a wrong start
-file. Rows 18 and 20 are series of layouts with partial sign-off runs, each
+file. Release 2.0 folds ECO 1 into the sources and adds spare cells: run 27
+is its working build, and runs 28 and 29 are its ``make signoff`` from a
+clean checkout and its hand-off and release runs, whose figures
+``runs/signoff.csv`` now holds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
 1 Run table
@@ -81,6 +84,16 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 ECO tile PASS, top OPEN
 26    both      release 1.2 hand-off and    79.7      0         8.2        0         0      3804.9
                 release runs
+27    both      release 2.0 with spares,    79.0      0         11.3       0         0      703.0
+                working build (dec_lane)
+27    both      release 2.0 with spares,    80.8      0         9.9        0         0      3853.9
+                top FAIL on record only
+28    both      clean make signoff, PASS    79.0      0         11.3       0         0      703.0
+                (dec_lane)
+28    both      clean make signoff, PASS    80.8      0         9.9        0         0      3853.9
+                (dec_top)
+29    both      release 2.0 hand-off and    80.8      0         9.9        0         0      3853.9
+                release runs, PASS
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
@@ -127,11 +140,16 @@ Run    Level     Floorplan  Placed  Routed
 21     band      52.4 %     53.3 %  57.2 %
 25     dec_lane  59.9 %     63.3 %  65.5 %
 25     band      52.4 %     53.3 %  57.2 %
+28     dec_lane  60.4 %     63.7 %  66.0 %
+28     band      52.9 %     53.9 %  57.7 %
 =====  ========  =========  ======  ======
 
 Run 25's ECO tile is release 1.1's with four cells of 0.38 um2 added, which
 leaves its routed figure at 65.5 %; its floorplan and placed figures are
-release 1.1's, from which it starts, and its band is release 1.1's.
+release 1.1's, from which it starts, and its band is release 1.1's. From
+run 28 on every figure counts the spare cells, which take 1.0 point of the
+tile's floorplan figure (59.4 % without them) and 0.5 of the band's
+(52.4 %).
 
 The routed cells of runs 16 and 21 fall into the following classes, by the
 names that the layout tool gives the cells it adds. The tile's did not
