@@ -115,6 +115,9 @@ if {$side eq "flat"} {
     rename $command {}
     rename mode_$command $command
   }
+  if {[info exists ::env(FLAT_TIMER_SETUP)]} {
+    eval $::env(FLAT_TIMER_SETUP)
+  }
   unset_timing_derate
   set clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
   foreach clock $clocks {
