@@ -11,28 +11,26 @@ tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
 function in the specification. Each figure below names the run that gave it,
-which is run 21 of the run table for a sign-off figure and the hand-off of
-release 1.1 (run 22) for a figure of the handed-off views. Where a figure
+which is run 28 of the run table for a sign-off figure and the hand-off of
+release 2.0 (run 29) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
 
-Release 1.2 is release 1.1 with ECO 1, which makes a 32-bit move onto its
-own register an ordinary micro-op of kind 0 (specification, section 5). The
-ECO changed the tile's logic and wiring alone. The top's layout, the pins,
-the outline, the supplies and every timing figure of the top are release
-1.1's (runs 23 and 25), so the figures below hold for both releases unless
-a section says otherwise. Release 1.2's hand-off has the same files, built
-by ``make eco1-handoff`` into ``build/eco1/handoff`` (run 26). Its tile GDS,
-tile netlists and tile models differ from release 1.1's, and with them the
-macro's GDS and its flat timing models.
+Release 2.0 has the function of release 1.2, in which a 32-bit move onto its
+own register is an ordinary micro-op of kind 0 (specification, section 5).
+Both levels were laid out again from their sources, with ECO 1 folded into
+the RTL, and both now carry spare cells for later changes in metal
+(section 12). The outline, the pins and the supplies are unchanged. The
+layout inside the outline, the netlists and the timing models are new, so
+every sign-off and model figure below was measured again.
 
 The macro is a rectangle of 246.888 x 70.470 um (17,398 um2), LEF class
-BLOCK, with its origin at the lower left corner (runs 16 and 21). It is laid out for
-orientation R0, with the instruction windows entering at the north edge, the
-micro-ops leaving at the south edge and lane 0 at the west end beside the
-register port. The outline is a whole number of ASAP7 placement sites
-(0.054 um) wide and of rows (0.270 um) high. The tile is a rectangle of
-27.918 x 40.770 um (1,138 um2), also of class BLOCK (runs 16 and 21).
+BLOCK, with its origin at the lower left corner (runs 16 and 28). It is laid
+out for orientation R0, with the instruction windows entering at the north
+edge, the micro-ops leaving at the south edge and lane 0 at the west end
+beside the register port. The outline is a whole number of ASAP7 placement
+sites (0.054 um) wide and of rows (0.270 um) high. The tile is a rectangle
+of 27.918 x 40.770 um (1,138 um2), also of class BLOCK (runs 16 and 28).
 
 2 Hand-off files
 ================
@@ -61,19 +59,24 @@ File                                      Contents
 ``dec_top_clamps.txt``                    isolation clamp of every switched output
 ``runs.rst``, ``signoff.csv``             run table and signed-off figures
 ``model_check.txt``, ``clamp_check.txt``  results of the checks in section 10
+``dec_lane_spares.txt``                   spare cells of the tile, each with its
+                                          group, kind, cell, place and supply
+                                          (section 12)
+``dec_top_spares.txt``                    the same for the top's own spare cells
 ========================================  ===========================================
 
 The netlists without supply pins and the parasitics are those that the
 sign-off runs timed. The top's netlist with supply pins is written from the
 routed database with ports ``VDD``, ``VDD_SW`` and ``VSS``. ASAP7 has one set
-of extraction rules, so both SPEF files hold the same values.
+of extraction rules, so both SPEF files hold the same values. The two spare
+inventories are written by the spare check from the signed-off layouts.
 
 The tile's models are characterized on the parasitics of sign-off's
 extractor, and carry guard bands: each clock-to-output arc has an early copy
 at 1.5 % less delay, which a timer takes for hold, and each hold check 4 ps
 more (runs 18d and 20). The top was signed off with these models; timed so
 in func mode at SS and FF, its hold on tile-to-band and port-to-tile paths
-was no more optimistic than flat timing of both levels (run 21).
+was no more optimistic than flat timing of both levels (run 28).
 
 The SDC files are the project's constraints of each mode, read onto the
 routed layout and written out again (``flow/handoff/sdc.tcl``). The project's
@@ -150,17 +153,17 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The top's sign-off run gives 27.56 mW for the sustained eight-wide workload
-at TT. Of this, 15.24 mW is macro power, since each tile counts with the
-1.906 mW of the tile's own run, and the band takes 12.32 mW (run 21; 12.86 mW
-in release 1.0). The following table splits the power by supply, with the
-current at 0.7 V.
+The top's sign-off run gives 27.66 mW for the sustained eight-wide workload
+at TT. Of this, 15.13 mW is macro power, since each tile counts with the
+1.891 mW of the tile's own run, and the band takes 12.54 mW (run 28; 12.32 mW
+in release 1.1). The following table splits the power by supply, with the
+current at 0.7 V (run 28).
 
 ==========  =====================  ==========  ============
 Supply      Load                   Power (mW)  Current (mA)
 ==========  =====================  ==========  ============
-``VDD``     band and lanes 0 to 3  19.9        28.5
-``VDD_SW``  lanes 4 to 7           7.6         10.9
+``VDD``     band and lanes 0 to 3  20.1        28.7
+``VDD_SW``  lanes 4 to 7           7.6         10.8
 ==========  =====================  ==========  ============
 
 6 Resets
@@ -184,21 +187,21 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 ``rp_clk`` (100 MHz) at the west edge. They are asynchronous to each other.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
 the clock pin to the registers as the table below gives. The figures are the
-models' clock tree paths at a 20 ps input edge, rising (hand-off of release
-1.1, ``func`` models).
+models' clock tree paths at a 20 ps input edge, rising (run 29, ``func``
+models).
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     237.9 to 275.8 ps  175.2 to 208.2 ps  139.2 to 169.9 ps
-``rp_clk``  65.5 to 71.0 ps    50.1 to 55.0 ps    40.8 to 45.5 ps
+``clk``     245.5 to 283.2 ps  181.2 to 209.6 ps  144.3 to 168.0 ps
+``rp_clk``  56.9 to 61.1 ps    43.4 to 47.3 ps    35.2 to 38.7 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
 and large positive hold times at most core inputs (section 8). Sign-off gives
-the mean clock arrival at the port registers in ``func`` mode as 274.5 ps for
-``clk`` and 78.2 ps for ``rp_clk`` at SS, and 157.2 ps and 45.5 ps at FF
-(run 21). A chip that balances its clock to the macro's pin sees the port
+the mean clock arrival at the port registers in ``func`` mode as 280.6 ps for
+``clk`` and 71.8 ps for ``rp_clk`` at SS, and 160.9 ps and 40.8 ps at FF
+(run 28). A chip that balances its clock to the macro's pin sees the port
 registers that much later than its own.
 
 8 Timing models and port budgets
@@ -221,15 +224,18 @@ The macro was signed off with the port budgets of the specification,
 section 16, counted from the mean clock arrival at its port registers, and
 the level above must meet them there. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (hand-off of release 1.1, ``func`` models, worst port
-of each group). A negative setup time allows data to arrive after the clock
-edge at the pin.
+edge and a 10 fF load (run 29, ``func`` models as timed in the model check of
+section 10, worst port of each group). Note that the setup time of
+``crd_return`` at SS rose from -10.3 ps in release 1.1 to 73.5 ps. The
+credit registers (``u_uop_queue.returned``) stand at the band's west end,
+about 110 um from the pins at the middle of the south edge, in both
+releases, and the buffering of that wire came out slower in release 2.0.
 
 ==============  =====================  ======================  =====================  ====================
 Inputs          Setup, SS (ps)         Hold, SS (ps)           Setup, FF (ps)         Hold, FF (ps)
 ==============  =====================  ======================  =====================  ====================
-``win_*``       107.5 (win_valid[3])   145.5 (win_bytes[822])  26.4 (win_valid[3])    103.6 (win_bytes[55])
-``crd_return``  -10.3 (crd_return[3])  126.4 (crd_return[1])   -29.4 (crd_return[3])  81.6 (crd_return[1])
+``win_*``       101.0 (win_valid[3])   153.1 (win_bytes[211])  20.0 (win_valid[3])    105.4 (win_bytes[927])
+``crd_return``  73.5 (crd_return[3])   127.3 (crd_return[2])   7.3 (crd_return[3])    77.6 (crd_return[2])
 ==============  =====================  ======================  =====================  ====================
 
 The outputs leave as the following table gives.
@@ -237,8 +243,8 @@ The outputs leave as the following table gives.
 ==============  ===============================  =================================
 Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
 ==============  ===============================  =================================
-``uop_*``       541.6 (uop_valid[2])             212.0 (uop_data[675])
-``win_ready``   577.2 (win_ready[3])             236.9 (win_ready[7])
+``uop_*``       521.9 (uop_valid[2])             217.3 (uop_data[754])
+``win_ready``   554.8 (win_ready[4])             237.1 (win_ready[0])
 ==============  ===============================  =================================
 
 9 IR drop
@@ -248,23 +254,25 @@ The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
 (specification, section 16). At the workload's power the top's worst drop
-was 1.31% and the tile's 0.21% (run 21). The drops of the two levels add, so
+was 1.39% and the tile's 0.26% (run 28). The drops of the two levels add, so
 each rail's worst drop in the tile and in the top was summed and scaled to
 1.25 times the power, from ideal bumps. The results are given in the
-following table (run 21), as drops at the workload's power and as the total
+following table (run 28), as drops at the workload's power and as the total
 at 1.25 times that power, against 0.7 V.
 
 ==========  =========  ========  ====================  =====================
 Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
                                  (%)                   above (%)
 ==========  =========  ========  ====================  =====================
-``VDD``     1.20       9.17      1.851                 1.14
-``VDD_SW``  1.20       8.85      1.793                 1.20
-``VSS``     1.48       7.75      1.648                 1.35
+``VDD``     1.67       9.71      2.032                 0.96
+``VDD_SW``  1.67       8.78      1.865                 1.13
+``VSS``     1.79       7.70      1.694                 1.30
 ==========  =========  ========  ====================  =====================
 
 The level above may add at most the figure in the last column ahead of the
 bumps, at 1.25 times the workload's power, if the 3% is to hold at the cells.
+This is less than release 1.1 left (1.14, 1.20 and 1.35%), since the tile's
+drop rose on both its rails and the top's on VDD.
 
 10 Isolation and hand-off checks
 ================================
@@ -274,52 +282,49 @@ on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
 isolation strategy ``iso_east`` and the final netlist agree. The check gave
-the following line (hand-off of release 1.1)::
+the following line (run 29)::
 
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
 
 The four unread outputs are the spare side-band bit (``out_side[14]``) of
-each switched tile. The power-down simulation of the final netlists shows
-that no unknown from the switched tiles reaches an always-on register or
-output (run 21).
+each switched tile, each with a spare clamp under it (section 12). The
+power-down simulation of the final netlists shows that no unknown from the
+switched tiles reaches an always-on register or output (run 28).
 
 Each ``dec_top`` model at SS and FF is timed against flat timing of the
 routed netlists with their parasitics, on every port's setup, hold and
 clock-to-output arcs, and may differ by at most 4 ps (specification,
 section 16.1). Before that check, each SS and FF model's setup and hold
-tables that read more than 1 ps below flat timing are raised to it; in
-release 1.1 that raised ``scan_iso``'s setup at FF in shift mode by 6.1 ps,
-and ``win_flush_offset[1]`` and ``[5]``'s setup by 1.2 and 1.5 ps in func
-and shift at SS and FF. The TT models are not checked. The results are
-given in the following table (hand-off of release 1.1), as the largest
+tables that read more than 1 ps below flat timing are raised to it. In
+release 2.0 that raised the setup of ``scan_in[4]`` by 1.9 ps at SS and FF
+in func and shift mode, and the setup of ``scan_iso`` at FF in shift mode by
+14.4 ps. The narrow models needed no raise. Both sides of the check, and
+the model writer, time with the layout tool's joint-input term off, as flat
+timing does. The TT models are not checked.
+The results are given in the following table (run 29), as the largest
 difference, model less flat, of each kind of arc.
 
 ======  ======  =====  =====================  ==========================  ====================  ====================
 Mode    Corner  Ports  Setup                  Hold                        Latest output         Earliest output
 ======  ======  =====  =====================  ==========================  ====================  ====================
-func    SS      2262   -0.5 (scan_in[7])      +0.0 (win_bytes[13])        +0.6 (uop_data[193])  -0.6 (scan_out[3])
-func    FF      2262   -0.5 (scan_in[7])      +0.0 (win_bytes[249])       +0.6 (scan_out[6])    -0.5 (scan_out[6])
-narrow  SS      2257   +0.2 (crd_return[0])   -0.2 (scan_in[5])           +0.7 (scan_out[1])    -0.6 (uop_data[674])
-narrow  FF      2257   +0.1 (scan_in[6])      -0.2 (scan_in[5])           +0.6 (scan_out[3])    -0.4 (uop_data[692])
-shift   SS      2268   -0.5 (scan_in[7])      +0.3 (scan_iso)             +0.7 (scan_out[6])    -0.6 (scan_out[3])
-shift   FF      2268   -0.5 (scan_in[7])      +0.0 (win_bytes[249])       +0.5 (scan_out[4])    -0.2 (scan_out[3])
+func    SS      2262   -1.0 (win_bytes[489])  -0.0 (win_bytes[484])       +0.7 (scan_out[6])    -0.5 (scan_out[3])
+func    FF      2262   -1.0 (win_bytes[489])  -0.0 (win_bytes[609])       +0.6 (scan_out[6])    -0.2 (win_ready[4])
+narrow  SS      2257   -0.1 (scan_in[7])      -0.2 (crd_return[0])        +0.6 (uop_data[246])  -0.5 (uop_data[17])
+narrow  FF      2257   +0.2 (scan_in[6])      -0.2 (scan_in[6])           +0.3 (uop_valid[2])   -0.5 (uop_data[738])
+shift   SS      2268   -1.0 (win_bytes[489])  +0.3 (scan_iso)             +0.7 (scan_out[7])    -0.7 (scan_out[6])
+shift   FF      2268   -1.0 (win_bytes[489])  +0.1 (scan_iso)             +0.5 (scan_out[7])    -0.2 (win_ready[4])
 ======  ======  =====  =====================  ==========================  ====================  ====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
-
-Release 1.2's hand-off (run 26) passed the same checks with the same
-largest difference in every column. Only the port of the largest hold
-difference moved, at 0.0 ps, to ``win_end[110]`` in func at SS and to
-``win_bytes[708]`` in func and shift at FF. Its clamp check gave the same
-line. Its top LEF and netlists equal release 1.1's file for file.
 
 11 Test
 =======
 
 Every flop is a scan flop except the isolation enable bit of ``CTRL``, which
 stays out of the chains so that isolation holds through test with VDD_SW
-off. The nine chains never cross between clock or power domains.
+off. The spare flip-flops (section 12) are on no chain either. The nine
+chains never cross between clock or power domains.
 
 ======  ================  ===============================  ==================================
 Chain   Domain and clock  Ports                            Contents
@@ -335,29 +340,71 @@ clock gates' test enables. In ``shift`` both clocks run at 100 MHz with
 3 ns of input and output delay on the scan ports. With VDD_SW off,
 ``scan_iso`` must be high and chains 4 to 7 read 0.
 
-12 Sign-off status
+12 Spare cells
+==============
+
+Both levels carry groups of spare cells, so that a later fix can be made in
+metal alone. A group holds one cell of each kind in the mix given in the
+specification, section 17.1: 19 cells, among them the level's scan
+flip-flop, a BUFx4 and the group's tie cell. The tile has six groups spread
+over its core. The top has 23 groups, eight under the tiles in the band's
+top rows, nine near the band's south edge and six in the north strip. The
+four groups under lanes four to seven carry three more AND2 clamp gates each
+for the tile pins above them, and a lone clamp gate stands under the unloaded
+output ``out_side[14]`` of each of those tiles (``spare_c40`` to
+``spare_c70``), so that this output can also be put to use.
+
+Every input of a spare, the flip-flop's clock and scan pins included, is
+tied low by a TIELO cell, and every output is left open. The spare
+flip-flops are on no chain and off the clock tree. A spare is on the rails of
+its own level, so the spares in the tiles of lanes four to seven are on
+VDD_SW and the top's own are on VDD. The spares are fixed at the floorplan,
+and the inventories (section 2) list each one with its group, kind, cell,
+place and supply. The following table gives their count and area (spare
+check of run 28) and their leakage at TT, which was taken on run 27's build
+of the same sources.
+
+========  ======  =====  ==========  ==================
+Level     Groups  Cells  Area (um2)  Leakage at TT (nW)
+========  ======  =====  ==========  ==================
+tile      6       114    10.93       11.52
+top, own  23      457    43.49       46.16
+========  ======  =====  ==========  ==================
+
+The top's cells include its four lone clamps and their tie cells. A
+metal-only change connects a spare's inputs to their new drivers and its
+output to its loads, and names the spares that it used to the spare check.
+A spare clamp put to use must also be added to the clamp list. The rules for
+such a change are given in the specification, section 17.3.
+
+13 Sign-off status
 ==================
 
-Release 1.1 was signed off as the following table gives. Each level was
+Release 2.0 was signed off as the following table gives. Each level was
 signed off in func, narrow and shift, at SS and FF for timing, with its
 extracted parasitics.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 27 checks          run 21
-``dec_top`` whole sign-off           SIGNOFF PASS, 30 checks          run 21
-release bars, faults planted         SIGNOFF PASS at both levels      run 22
-scan shift, nine chains and tile     pass                             run 21
-four-state reset, both orders        pass                             run 21
-power-down and test capture          pass                             run 21
-flat timing, every mode, SS and FF   setup +71.9 ps, hold +9.0 ps     run 21
-tile and band clock arrival, flat    23.0 ps at SS, 22.0 ps at FF,    run 21
+``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks          run 28
+``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks          run 28
+release bars, faults planted         SIGNOFF PASS at both levels      run 29
+scan shift, nine chains and tile     pass                             run 28
+four-state reset, both orders        pass                             run 28
+power-down and test capture          pass                             run 28
+flat timing, every mode, SS and FF   setup +76.9 ps, hold +10.0 ps    run 28
+tile and band clock arrival, flat    20.9 ps at SS, 14.6 ps at FF,    run 28
                                      limit 30 ps
-tile views against flat timing       no view optimistic on hold       run 21
-combined IR drop at 1.25 times       1.85 % worst rail, limit 3 %     run 21
-timing models against flat timing    0.7 ps worst, limit 4 ps         run 22
-clamp list                           452 clamps, agrees with UPF      run 22
+tile views against flat timing       no view optimistic on hold       run 28
+combined IR drop at 1.25 times       2.03 % worst rail, limit 3 %     run 28
+SLVT share of cells                  tile 0.2 %, top 14.9 %,          run 28
+                                     limit 25 %
+spare cells, hook-up and reach       pass, 14.18 um in the tile       run 28
+                                     (limit 15 um), 22.95 um in the
+                                     top (limit 25 um)
+timing models against flat timing    1.0 ps worst, limit 4 ps         run 29
+clamp list                           452 clamps, agrees with UPF      run 29
 ===================================  ===============================  ==========
 
 The following were not signed off. Sign-off's DRC of the top ran on 40 of

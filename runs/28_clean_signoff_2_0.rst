@@ -150,6 +150,18 @@ traced.
 The wire length of the top rose by 2.3 %, which is why run 27's sign-off
 of the top failed only on the record of release 1.2's figures.
 
+The handed-off models (run 29) show one port figure that moved far: the
+setup time of ``crd_return[3]`` at SS, counted from the clock pin, rose from
+-10.3 to 73.5 ps. Its register ``u_uop_queue.returned[3]`` stands at the
+band's west end, about 110 um from the pins at the middle of the south edge,
+in both releases. The port buffer now drives the whole first stretch of
+that wire (14 fF) into an inverter pair of INVx1 cells, where release
+1.2's second inverter was an INVx2, and the path takes 292 ps at SS. The
+port still has 1,037 ps
+of slack at a zero input delay and meets its 500 ps budget in sign-off. The
+registers' place at the far end of the band is a weakness of both releases
+that the placement was not asked to mend.
+
 5 Not checked
 =============
 

@@ -8,10 +8,10 @@ Run 29: release 2.0's hand-off, release runs and CI
 This run follows run 28 in the same clean clone and ``build``: ``make
 handoff``, then ``signoff run signoff/dec_lane.toml --release`` and the same
 for ``dec_top``. The first hand-off failed, and the fixes took the clone to
-commit bc4e4f8, whose layout, constraint and sign-off files are run 28's
+commit 5ebb7fc, whose layout, constraint and sign-off files are run 28's
 (87fa3fb). The later commits change the flow's constraint check in CI, the
-hand-off's model script and make rules, and its manifest, so run 28's
-layouts and verdicts stand for bc4e4f8, which is release 2.0.
+hand-off's model scripts and make rules, and its manifest, so run 28's
+layouts and verdicts stand for 5ebb7fc, which is release 2.0.
 
 2 Hand-off
 ==========
@@ -43,21 +43,30 @@ tile's whole sign-off was run once more before the second hand-off::
 It read the same layout and gave the same figures, and its record check
 passed against those that run 28 wrote. The second hand-off then stopped on
 the manifest, which had no rule for the spare inventories (commit bc4e4f8
-adds it). The third wrote all 37 files at bc4e4f8, with every check
-passing::
+adds it). The third wrote all 37 files, and its model check passed, but its
+anchor step had raised the func and shift models' ``win_valid`` tables by
+the same 8.0 ps (setup) and 20.4 ps (hold) at SS, and 10.2 ps of hold at
+FF. The flat side of the check for those modes runs in the layout tool,
+which still had its joint-input term on, so the check held the models to
+the term's figures rather than to flat timing. Commit 5ebb7fc turns the
+term off there too. The fourth hand-off wrote all 37 files at 5ebb7fc, with
+every check passing and no ``win_valid`` table raised::
 
-    func    SS       2262  setup -1.0 (win_bytes[489])  hold +0.0 (win_valid[0])  late +0.7 (scan_out[6])  early -0.5 (scan_out[3])  PASS
-    func    FF       2262  setup -1.0 (win_bytes[489])  hold -0.0 (win_valid[4])  late +0.6 (scan_out[6])  early -0.2 (win_ready[4])  PASS
+    func    SS       2262  setup -1.0 (win_bytes[489])  hold -0.0 (win_bytes[484])  late +0.7 (scan_out[6])  early -0.5 (scan_out[3])  PASS
+    func    FF       2262  setup -1.0 (win_bytes[489])  hold -0.0 (win_bytes[609])  late +0.6 (scan_out[6])  early -0.2 (win_ready[4])  PASS
     narrow  SS       2257  setup -0.1 (scan_in[7])  hold -0.2 (crd_return[0])  late +0.6 (uop_data[246])  early -0.5 (uop_data[17])  PASS
     narrow  FF       2257  setup +0.2 (scan_in[6])  hold -0.2 (scan_in[6])  late +0.3 (uop_valid[2])  early -0.5 (uop_data[738])  PASS
     shift   SS       2268  setup -1.0 (win_bytes[489])  hold +0.3 (scan_iso)  late +0.7 (scan_out[7])  early -0.7 (scan_out[6])  PASS
     shift   FF       2268  setup -1.0 (win_bytes[489])  hold +0.1 (scan_iso)  late +0.5 (scan_out[7])  early -0.2 (win_ready[4])  PASS
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
-    manifest: 37 files at commit bc4e4f8f53bf
+    manifest: 37 files at commit 5ebb7fc4ee82
 
-The worst model arc now differs from flat timing by 1.0 ps. The hand-off
-holds release 1.2's 35 files and the two spare inventories,
-``dec_lane_spares.txt`` and ``dec_top_spares.txt``.
+The anchor step raised only the setup of ``scan_in[4]`` by 1.9 ps (func and
+shift, SS and FF) and that of ``scan_iso`` at FF in shift mode by 14.4 ps
+(6.1 ps in release 1.1). The worst model arc differs from flat timing by
+1.0 ps. The hand-off holds release 1.2's 35 files and the two spare
+inventories, ``dec_lane_spares.txt`` and ``dec_top_spares.txt``. Its figures
+are given in the integration notes.
 
 3 Release runs
 ==============
