@@ -71,8 +71,10 @@ are given in the integration notes.
 3 Release runs
 ==============
 
-Both release runs passed on the hand-off and the kept sign-off outputs, the
-tile's in 3 min 23 s and the top's in 13 min 17 s::
+The release runs read the hand-off and the kept sign-off outputs. They
+passed on the third hand-off (the tile's in 3 min 23 s, the top's in 13 min
+17 s), and again on the fourth, at 5ebb7fc, which is the release (3 min
+46 s and 15 min 47 s, beside a CI run)::
 
     SIGNOFF PASS dec_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
     SIGNOFF PASS dec_top: 32 passed; not applicable: frozen, antenna
@@ -100,7 +102,8 @@ clock of a plain flip-flop is cut (tried by hand on the placed tile)::
 
 CI from a clean clone at 30cb199, with an empty home folder, then passed 6
 of 6 steps in 6 min 12 s, while the second hand-off ran beside it on the
-same machine.
+same machine, and at b397b0b in 7 min 37 s, beside the last release run of
+the top.
 
 5 Lock of the earlier releases
 ==============================
