@@ -133,7 +133,8 @@ Field              Bits  Meaning
 =================  ====  =========================================================
 ``uop_valid[k]``   1     slot k holds a micro-op
 ``uop_kind[k]``    3     0 ordinary, 1 sync, 2 tracked stack update, 3 zero idiom,
-                         4 register move, 5 microcode; 6 and 7 are not used
+                         4 register move, 5 microcode, 6 no-op marker;
+                         7 is not used
 ``uop_data[k]``    96    micro-op fields (specification section 4.5)
 ``uop_offset[k]``  8     signed running offset after this micro-op
 =================  ====  =========================================================
@@ -143,6 +144,12 @@ Slots that are not valid carry zeros in every field.
 A 32-bit move onto its own register (mov eax, eax, mov r9d, r9d) reaches the
 slots as kind 0 from release 1.2 on, and as kind 4 in release 1.1
 (specification section 5). A 64-bit one (mov rax, rax) is kind 4 in both.
+
+A no-op (90 without F3 as its repeat prefix, 0F 1F /0) whose stack class is
+none reaches the slots as kind 6 from release 2.1 on, and as kind 0 in
+release 2.0 and earlier (specification sections 5 and 7). Rename can retire
+it without an execution slot. Kind 6 carries the fields and offset of kind
+0, and neither counter counts it.
 
 5 Register port
 ===============

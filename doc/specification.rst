@@ -357,7 +357,7 @@ Bits     Field  Meaning
 [1:0]    stack  0 none, 1 tracked update, 2 read, 3 write
 [9:2]    delta  signed byte delta of a tracked update, else 0
 [10]     fold   add the offset to ``disp``
-[12:11]  idiom  0 none, 1 zero idiom, 2 register move
+[12:11]  idiom  0 none, 1 zero idiom, 2 register move, 3 no-op
 [13]     ucode  microcode, including malformed marks
 [14]     spare  0
 =======  =====  =============================================
@@ -419,6 +419,18 @@ onto its own register (mov rax, rax) stays a register move. The exception
 entered the design at release 1.2. Releases 1.0 and 1.1 class the instruction
 as a register move.
 
+A no-op idiom is one of two forms. The first is nop (90) in the one-byte map
+at any operand size, with or without REX.W, unless F3 is the window's
+repeat prefix (section 4.2, the last of its F2 and F3 prefixes). F3 90 is
+pause, whose delay must execute. 90 with REX.B is microcode and so never a
+no-op idiom. The second is the long nop 0F 1F /0 in the legacy 0F map, with
+any prefixes, in any mod and with or without a memory operand. The stack
+class still comes first, so 0F 1F C4 (rm RSP with mod 3) and a 0F 1F whose
+base RSP has a displacement near a 32-bit limit are read, and 0F 1F 04 24
+([rsp]) is a no-op idiom with fold set. Rename retires a no-op idiom without
+an execution slot. The rule entered the design at release 2.1, and releases
+2.0 and earlier give these instructions idiom class none.
+
 6 Stack engine
 ==============
 
@@ -453,9 +465,11 @@ parallel prefix, and registers each lane's ``o_in``, ``o_out`` and sync bit.
 7 Idiom unit
 ============
 
-A micro-op with idiom class zero idiom gets kind 3 and one with register move
-gets kind 4. Its fields are unchanged. A tracked update gets kind 2, a
-microcode micro-op kind 5, and every other micro-op kind 0.
+A micro-op with idiom class zero idiom gets kind 3, one with register move
+gets kind 4, and one with no-op idiom gets kind 6, the no-op marker. Its
+fields, ``uop_offset`` and folding are those of kind 0. A tracked update gets
+kind 2, a microcode micro-op kind 5, and every other micro-op kind 0. Kind 7
+is not used. Releases 2.0 and earlier send kind 0 for a no-op idiom.
 
 8 Compaction
 ============

@@ -25,6 +25,7 @@ ECO_BUILD := $(BUILD)/$(ECO)
 endif
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_GATES   := $(wildcard eco/$(ECO)/gates.txt)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_LANE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call json_files,designs/dec_lane.json))
 ECO_TOP_RTL  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call json_files,design.json))
