@@ -1,5 +1,5 @@
 # ============================================================================
-# laypnr_eco.tcl : laypnr's netlist patch for a functional ECO
+# laypnr_eco.tcl : laypnr hooks of the ECO stages
 # ============================================================================
 
 # update_netlist keeps every cell whose signal it proves equal in the patched
@@ -8,4 +8,10 @@
 # nets lose their detailed wires.
 proc patch_netlist {file} {
   return [update_netlist $file]
+}
+
+# A metal-only change may add no cell, so the route mends antennas with metal
+# bridges alone rather than with repeaters.
+proc spare_route {report} {
+  detailed_route -output_drc $report -verbose 1 -bridge_antennas
 }
