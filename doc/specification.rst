@@ -895,3 +895,51 @@ use. Those must still stand where the floorplan put them and stay on their
 rails, but leave the tie and open checks, and their groups no longer count
 for the distance, whose bound then holds only while no spare is in use. The
 hand-off carries the inventories.
+
+17.4 Metal-only changes
+-----------------------
+
+A metal-only change starts from a release's routed database and adds,
+removes, resizes and moves no cell, and changes no fill and no clock net.
+Its logic is given as a gate list (``eco/NAME/gates.txt``), written from
+the difference between the release's netlist and the patched RTL's,
+register by register. Each gate names its function and its inputs and
+output, which are new gates, existing nets of the release, or a register's
+pin (``b_side[11]/D`` is the net on that register's data pin before the
+change). An output on a register's data pin moves that pin to the gate.
+
+The spare stage (``flow/eco_spare``) takes the gates in order and gives each
+the nearest free spare that has its function, or a form of it that a low
+input leaves intact (OR3 for OR2, NOR2 or XNOR2 for INV, OAI21 or AOI21 for
+NAND2). Nearest is measured from a point that the list may name (a
+register), else from the mean of the gate's input drivers and the register
+that it drives. Where no spare of the function lies within the level's
+distance bound (section 17.2), the gate is built from its complement and an
+inverter. The chosen inputs leave the tie net, and every other input of a
+used spare stays on it. The nets whose pins changed lose their wires and
+are routed again by the detailed router on the level's signal layers, with
+every other routed net held as it is. Where that leaves a violation, the
+signal nets of cells within 1 um of a used spare may give way, and the
+router runs again; clock nets are never moved. Antenna violations are cured
+with metal alone. The stage writes the spares used with their new function
+(``spares_used.txt``) and the changed nets (``changed_nets.txt``).
+
+The release 2.1 change (ECO 2) uses 9 spares in each tile and 40 in the
+top, given in the following table. The tile's gates form the no-op term
+from the A-stage registers (``a_opcode``, ``a_space``, ``a_modrm``,
+``a_pp``) and gate it with stack class none, read from the data of
+``b_side[1:0]``. The band's gates form, for each lane, idiom class 3
+without microcode or a tracked update from the lane's S0 registers, gate it
+with the lane's load enable of ``s1_kind``, and set bits 1 and 2 of
+``s1_kind``.
+
+=========  ======================================================  ========
+Level      Gates                                                   Spares
+=========  ======================================================  ========
+tile       INV, NAND3, AOI21 (90 without F3); AND3, AND3 (0F 1F    9
+           /0); NOR2, NOR3 (stack class none); OR2 into
+           ``b_side[11]`` and ``b_side[12]``
+top        for each lane: NAND2, NOR3 (idiom 3 of an ordinary       40
+           micro-op); AND2 with the load enable; OR2 into
+           ``s1_kind`` bits 1 and 2
+=========  ======================================================  ========

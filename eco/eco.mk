@@ -63,8 +63,22 @@ dec_top_RTL  = $(ECO_TOP_RTL)
 # ECO's run record estimates it.
 ECO_CONE ?= 6
 
-.PHONY: eco-layouts netlist-diff check-frozen-top
-eco-layouts: $(BUILD)/dec_lane/1_synth.v $(BUILD)/dec_top/1_synth.v final $(CLAMP_BUILT) netlist-diff
+.PHONY: eco-layouts netlist-diff layout-diff check-frozen-top
+eco-layouts: $(BUILD)/dec_lane/1_synth.v $(BUILD)/dec_top/1_synth.v final $(CLAMP_BUILT) $(if $(ECO_GATES),layout-diff,netlist-diff)
+
+# A metal-only ECO's layouts against the release's: no cell, pin, special
+# wire or clock net may differ, and the nets routed again are listed with
+# their lengths and layers for the run record.
+layout-diff: $(BUILD)/layout_diff.txt
+
+$(BUILD)/layout_diff.txt: $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb scripts/eco/def_diff.py
+	@for level in dec_lane dec_top; do \
+	  echo "== $$level"; \
+	  python3 scripts/eco/def_diff.py --before $(ECO_OF)/$$level/6_final.def --after $(BUILD)/$$level/6_final.def \
+	    --nets $(BUILD)/$$level/changed_nets.txt || exit 1; \
+	done > $@.part
+	@mv $@.part $@
+	@grep -E '^(==|def-diff|cells|nets|special|rerouted|FAIL)' $@
 
 # A top that the ECO leaves alone must stay the release's byte for byte.
 # Sign-off's frozen check stops on a layout equal to its start (ECO 1's run

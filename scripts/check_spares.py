@@ -182,6 +182,38 @@ def check_hookup(groups, cells, nets, macros, used, fail):
             fail(f"tie net {tie_net} holds {', '.join(strangers[:3])}, outside group spare_{group}")
 
 
+# A used spare is wired as the change's list says: each listed pin on its
+# net, the rest of its inputs on the group's tie net, and its output loaded.
+# Spare flip-flops stay unused.
+def check_used(groups, cells, nets, macros, used, wiring, fail):
+    pin_net = {pin: net for net, pins in nets.items() for pin in pins}
+    group_of = {name: group for group, members in groups.items() for name in members}
+    for name in sorted(used):
+        kind = groups[group_of[name]][name]
+        if kind == "flop":
+            fail(f"spare flip-flop {name} is in use")
+        listed, tied = wiring[name]["pins"], wiring[name]["tied"]
+        if not listed:
+            fail(f"used spare {name} has no connections in the list")
+        signals = {pin: info for pin, info in macros[cells[name]["master"]]["pins"].items()
+                   if info["use"] not in ("POWER", "GROUND")}
+        tie_net = f"spare_{group_of[name]}_tielo"
+        for pin, info in sorted(signals.items()):
+            net = pin_net.get((name, pin))
+            if pin in listed:
+                if net != listed[pin]:
+                    fail(f"used spare {name} {pin} is on {net or 'no net'}, not {listed[pin]} as listed")
+                elif info["direction"] == "OUTPUT" and len(nets[net]) < 2:
+                    fail(f"used spare {name} drives {net}, which has no load")
+            elif info["direction"] == "INPUT":
+                if pin not in tied:
+                    fail(f"used spare {name} input {pin} is neither listed nor tied")
+                elif net != tie_net:
+                    fail(f"used spare {name} input {pin} is on {net or 'no net'}, not {tie_net}")
+            elif info["direction"] == "OUTPUT":
+                fail(f"used spare {name} output {pin} is not in the list")
+
+
 def check_places(spares, floorplan, fail):
     planned = {name: cell for name, cell in floorplan.items() if name.startswith("spare_")}
     if not planned:
@@ -236,18 +268,30 @@ def check(args, fail, report):
 
     # Spares that a metal-only change put to use keep their place and supply,
     # and leave the tie and open checks and the groups that count for reach.
-    used = set()
+    used, wiring = set(), {}
     if args.used:
         if not os.path.isfile(args.used):
             raise Fault(f"{args.used} does not exist")
-        used = {line.split()[0] for line in open(args.used) if line.split() and not line.startswith("#")}
+        for line in open(args.used):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            used.add(words[0])
+            wiring[words[0]] = {"pins": dict(word.split("=", 1) for word in words if "=" in word and not word.startswith("tied=")),
+                                "tied": [pin for word in words if word.startswith("tied=") for pin in word[5:].split(",") if pin],
+                                "gate": words[3] if len(words) > 3 else "?"}
         unknown = sorted(used - set(spares))
         if unknown:
             fail(f"used spares {' '.join(unknown[:5])} are not spares of the level")
 
     groups, whole = group_spares(spares, args.level, fail)
-    whole = [group for group in whole if not used & set(groups[group])]
+    touched = sorted(group for group in groups if used & set(groups[group]))
+    whole = [group for group in whole if group not in touched]
     check_hookup(groups, cells, nets, macros, used, fail)
+    check_used(groups, cells, nets, macros, used & set(spares), wiring, fail)
+    if args.used:
+        report.append(f"{args.level}: {len(used)} spares in use in {len(touched)} groups"
+                      f" ({' '.join('spare_' + group for group in touched)}), {len(whole)} groups whole")
     check_places(spares, floorplan, fail)
     supply = check_supply(spares, supplies, macros, level["supply"], fail)
 
@@ -324,7 +368,8 @@ def main():
     parser.add_argument("--tile-lef")
     parser.add_argument("--bound", type=float)
     parser.add_argument("--inventory")
-    parser.add_argument("--used", help="file of spares put to use by a metal-only change, one name a line")
+    parser.add_argument("--used", help="spares put to use by a metal-only change: one a line, name first, with"
+                        " PIN=NET for each connected pin and tied=PIN,... for the inputs left tied")
     args = parser.parse_args()
     defaults = {"definition": "6_final.def", "floorplan_def": "2_floorplan.def", "inventory": "spares.txt"}
     for option, file in defaults.items():

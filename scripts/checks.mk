@@ -202,10 +202,12 @@ clock-nets: $(BUILD)/dec_top/6_final.odb
 SPARE_LANE_DEF ?= $(BUILD)/dec_lane/6_final.def
 SPARE_TOP_DEF  ?= $(BUILD)/dec_top/6_final.def
 
+# An ECO's layouts keep the release's floorplan, and a metal-only ECO gives
+# the list of the spares that it used, beside each final DEF.
 # $(1) level, $(2) final DEF, $(3) bound in um, $(4) extra options
 spares_run = python3 scripts/check_spares.py --level $(1) --def $(2) \
-  --floorplan-def $(dir $(2))2_floorplan.def --platform $(PLATFORM_DIR) \
-  --bound $(3) --inventory $(dir $(2))spares.txt $(4)
+  --floorplan-def $(if $(ECO_OF),$(ECO_OF)/$(1),$(patsubst %/,%,$(dir $(2))))/2_floorplan.def --platform $(PLATFORM_DIR) \
+  --bound $(3) --inventory $(dir $(2))spares.txt $(if $(ECO_GATES),--used $(dir $(2))spares_used.txt) $(4)
 
 .PHONY: check-spares
 

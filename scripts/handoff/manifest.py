@@ -68,7 +68,7 @@ def describe(name, runs):
         (r"(dec_top|dec_lane)_(ss|ff)\.spef", r"\1", "all", r"\2", "\\1_signoff"),
         (r"sdc/(dec_top|dec_lane)_(func|narrow|shift)\.sdc", r"\1", r"\2", "SS", "\\1_layout"),
         (r"dec_top_clamps\.txt", "dec_top", "all", "none", "top_signoff"),
-        (r"(dec_top|dec_lane)_spares\.txt", r"\1", "all", "none", "\\1_layout"),
+        (r"(dec_top|dec_lane)_spares(_used)?\.txt", r"\1", "all", "none", "\\1_layout"),
         (r"dec_top_pg\.v", "dec_top", "all", "none", "top_layout"),
         (r"(dec_top|dec_lane)(_pg)?\.v", r"\1", "all", "none", "\\1_signoff"),
         (r"(dec_top|dec_lane)\.(gds|lef)", r"\1", "all", "none", "\\1_layout"),
