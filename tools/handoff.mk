@@ -42,7 +42,8 @@ HANDOFF_TILE   := $(foreach name,dec_lane.gds dec_lane.lef dec_lane_ss.lib dec_l
   dec_lane.v dec_lane_pg.v dec_lane_ss.spef dec_lane_ff.spef,$(HANDOFF_DIR)/$(name))
 HANDOFF_TOP    := $(foreach name,dec_top.gds dec_top.lef dec_top.v dec_top_pg.v dec_top_ss.spef dec_top_ff.spef,$(HANDOFF_DIR)/$(name))
 HANDOFF_SDC    := $(foreach name,dec_top_func dec_top_narrow dec_top_shift dec_lane_func dec_lane_shift,$(HANDOFF_DIR)/sdc/$(name).sdc)
-HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt dec_lane_spares.txt dec_top_spares.txt runs.rst signoff.csv,$(HANDOFF_DIR)/$(name))
+HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt dec_lane_spares.txt dec_top_spares.txt runs.rst signoff.csv \
+  $(if $(ECO_GATES),dec_lane_spares_used.txt dec_top_spares_used.txt),$(HANDOFF_DIR)/$(name))
 HANDOFF_FILES  := $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_OTHER)
 
 handoff-views: $(HANDOFF_FILES)
@@ -116,6 +117,11 @@ $(HANDOFF_DIR)/dec_lane_spares.txt $(HANDOFF_DIR)/dec_top_spares.txt &: $(HANDOF
 	@$(MAKE) --no-print-directory check-spares
 	cp $(BUILD)/dec_lane/spares.txt $(HANDOFF_DIR)/dec_lane_spares.txt
 	cp $(BUILD)/dec_top/spares.txt $(HANDOFF_DIR)/dec_top_spares.txt
+
+# A metal-only ECO's lists of the spares that it put to use
+$(HANDOFF_DIR)/%_spares_used.txt: $(BUILD)/%/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/spares_used.txt $@
 
 $(HANDOFF_DIR)/runs.rst: runs/README.rst
 	@mkdir -p $(@D)
