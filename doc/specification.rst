@@ -7,8 +7,9 @@ toadfish-dec decode stage: specification
 
 toadfish-dec is the decode stage of one core of a 96-core server processor. It
 decodes up to eight x86 instructions a cycle in 64-bit mode into 96-bit
-micro-ops, tracks stack-pointer updates in a stack engine, marks zero idioms and
-register moves for elimination at rename, packs the micro-ops into rows of eight
+micro-ops, tracks stack-pointer updates in a stack engine, marks zero idioms,
+register moves and (from release 2.1) no-ops for elimination at rename, packs
+the micro-ops into rows of eight
 slots and holds them in a queue until rename takes them. A register port on its
 own clock sets the width and the power state and reads counters.
 
@@ -420,11 +421,14 @@ entered the design at release 1.2. Releases 1.0 and 1.1 class the instruction
 as a register move.
 
 A no-op idiom is one of two forms. The first is nop (90) in the one-byte map
-at any operand size, with or without REX.W, unless F3 is the window's
-repeat prefix (section 4.2, the last of its F2 and F3 prefixes). F3 90 is
-pause, whose delay must execute. 90 with REX.B is microcode and so never a
-no-op idiom. The second is the long nop 0F 1F /0 in the legacy 0F map, with
-any prefixes, in any mod and with or without a memory operand. The stack
+at any operand size and with any REX prefix but REX.B, unless the last of
+its F2 and F3 prefixes is F3 (section 4.2). F3 90 is pause, whose delay must
+execute, and F3 F2 90 is decoded as F2 90. 90 with REX.B is microcode and so
+never a no-op idiom. The second is the long nop 0F 1F /0 in the legacy 0F
+map, in any mod and with or without a memory operand, whatever its other
+prefixes. The /0 is the ModRM reg field alone (bits 5:3), which REX.R does
+not extend. Prefixes that send an instruction to microcode (section 4.2)
+still do, and a microcode or malformed window is never a no-op idiom. The stack
 class still comes first, so 0F 1F C4 (rm RSP with mod 3) and a 0F 1F whose
 base RSP has a displacement near a 32-bit limit are read, and 0F 1F 04 24
 ([rsp]) is a no-op idiom with fold set. Rename retires a no-op idiom without
@@ -465,11 +469,12 @@ parallel prefix, and registers each lane's ``o_in``, ``o_out`` and sync bit.
 7 Idiom unit
 ============
 
-A micro-op with idiom class zero idiom gets kind 3, one with register move
-gets kind 4, and one with no-op idiom gets kind 6, the no-op marker. Its
-fields, ``uop_offset`` and folding are those of kind 0. A tracked update gets
-kind 2, a microcode micro-op kind 5, and every other micro-op kind 0. Kind 7
-is not used. Releases 2.0 and earlier send kind 0 for a no-op idiom.
+A micro-op with idiom class zero idiom gets kind 3 and one with register
+move gets kind 4, with its fields unchanged. One with no-op idiom gets kind
+6, the no-op marker, and keeps the fields, ``uop_offset`` and folding that it
+would have as kind 0. A tracked update gets kind 2, a microcode micro-op kind
+5, and every other micro-op kind 0. Kind 7 is not used. Releases 2.0 and
+earlier send kind 0 for a no-op idiom.
 
 8 Compaction
 ============
@@ -484,7 +489,7 @@ gives at most eight micro-ops. A group with no valid lane gives no row.
 ==========
 
 ``SYNC_COUNT`` counts micro-ops of kind sync, and ``ELIM_COUNT`` those of kinds
-3 and 4, in each row that rename takes. A register write to a counter loads the
+3 and 4, in each row that rename takes. No counter counts kind 6. A register write to a counter loads the
 written value, and the count of the same cycle is added to it.
 
 10 Register port
@@ -909,7 +914,8 @@ pin (``b_side[11]/D`` is the net on that register's data pin before the
 change). An output on a register's data pin moves that pin to the gate.
 
 The spare stage (``flow/eco_spare``) takes the gates in order and gives each
-the nearest free spare that has its function, or a form of it that a low
+the nearest free spare gate that has its function (flip-flops and the clamp
+gates under the switched tiles are never taken), or a form of it that a low
 input leaves intact (OR3 for OR2, NOR2 or XNOR2 for INV, OAI21 or AOI21 for
 NAND2). Nearest is measured from a point that the list may name (a
 register), else from the mean of the gate's input drivers and the register
@@ -931,7 +937,10 @@ from the A-stage registers (``a_opcode``, ``a_space``, ``a_modrm``,
 ``b_side[1:0]``. The band's gates form, for each lane, idiom class 3
 without microcode or a tracked update from the lane's S0 registers, gate it
 with the lane's load enable of ``s1_kind``, and set bits 1 and 2 of
-``s1_kind``.
+``s1_kind``. The placer did not keep every lane's ``s1_kind`` under its own
+tile: those of lanes 3 and 5 stand under tile 3 and those of lane 6 in the
+north strip, so the list names the registers that each lane's last gates
+stand near.
 
 =========  ======================================================  ========
 Level      Gates                                                   Spares

@@ -70,6 +70,10 @@ $(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # The environment of one flat run: $(1) mode, $(2) corner.
+# The registers that the open metal-only ECO changes, whose slack the flat
+# runs report on both builds
+FLAT_ENDPOINTS ?= $(sort $(patsubst %/D,%,$(filter %/D,$(shell sed 's/\#.*//' eco/$(or $(ECO),$(SIGNOFF_ECO),eco2)/gates.txt 2>/dev/null))))
+
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY=$(FLAT_LIBERTY) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_PARASITICS)/$(2).spef

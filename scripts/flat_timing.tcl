@@ -26,6 +26,41 @@ foreach side {max min} {
   set crossing($side) [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
 }
 
+# Registers that an ECO changes, by name in either level (FLAT_ENDPOINTS,
+# netlist names without the $_ suffix): the worst setup and hold slack at
+# each data pin, for the run record.
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  set wanted {}
+  foreach name $::env(FLAT_ENDPOINTS) {
+    dict set wanted $name 1
+  }
+  set out [open $prefix.endpoints.txt w]
+  set found 0
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set full [get_full_name $pin]
+    set register [string map {\\ ""} [get_property [get_cells -of_objects $pin] name]]
+    regsub {\$_.*$} $register "" register
+    if {![dict exists $wanted $register]} {
+      continue
+    }
+    set slacks {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
+      lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+    puts $out [format "%-6s  %-6s  %-48s  %8s  %8s" $mode $corner [string map {\\ ""} $full] {*}$slacks]
+    incr found
+  }
+  close $out
+  if {!$found} {
+    puts "FAIL $mode $corner: no register of FLAT_ENDPOINTS found"
+    exit 1
+  }
+}
+
 set line [format "%-6s  %-6s  %9.1f  %9.1f  %9.1f  %9.1f  %10s  %10s  %s" $mode $corner \
   $setup_wns $setup_tns $hold_wns $hold_tns $crossing(max) $crossing(min) $verdict]
 set out [open $prefix.txt w]

@@ -41,8 +41,10 @@ dec_lane   nop         NOR3      nop                  b_side[0]/D b_side[1]/D no
 dec_lane   idiom0      OR2       b_side[11]/D         b_side[11]/D nop
 dec_lane   idiom1      OR2       b_side[12]/D         b_side[12]/D nop
 
-# Lane 5 comes ahead of lane 3: the s1_kind registers of both stand beside
-# group n3, and lane 5's enable arrives later.
+# Lane 5 comes ahead of lane 3. The placer put the s1_kind registers of both
+# under tile 3 (x 101.5 and 107.4 um), beside group n3, which holds one AND2,
+# OR2 and OR3. Lane 5's enable arrives later, so it takes n3, and lane 3
+# takes group s3, 23 um away.
 dec_top    other0      NAND2     other0               u_uop_delay.g_lane[0].s0_ucode_q/QN u_stack_engine.s0_update[0]/QN
 dec_top    marked0     NOR3      marked0              u_uop_delay.g_lane[0].s0_idiom_q[0]/QN u_uop_delay.g_lane[0].s0_idiom_q[1]/QN other0
 dec_top    nop0        AND2      nop0                 _07156_ marked0 near=u_idiom_unit.s1_kind[1]
