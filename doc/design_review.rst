@@ -319,3 +319,77 @@ covers them.
      - Section 17 said every spare is at its smallest drive, but INV, NAND2, AOI21, OAI21, AOI22 and OAI22 also come in an xp33 size of the same width.
      - The section gives the rule as chosen: the x1 or xp5 size, as wide as the xp33 and stronger.
      - Specification, section 17.1
+
+6 Review of ECO 2
+=================
+
+ECO 2 (release 2.1) was reviewed before its sign-off by one reviewer who had
+only the requirements, the specification with the ECO's amendment and the
+mapping plan (specification section 17.4 and the gate list). The reviewer
+read no RTL, bench or netlist. The findings are listed in the following
+table with their fixes and the check or run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - EC-1
+     - high, if so built
+     - If decode B held ``b_side`` through a feedback mux, the tile's OR into ``b_side[11]/D`` and ``[12]/D`` would turn a held instruction of stack class none (``31 C0`` under ``hold``, with ``90`` in decode A) into kind 6.
+     - None needed: ``b_side`` loads only on its gated clock (enable ``~hold & a_valid``), so its data pins are sampled only when decode B loads, as the patched RTL does.
+     - Sign-off's equiv and rtl checks of the ECO tile against the patched RTL (run 30); the patched bench's credit and random runs stall decode B with no-ops behind it
+   * - EC-2
+     - medium, if so built
+     - The no-op term reads the A-stage registers with no valid bit, so a bubble after ``90``, or a switched lane before its first window, could carry idiom 3 or X into the band.
+     - None needed: ``b_side`` loads only with ``a_valid``, so a bubble leaves it as it was, exactly as in release 2.0. The band reads the side band only with ``s0_valid``, and lanes four to seven pass the clamps.
+     - Equivalence as for EC-1; ``make ECO=eco2 eco-check-power-down`` (X on the switched tiles) and ``eco-check-reset`` on the ECO's netlists (run 30)
+   * - EC-3
+     - medium
+     - The gate list says that lanes 3 and 5 both load ``s1_kind`` beside group ``spare_n3``, which section 17.2 does not lead one to expect, and one group's AND2, OR2 and OR3 serve one lane only.
+     - The placer did put both lanes' ``s1_kind`` under tile 3. Lane 5 takes ``spare_n3``, and lane 3 takes ``spare_s3`` at 22.6 to 23.6 um, within the 25 um bound, with five spares as listed. Section 17.4 says where the band's registers stand.
+     - Spare stage log and ``spares_used.txt`` of the top (run 30); ``make ECO=eco2 eco-check-spares``
+   * - EC-4
+     - low
+     - Release 2.0's bit 0 of ``s1_kind`` for idiom 3 is not stated; another encoding could give kind 7.
+     - Release 2.0 gives kind 0 (bit 0 low) for idiom 3, so setting bits 1 and 2 gives 6.
+     - Equivalence of the ECO top's netlist with the patched RTL in sign-off (run 30); the patched bench checks kind 6 in every lane
+   * - EC-5
+     - low
+     - Logic that decodes kinds loosely (kind 4 as ``kind[2] & ~kind[0]``) would count kind 6 in ``ELIM_COUNT``.
+     - The counters compare kinds exactly. Section 9 now says that no counter counts kind 6.
+     - The patched bench's counter cases in ``tests/cases/nop.hex`` (``ELIM_COUNT`` and ``SYNC_COUNT`` unchanged by no-ops), and equivalence
+   * - EC-6
+     - low
+     - The gates' function rests on each register holding its value in true polarity and on nets found by simulation.
+     - Synthesis keeps register polarity, and each named net was found on exhaustive simulation of the registers it reads.
+     - Equivalence of both ECO netlists with the patched RTL (run 30)
+   * - EC-7
+     - low
+     - Section 5 did not say whether REX.R takes part in the /0 of 0F 1F (``44 0F 1F 00``).
+     - Section 5 says that /0 is the ModRM reg field alone, which REX.R does not extend. The RTL reads bits 5:3.
+     - Directed cases ``44 0F 1F 00`` and ``44 0F 1F 40 00`` in ``tests/cases/nop.hex``
+   * - EC-8
+     - low
+     - "Any prefixes" read against the microcode prefixes, REX.R and REX.X on 90, and "the window's repeat prefix" was not a term of section 4.2.
+     - Section 5 gives the rule with the last of F2 and F3, REX other than REX.B, and the microcode prefixes first.
+     - Directed cases ``F3 F2 90``, ``F2 F3 90``, ``41 2E 90``, ``F3 41 90``, ``44 90`` in ``tests/cases/nop.hex``
+   * - EC-9
+     - medium
+     - The added gates follow the latest signals, the stack class in the tile and ``advance`` in the band.
+     - The tile's gates stand beside ``b_side``, and each band lane's AND2 and OR2 beside its ``s1_kind`` registers, fed by the copy of the load enable driven nearest.
+     - Sign-off slack at both levels, and the changed registers' slack in flat timing at SS and FF in every mode (run 30)
+   * - EC-10
+     - low
+     - The spare stage could take a clamp AND2 of groups ``spare_n4`` to ``spare_n7`` for logic.
+     - The stage never takes a clamp or a flip-flop, and section 17.4 says so.
+     - Spare stage (``flow/eco_spare/map.tcl``); ``make ECO=eco2 eco-check-spares`` fails a used flip-flop
+   * - EC-11
+     - low
+     - Sections 1, 7 and 9 were not updated for kind 6.
+     - Updated.
+     - Specification, sections 1, 7 and 9

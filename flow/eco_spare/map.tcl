@@ -6,6 +6,7 @@ set two_corners 1
 set clock_tree_built 1
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/legalize.tcl
 
 set stage $::env(STAGE)
 foreach hook {STAGE_HOOK ECO_HOOK} {
@@ -37,6 +38,7 @@ set spare_forms {
   OR3   {{or3 {A B C}}}
   AOI21 {{aoi21 {A1 A2 B}}}
   OAI21 {{oai21 {A1 A2 B}} {oai22 {A1 A2 B1}}}
+  BUF4  {{buf4 {A}}}
 }
 
 # Where no single spare lies within reach, the function is built from its
@@ -518,3 +520,10 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $::env(SDC_FILE)
 report_timing_stage $folder/$stage.timing
 report_route_stage $folder/$stage.route
+
+# No repair may follow, so the change must meet timing and the slew and load
+# limits as it stands.
+set misses [expr {[info procs limit_misses] ne "" && [dict size $::scenes] ? [limit_misses] : 0}]
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $misses} {
+  error "eco: the change leaves setup [format %.1f [sta::worst_slack -max]], hold [format %.1f [sta::worst_slack -min]] and $misses slew or load misses (see $folder/$stage.timing)"
+}
