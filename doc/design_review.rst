@@ -351,7 +351,7 @@ table with their fixes and the check or run that covers them.
    * - EC-3
      - medium
      - The gate list says that lanes 3 and 5 both load ``s1_kind`` beside group ``spare_n3``, which section 17.2 does not lead one to expect, and one group's AND2, OR2 and OR3 serve one lane only.
-     - The placer did put both lanes' ``s1_kind`` under tile 3. Lane 5 takes ``spare_n3``, and lane 3 takes ``spare_s3`` at 22.6 to 23.6 um, within the 25 um bound, with five spares as listed. Section 17.4 says where the band's registers stand.
+     - The placer did put both lanes' ``s1_kind`` under tile 3. Lane 5 takes ``spare_n3``, and lane 3 takes ``spare_s3`` at 22.6 to 23.6 um, within the 25 um bound, with six spares as each lane (the BUFx4 added in run 30). Section 17.4 says where the band's registers stand.
      - Spare stage log and ``spares_used.txt`` of the top (run 30); ``make ECO=eco2 eco-check-spares``
    * - EC-4
      - low

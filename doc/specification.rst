@@ -930,7 +930,7 @@ router runs again; clock nets are never moved. Antenna violations are cured
 with metal alone. The stage writes the spares used with their new function
 (``spares_used.txt``) and the changed nets (``changed_nets.txt``).
 
-The release 2.1 change (ECO 2) uses 9 spares in each tile and 40 in the
+The release 2.1 change (ECO 2) uses 9 spares in each tile and 48 in the
 top, given in the following table. The tile's gates form the no-op term
 from the A-stage registers (``a_opcode``, ``a_space``, ``a_modrm``,
 ``a_pp``) and gate it with stack class none, read from the data of
@@ -948,7 +948,7 @@ Level      Gates                                                   Spares
 tile       INV, NAND3, AOI21 (90 without F3); AND3, AND3 (0F 1F    9
            /0); NOR2, NOR3 (stack class none); OR2 into
            ``b_side[11]`` and ``b_side[12]``
-top        for each lane: NAND2, NOR3 (idiom 3 of an ordinary       40
-           micro-op); AND2 with the load enable; OR2 into
-           ``s1_kind`` bits 1 and 2
+top        for each lane: NAND2, NOR3 (idiom 3 of an ordinary       48
+           micro-op) and a BUFx4 for the long net; AND2 with the
+           load enable; OR2 into ``s1_kind`` bits 1 and 2
 =========  ======================================================  ========
