@@ -153,10 +153,12 @@ readme-image: $(BUILD)/dec_top/6_final.odb flow/image.tcl
 
 # The routed top with the spare groups of both levels marked, top's red and
 # tiles' green.
+# In a metal-only ECO's build the picture also marks the spares in use.
 spare-image: $(BUILD)/dec_top/6_final.gds $(BUILD)/dec_lane/6_final.def flow/spare_image.py
 	@mkdir -p doc/images
 	$(or $(PYTHON_EXE),python3) flow/spare_image.py --gds $(BUILD)/dec_top/6_final.gds --top-def $(BUILD)/dec_top/6_final.def \
-	  --tile-def $(BUILD)/dec_lane/6_final.def --png doc/images/dec_top_spares.png
+	  --tile-def $(BUILD)/dec_lane/6_final.def --png doc/images/dec_top$(if $(ECO),_$(ECO))_spares.png \
+	  $(if $(ECO_GATES),--top-used $(BUILD)/dec_top/spares_used.txt --tile-used $(BUILD)/dec_lane/spares_used.txt)
 
 # Pictures of every stage's DEF, without the grid unless GRID=1.
 images: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).png))

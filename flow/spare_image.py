@@ -41,6 +41,8 @@ parser.add_argument("--top-def", required=True)
 parser.add_argument("--tile-def", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--top-used", help="spares that a metal-only change used in the top, marked yellow")
+parser.add_argument("--tile-used", help="the same for the tile, marked in every instance")
 arguments = parser.parse_args()
 
 view = lay.LayoutView()
@@ -62,6 +64,25 @@ tile = read_components(arguments.tile_def)
 for name, master, x, y in top:
     if master == "dec_lane":
         boxes += [(box, 0x30ff30) for box in group_boxes(tile, x, y).values()]
+# Used spares, one box a cell, grown more so that a single cell shows
+def used_names(path):
+    if not path:
+        return set()
+    return {line.split()[0] for line in open(path) if line.split() and not line.startswith("#")}
+
+
+used = []
+top_used, tile_used = used_names(arguments.top_used), used_names(arguments.tile_used)
+for name, master, x, y in top:
+    if name in top_used:
+        used.append((x, y))
+    if master == "dec_lane":
+        used += [(x + cx, y + cy) for cell, _, cx, cy in tile if cell in tile_used]
+if (top_used or tile_used) and not used:
+    raise SystemExit("spare_image: no used spare found in the DEFs")
+for x, y in used:
+    boxes.append(([x - 0.4, y - 0.4, x + 0.9, y + 0.67], 0xffff00))
+
 for box, color in boxes:
     marker = lay.Marker(view)
     marker.set(db.DBox(box[0] - 0.6, box[1] - 0.6, box[2] + 0.6, box[3] + 0.6))
@@ -74,4 +95,4 @@ if not markers:
 
 die = view.active_cellview().cell.dbbox()
 view.save_image(arguments.png, arguments.width, int(arguments.width * die.height() / die.width()) + 20)
-print(f"spare_image: {len(markers)} groups marked in {arguments.png}")
+print(f"spare_image: {len(markers) - len(used)} groups and {len(used)} used spares marked in {arguments.png}")
