@@ -71,6 +71,12 @@ eco-layouts: $(BUILD)/dec_lane/1_synth.v $(BUILD)/dec_top/1_synth.v final $(CLAM
 # their lengths and layers for the run record.
 layout-diff: $(BUILD)/layout_diff.txt
 
+# Slack at the registers that the change touches, from the flat timing of
+# both builds (make layout-checks in each)
+.PHONY: changed-slack
+changed-slack:
+	@python3 scripts/eco/changed_slack.py --release $(ECO_OF)/checks_sta/flat --eco $(BUILD)/checks_sta/flat
+
 $(BUILD)/layout_diff.txt: $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb scripts/eco/def_diff.py
 	@for level in dec_lane dec_top; do \
 	  echo "== $$level"; \
