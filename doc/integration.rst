@@ -16,6 +16,16 @@ release 2.0 (run 29) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
 
+Release 2.1 is release 2.0 with ECO 2, made in metal alone on release 2.0's
+spare cells: a no-op (90 unless F3 is its last repeat prefix, and 0F 1F /0)
+whose stack class is none reaches rename as kind 6, the no-op marker, which
+rename can retire without an execution slot (specification, sections 5 and
+7; interface, section 4). Release 2.0 sends it as kind 0. No cell, pin,
+fill, power wire or clock net of either level changed, so the outline, the
+pins, the supplies and the power plan below are release 2.0's. Figures of
+release 2.1 name runs 30 and 31, its sign-off and hand-off; figures that
+name runs 28 and 29 are release 2.0's and were not measured again.
+
 Release 2.0 has the function of release 1.2, in which a 32-bit move onto its
 own register is an ordinary micro-op of kind 0 (specification, section 5).
 Both levels were laid out again from their sources, with ECO 1 folded into
@@ -63,6 +73,9 @@ File                                      Contents
                                           group, kind, cell, place and supply
                                           (section 12)
 ``dec_top_spares.txt``                    the same for the top's own spare cells
+``dec_lane_spares_used.txt``,             release 2.1: the spares that ECO 2 put to
+``dec_top_spares_used.txt``               use, each with its new function and
+                                          connections (section 12)
 ========================================  ===========================================
 
 The netlists without supply pins and the parasitics are those that the
@@ -377,8 +390,39 @@ output to its loads, and names the spares that it used to the spare check.
 A spare clamp put to use must also be added to the clamp list. The rules for
 such a change are given in the specification, section 17.3.
 
+Release 2.1's ECO 2 put 9 spares of each tile and 48 of the top to use
+(specification, section 17.4), none of them a flip-flop or a clamp. The
+inventories mark each used spare, and the lists of used spares give its new
+function and connections. The following table gives what remains for a
+later change (spare check of run 30). The distance is that from the
+farthest logic cell to a group that is still whole; the groups in part
+used still hold their other cells.
+
+========  ======  ============  ==========  ===========  ================
+Level     Whole   In part used  Spares      Spares left  Farthest from a
+          groups  groups        used                     whole group (um)
+========  ======  ============  ==========  ===========  ================
+tile      2 of 6  4             9           105          40.69
+top, own  11      12            48          409          68.28
+          of 23
+========  ======  ============  ==========  ===========  ================
+
+The spares left count the tie cells and the flip-flops, none of which was
+used.
+
 13 Sign-off status
 ==================
+
+Release 2.1 was signed off with release 2.0 in one ``make signoff`` from a
+clean checkout (run 30): SIGNOFF PASS for ``dec_lane_eco2`` (29 checks) and
+``dec_top_eco2`` (32 checks) beside release 2.0's two, with the frozen
+checks of both levels reading no cell added, removed, resized or moved and
+no change to the base layers, the clock tree, the pins or the outline, and
+every own check passing on the ECO's netlists and layouts. The changed
+registers keep at least 44.2 ps of setup in flat timing, the tile's worst
+setup path is now the change's own (44.5 ps at SS), and the IR drop, the
+clock arrival and the view checks moved by 0.1 ps or 0.002 % at most. The
+release runs of both ECO configurations are recorded in run 31.
 
 Release 2.0 was signed off as the following table gives. Each level was
 signed off in func, narrow and shift, at SS and FF for timing, with its

@@ -14,7 +14,12 @@ Run 24 was a first such ``make signoff`` whose ECO top read a wrong start
 file. Release 2.0 folds ECO 1 into the sources and adds spare cells: run 27
 is its working build, and runs 28 and 29 are its ``make signoff`` from a
 clean checkout and its hand-off and release runs, whose figures
-``runs/signoff.csv`` now holds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
+``runs/signoff.csv`` now holds. Release 2.1 is release 2.0 with ECO 2, made
+in metal alone on release 2.0's spare cells: run 30 is its ``make
+signoff`` from a clean checkout, which signs off release 2.0 and the ECO,
+with the trials of the working build in its record, and run 31 its hand-off
+and release runs. ``runs/signoff.csv`` holds run 30's figures of the ECO's
+configurations beside release 2.0's. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
 1 Run table
@@ -94,6 +99,14 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 (dec_top)
 29    both      release 2.0 hand-off and    80.8      0         9.9        0         0      3853.9
                 release runs, PASS
+30    both      ECO 2 on release 2.0's      44.5      0         11.1       0         0      703.0
+                spares, clean make
+                signoff, PASS (dec_lane)
+30    both      ECO 2 on release 2.0's      80.2      0         9.9        0         0      3853.9
+                spares, clean make
+                signoff, PASS (dec_top)
+31    both      release 2.1 hand-off and    80.2      0         9.9        0         0      3853.9
+                release runs
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
