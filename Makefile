@@ -68,6 +68,10 @@ keyed = @key=$$(cat $(filter-out %.key,$^) | sha256sum | cut -d' ' -f1); \
     echo "$@"; $(strip $(1)) || { echo "$@ failed, see its log"; exit 1; }; echo $$key > $@.key; \
   fi
 
+# The open ECO's gate list, if it has one, makes it a metal-only ECO. It is
+# known before the includes, whose file lists depend on it.
+ECO_GATES := $(if $(ECO),$(wildcard eco/$(ECO)/gates.txt))
+
 include tools/flow.mk
 include tools/checks.mk
 include scripts/checks.mk
