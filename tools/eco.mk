@@ -8,6 +8,58 @@ ECO_LAYOUT_ENV = FLOW_DIR=flow BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
   TILE_LEF=$(BUILD)/dec_lane/dec_lane.lef TILE_LIB=$(BUILD)/dec_lane/dec_lane_ss.lib \
   STAGE_HOOK=tools/laypnr_stage.tcl ECO_HOOK=tools/laypnr_eco.tcl
 
+# ----------------------------------------------------------------------------
+# Difference between the release and the patched RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck with registers paired by name, the release's final netlist against
+# the patched RTL: the points that differ are the register inputs that the
+# change must reach. The top's copied clock gates leave it without a verdict
+# (exit 2), and its report still lists the points that differ. Exit 1, a
+# difference, is what is expected of both.
+define eco_difference
+$(BUILD)/$(1)/difference/points.txt: $(ECO_OF)/$(1)/6_final.odb $$($(1)_RTL)
+	@echo $$@
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@$$(SYNTHESIS) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) $$(addprefix --blackbox ,$$($(1)_BOXES)) \
+	  --remove-port scan_out --findings $$(@D)/in/ref.found -o $$(@D)/in/ref.v $$($(1)_RTL) > $$(@D)/ref.log 2>&1
+	@FLOW_DIR=flow INPUT_DB=$$< NETLIST_OUT=$$(@D)/in/final.v $$(LAYOUT) tools/write_netlist.tcl > $$(@D)/netlist.log 2>&1
+	@perl -0pe 's/\n\s*output (\[[0-9:]+\] )?scan_out;//; s/\n\s*assign scan_out(\[[0-9]+\])? = [^;]*;//g; \
+	  s/,(\s*)scan_out(\s*)\)/$$$$1$$$$2)/; s/(\(|,)(\s*)scan_out,/$$$$1$$$$2/; \
+	  s/\.(\w+)\(scan_out(\[[0-9]+\])?\)/.$$$$1()/g' $$(@D)/in/final.v > $$(@D)/in/net.v
+	@cp -r $(ECO_OF)/$(1)/1_synth_stages $$(@D)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(EQ_LIBS),'$$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$$(subst $$(space),$$(comma) ,$$(foreach clock,$$($(1)_CLOCKS),'$$(clock)'))]"; \
+	  $$(if $$(word 2,$$($(1)_CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $$(THREADS)"; \
+	  echo "budget_wall_s: 900"; } > $$(@D)/job.yaml
+	@cd "$$$$(realpath $$(@D))" && { $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$$$? > exit; }
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  points = report.get("diagnosis", {}).get("failing", []); \
+	  [print(point["candidate"]) for point in points]; \
+	  sys.exit(0 if points else 1)' $$(@D)/report.json > $$@.part || \
+	  { echo "difference $(1): no point listed (eqcheck exit $$$$(cat $$(@D)/exit)), see $$(@D)/eqcheck.log"; exit 1; }
+	@mv $$@.part $$@
+	@echo "difference $(1): $$$$(wc -l < $$@) register inputs differ (eqcheck exit $$$$(cat $$(@D)/exit))"
+endef
+$(eval $(call eco_difference,dec_lane))
+$(eval $(call eco_difference,dec_top))
+
+.PHONY: difference
+difference: $(BUILD)/dec_lane/difference/points.txt $(BUILD)/dec_top/difference/points.txt
+
 ifneq ($(ECO_GATES),)
 # ----------------------------------------------------------------------------
 # Metal-only change on the spare cells
