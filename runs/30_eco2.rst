@@ -18,7 +18,9 @@ metal alone, on the spare cells, by the spare stage of ``flow/eco_spare``.
 ==========================
 
 Equivalence with registers paired by name, between release 2.0's routed
-netlist and the patched RTL, gave the points that differ. In the tile they
+netlist and the patched RTL, gave the points that differ (run by hand in
+the working build, and since then ``make ECO=eco2 eco-difference``, which
+gives the same points). In the tile they
 are the data of ``b_side[11]`` and ``b_side[12]``, the side band's idiom
 field. In the top they are bits 1 and 2 of ``s1_kind`` of every lane (16
 points). The top's run ended with no answer on the clock gates that the
