@@ -78,6 +78,10 @@ patched bench on the patched RTL::
     PASS  bench        16 of 16 items passed, 59 s
     ci: 6 passed, 0 failed
 
+CI at 026d1a9, which adds the difference target and the records, passed 6
+of 6 steps in 7 min 38 s, with the machine to itself but for a few short
+scratch runs.
+
 A first CI attempt with every variable of the environment cleared, the
 platform's folder among them, failed at synthesis. That was the way it was
 started, not the project, and it was run again with only the home folder
@@ -88,3 +92,21 @@ emptied, as before.
 
 ``signoff lock`` passes on 5149fb1 in the project folder: ``tb`` equals the
 locked bench, and ECO 2's bench stands in the patched copy alone.
+
+6 New checks seen to fail
+=========================
+
+Each check that ECO 2 added was run once on a bad input, in a scratch
+folder, after this run. The spare check's hold on the list of used spares
+fails its planted fault in every sign-off run (``eco2_spare_pin``). The
+others::
+
+    def_diff.py, the ECO's top DEF with spare_s5_nand3 moved by one site:
+    cells added 0, removed 0, resized 0, moved 1
+    FAIL: cells changed                                  (exit 1)
+
+    changed_slack.py, the ECO's func SS endpoints with b_side[11] at -3.0 ps:
+    changed slack: FAIL, a negative slack                (exit 1)
+
+    the spare stage on the top with the gate list before the BUFx4 stage:
+    Error: map.tcl, 529 eco: the change leaves setup 71.4, hold 10.3 and 7 slew or load misses (exit 1)
