@@ -319,7 +319,12 @@ kind 6`` and ``90 sent as kind 0, the no-op rule gives kind 6``. On the
 patched RTL all twelve pass, and so do seeds 2 to 7 of the narrow, idiom,
 flush, random and regs runs, and the tile bench. The unpatched bench still
 passes on release 2.0. The review's cases (design review, section 6) were
-added to ``nop.hex`` afterwards and pass on the patched RTL.
+added to ``nop.hex`` afterwards. With them, in the simulator, the patched
+bench passed all twelve runs on the patched RTL and failed all twelve on
+release 2.0's (eleven at the error limit, ucode with 16 errors)::
+
+    idiom        BENCH FAIL: error limit reached
+    BENCH FAIL cycle 10000: group 147 slot 0: seen kind 0 data 000000000000000012000010 offset 00, expected kind 6 data 000000000000000012000010 offset 00
 
 9 Not checked
 =============
