@@ -331,6 +331,15 @@ shift   FF      2268   -1.0 (win_bytes[489])  +0.1 (scan_iso)             +0.5 (
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
 
+Release 2.1's hand-off (run 31) passed the same checks on the ECO's
+layouts: the clamp list gave the same line, every model arc lies within
+1.0 ps of flat timing, and the anchor step raised the setup of
+``scan_in[4]`` by 1.9 ps and that of ``scan_iso`` at FF in shift mode by
+13.8 ps. Its largest differences equal those of the table, but for the
+hold in func mode (-0.0 ps at ``win_bytes[746]`` at SS and +0.0 ps at
+``win_bytes[61]`` at FF) and in narrow mode (+0.1 ps setup at
+``scan_in[4]`` at SS, -0.2 ps hold at ``scan_in[5]`` at FF).
+
 11 Test
 =======
 
