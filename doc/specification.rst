@@ -420,20 +420,20 @@ onto its own register (mov rax, rax) stays a register move. The exception
 entered the design at release 1.2. Releases 1.0 and 1.1 class the instruction
 as a register move.
 
-A no-op idiom is one of two forms. The first is nop (90) in the one-byte map
-at any operand size and with any REX prefix but REX.B, unless the last of
-its F2 and F3 prefixes is F3 (section 4.2). F3 90 is pause, whose delay must
+A no-op idiom is one of two forms. The first is nop (90) in the one-byte map at
+any operand size, with no REX prefix or one with REX.B clear, unless the last
+of its F2 and F3 prefixes is F3 (section 4.2). F3 90 is pause, whose delay must
 execute, and F3 F2 90 is decoded as F2 90. 90 with REX.B is microcode and so
-never a no-op idiom. The second is the long nop 0F 1F /0 in the legacy 0F
-map, in any mod and with or without a memory operand, whatever its other
-prefixes. The /0 is the ModRM reg field alone (bits 5:3), which REX.R does
-not extend. Prefixes that send an instruction to microcode (section 4.2)
-still do, and a microcode or malformed window is never a no-op idiom. The stack
-class still comes first, so 0F 1F C4 (rm RSP with mod 3) and a 0F 1F whose
-base RSP has a displacement near a 32-bit limit are read, and 0F 1F 04 24
-([rsp]) is a no-op idiom with fold set. Rename retires a no-op idiom without
-an execution slot. The rule entered the design at release 2.1, and releases
-2.0 and earlier give these instructions idiom class none.
+never a no-op idiom. The second is the long nop 0F 1F /0 in the legacy 0F map,
+in any mod and with or without a memory operand, whatever its other prefixes.
+The /0 is the ModRM reg field alone (bits 5:3), which REX.R does not extend.
+Prefixes that send an instruction to microcode (section 4.2) still do, and a
+microcode or malformed window is never a no-op idiom. The stack class still
+comes first, so 0F 1F C4 (rm RSP with mod 3) and a 0F 1F whose base RSP has a
+displacement near a 32-bit limit are read, and 0F 1F 04 24 ([rsp]) is a no-op
+idiom with fold set. Rename retires a no-op idiom without an execution slot.
+The rule entered the design at release 2.1, and releases 2.0 and earlier give
+these instructions idiom class none.
 
 6 Stack engine
 ==============
@@ -927,8 +927,10 @@ are routed again by the detailed router on the level's signal layers, with
 every other routed net held as it is. Where that leaves a violation, the
 signal nets of cells within 1 um of a used spare may give way, and the
 router runs again; clock nets are never moved. Antenna violations are cured
-with metal alone. The stage writes the spares used with their new function
-(``spares_used.txt``) and the changed nets (``changed_nets.txt``).
+with metal alone. No repair may follow, so the stage stops when the change
+leaves a setup, hold, slew or load miss. It writes the spares used with
+their new function (``spares_used.txt``) and the changed nets
+(``changed_nets.txt``).
 
 The release 2.1 change (ECO 2) uses 9 spares in each tile and 48 in the
 top, given in the following table. The tile's gates form the no-op term
