@@ -335,4 +335,6 @@ ran on 40 of its 200 windows. The ECO's gate list names nets of release
 a change of release 2.0's layout would need the list written anew. The
 patched bench's no-op cases add about 4,000 cycles to the narrow and idiom
 runs, and mod 1 and mod 2 of 0F 1F are covered by the case file but not
-counted by the bench.
+counted by the bench. The stack-read fault plants the RSP-register case
+(0F 1F C4) alone: the near-limit case is decided in another branch of the
+RTL, and ``nop.hex`` checks it, but no fault plants it.
