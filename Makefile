@@ -207,13 +207,10 @@ early-top-synth: $(BUILD)/dec_top/1_synth.v
 	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v --out $(BUILD)/signoff/dec_top.early
 
 # The lock, the design description, every bench run on the RTL, coverage and
-# mutants at the top, and the mutants of the tile, tested where it stands;
-# then the open ECO's patched bench on its patched RTL.
+# mutants at the top, and the mutants of the tile, tested where it stands.
 ci-function:
 	signoff run signoff/dec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dec_lane.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_lane
-	$(MAKE) --no-print-directory ECO=$(SIGNOFF_ECO) eco-src
-	signoff run signoff/dec_top_$(SIGNOFF_ECO).toml --only design,bench --out $(BUILD)/signoff/ci_top_$(SIGNOFF_ECO)
 
 # The continuous integration run: the bench, the tile through global
 # placement with the run's own checks, its equivalence with the RTL, the
@@ -243,30 +240,23 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its RTL to GDS with its ECO stage and the clamp list, and
-# the open metal-only ECO's layouts from those; a whole sign-off run of the
-# tile and then of the top, one at a time, for the release and then for the
-# ECO, and the project's own checks on both builds.
+# Every level from its RTL to GDS with its ECO stage and the clamp list; a
+# whole sign-off run of the tile and then of the top, one at a time, and the
+# project's own checks.
 # Every part runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
-SIGNOFF_ECO   ?= eco2
 
 signoff: final $(CLAMP_BUILT)
 	@passed=0; failed=0; \
-	echo "=== $(SIGNOFF_ECO) layouts"; \
-	if $(MAKE) --no-print-directory ECO=$(SIGNOFF_ECO) eco-eco-layouts; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "=== $(SIGNOFF_ECO) layouts failed"; fi; \
-	for config in dec_lane dec_top dec_lane_$(SIGNOFF_ECO) dec_top_$(SIGNOFF_ECO); do \
-	  case $$config in *_$(SIGNOFF_ECO)) out="--out $(BUILD)/$(SIGNOFF_ECO)/signoff/$${config%_$(SIGNOFF_ECO)}";; *) out="";; esac; \
+	for config in dec_lane dec_top; do \
 	  echo "=== signoff $$config"; \
-	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record $$out; then passed=$$((passed + 1)); \
+	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== signoff $$config failed"; fi; \
 	done; \
-	for step in netlist-checks layout-checks check-spares eco-netlist-checks eco-layout-checks eco-check-spares; do \
-	  case $$step in eco-*) eco="ECO=$(SIGNOFF_ECO)";; *) eco="";; esac; \
+	for step in netlist-checks layout-checks check-spares; do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory -k $$eco $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \

@@ -13,7 +13,8 @@
 # descriptions of the patched copy stand in eco/NAME as design.json and
 # dec_lane.json, for the ECO's own sign-off configurations.
 #
-# No ECO is open on release 2.0. ECO 1 (release 1.2) last ran these rules.
+# No ECO is open on release 3.0. ECO 2 (release 2.1) last ran these rules,
+# with the metal-only stages of tools/eco.mk.
 
 ECO ?=
 

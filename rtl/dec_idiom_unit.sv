@@ -14,12 +14,14 @@ module dec_idiom_unit (
 
   localparam logic [1:0] IDIOM_ZERO = 2'd1;
   localparam logic [1:0] IDIOM_MOVE = 2'd2;
+  localparam logic [1:0] IDIOM_NOP  = 2'd3;
 
   localparam logic [2:0] KIND_ORDINARY  = 3'd0;
   localparam logic [2:0] KIND_STACK     = 3'd2;
   localparam logic [2:0] KIND_ZERO      = 3'd3;
   localparam logic [2:0] KIND_MOVE      = 3'd4;
   localparam logic [2:0] KIND_MICROCODE = 3'd5;
+  localparam logic [2:0] KIND_NOP       = 3'd6;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
 
@@ -34,6 +36,8 @@ module dec_idiom_unit (
         kind = KIND_ZERO;
       end else if (s0_idiom[lane] == IDIOM_MOVE) begin
         kind = KIND_MOVE;
+      end else if (s0_idiom[lane] == IDIOM_NOP) begin
+        kind = KIND_NOP;
       end else begin
         kind = KIND_ORDINARY;
       end

@@ -323,6 +323,7 @@ module dec_lane (
 
   dec_lane_class u_class (
     .space           (a_space),
+    .pp              (a_pp),
     .opcode          (a_opcode),
     .modrm           (a_modrm[7:2]),
     .early_ucode     (a_early_ucode),

@@ -4,6 +4,7 @@
 
 module dec_lane_class (
   input  logic [2:0]      space,
+  input  logic [1:0]      pp,
   input  logic [7:0]      opcode,
   input  logic [7:2]      modrm,
   input  logic            early_ucode,
@@ -41,6 +42,7 @@ module dec_lane_class (
   localparam logic [1:0] IDIOM_NONE = 2'd0;
   localparam logic [1:0] IDIOM_ZERO = 2'd1;
   localparam logic [1:0] IDIOM_MOVE = 2'd2;
+  localparam logic [1:0] IDIOM_NOP  = 2'd3;
 
   logic [2:0] extension;
   logic       register_form;
@@ -79,6 +81,7 @@ module dec_lane_class (
   logic       zero_idiom;
   logic       register_move;
   logic       self_move_32;
+  logic       nop_idiom;
 
   assign extension     = modrm[5:3];
   assign register_form = has_modrm & (modrm[7:6] == 2'b11);
@@ -162,6 +165,10 @@ module dec_lane_class (
   // (ECO 1, release 1.2).
   assign self_move_32  = ~wide & (reg_number == base_number);
   assign register_move = one_byte & ((opcode == 8'h89) | (opcode == 8'h8B)) & register_form & full_width & ~self_move_32;
+  // 90 with F3 as its last repeat prefix is pause, whose delay must execute
+  // (ECO 2, release 2.1).
+  assign nop_idiom     = (one_byte & (opcode == 8'h90) & (pp != 2'b10))
+                       | ((space == 3'd1) & (opcode == 8'h1F) & (extension == 3'd0));
 
   // Classes by the first rule that applies
   always_comb begin
@@ -192,6 +199,8 @@ module dec_lane_class (
         idiom = IDIOM_ZERO;
       end else if (register_move) begin
         idiom = IDIOM_MOVE;
+      end else if (nop_idiom) begin
+        idiom = IDIOM_NOP;
       end
     end
   end

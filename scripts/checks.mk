@@ -72,7 +72,7 @@ $(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # The environment of one flat run: $(1) mode, $(2) corner.
 # The registers that the open metal-only ECO changes, whose slack the flat
 # runs report on both builds
-FLAT_ENDPOINTS ?= $(sort $(patsubst %/D,%,$(filter %/D,$(shell sed 's/\#.*//' eco/$(or $(ECO),$(SIGNOFF_ECO),eco2)/gates.txt 2>/dev/null))))
+FLAT_ENDPOINTS ?= $(if $(ECO),$(sort $(patsubst %/D,%,$(filter %/D,$(shell sed 's/\#.*//' eco/$(ECO)/gates.txt 2>/dev/null)))))
 
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY=$(FLAT_LIBERTY) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \

@@ -120,6 +120,25 @@ says    = "FAIL utilization"
 needs   = ["build/dec_lane/2_floorplan.odb", "build/dec_lane/3_1_global.odb", "build/dec_lane/3_1_global.def"]
 
 # ----------------------------------------------------------------------------
+# Faults caught by the bench: wrong no-op rules
+# ----------------------------------------------------------------------------
+
+# Pause (F3 90) marked as a no-op
+[[fault]]
+patch = "tests/faults/nop_pause_marked.patch"
+fails = "bench"
+
+# 0F 1F /1 marked along with /0
+[[fault]]
+patch = "tests/faults/nop_ext1.patch"
+fails = "bench"
+
+# A 0F 1F /0 of stack class read marked
+[[fault]]
+patch = "tests/faults/nop_stack_read.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Tile bench
 # ----------------------------------------------------------------------------
 

@@ -167,6 +167,11 @@ says    = "VIEWS FAIL"
 needs   = ["build/dec_lane/dec_lane_ss.lib", "build/checks_sta/kept/*/layout/final.v", "build/checks_sta/kept/*/parasitics/SS.spef"]
 release = true
 
+# Kind 6, the no-op marker, lost in one east lane's idiom unit
+[[fault]]
+patch = "tests/faults/nop_east_kind.patch"
+fails = "bench"
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------

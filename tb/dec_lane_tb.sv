@@ -142,6 +142,8 @@ module dec_lane_tb;
   int class_count [4];
   int ucode_count;
   int self_moves;
+  int nops;
+  int pauses;
 
   function automatic void fail(string message);
     errors++;
@@ -188,6 +190,8 @@ module dec_lane_tb;
       class_count[loaded.lane.stack]++;
       if (loaded.lane.ucode) ucode_count++;
       if (self_move(loaded.lane)) self_moves++;
+      if (loaded.lane.idiom == IDIOM_NOP) nops++;
+      if (nop_form(loaded.lane) == NOP_PAUSE) pauses++;
     end
     if (rst_n && win_valid && win_ready && hold) fail("window offered with win_ready and hold both high");
     if (!rst_n && win_valid && win_ready) ready_in_reset++;
@@ -414,6 +418,8 @@ module dec_lane_tb;
     class_count = '{default: 0};
     ucode_count = 0;
     self_moves = 0;
+    nops = 0;
+    pauses = 0;
     reset_left = 4;
     take_percent = 75;
     valid_percent = 80;
@@ -448,13 +454,15 @@ module dec_lane_tb;
       fail("flush or lane reset not exercised");
     if (self_moves == 0)
       fail("no 32-bit move of a register onto itself in the stream");
+    if (nops == 0 || pauses == 0)
+      fail($sformatf("%0d no-op idioms and %0d pauses in the stream", nops, pauses));
 
     $display("cycles %0d windows %0d taken %0d dropped %0d flushes %0d reset cycles %0d",
              cycle, transfers, taken, dropped, flushes, resets);
     $display("hold take 00 %0d, 01 %0d, 10 %0d, 11 %0d, second kept %0d, head from second %0d",
              pairs[0], pairs[1], pairs[2], pairs[3], second_kept, head_from_second);
-    $display("classes %0d %0d %0d %0d, microcode %0d, 32-bit self moves %0d", class_count[0], class_count[1],
-             class_count[2], class_count[3], ucode_count, self_moves);
+    $display("classes %0d %0d %0d %0d, microcode %0d, 32-bit self moves %0d, no-ops %0d, pauses %0d",
+             class_count[0], class_count[1], class_count[2], class_count[3], ucode_count, self_moves, nops, pauses);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

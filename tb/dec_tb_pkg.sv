@@ -24,7 +24,8 @@ package dec_tb_pkg;
   localparam int CAT_UCODE     = 11;
   localparam int CAT_RANDOM    = 12;
   localparam int CAT_RSP_MEM   = 13;
-  localparam int CAT_COUNT     = 14;
+  localparam int CAT_NOP       = 14;
+  localparam int CAT_COUNT     = 15;
 
   localparam int PROFILE_SYNC_FREE = 0;
   localparam int PROFILE_MIXED     = 1;
@@ -48,6 +49,88 @@ package dec_tb_pkg;
     return !lane.ucode && lane.stack == STACK_NONE && lane.uop[31:29] == 3'd0 &&
            lane.uop[28:21] inside {8'h89, 8'h8B} && lane.uop[15:14] == 2'd0 && !lane.uop[18] &&
            lane.uop[20:19] != 2'd1 && lane.uop[13:10] == lane.uop[9:6];
+  endfunction
+
+  // ==========================================================================
+  // No-op forms
+  // ==========================================================================
+
+  localparam int NOP_NONE       = 0;
+  localparam int NOP_PLAIN      = 1;
+  localparam int NOP_SIZE_16    = 2;
+  localparam int NOP_WIDE       = 3;
+  localparam int NOP_REPEAT_F2  = 4;
+  localparam int NOP_REGISTER   = 5;
+  localparam int NOP_STACK_BASE = 6;
+  localparam int NOP_MEMORY     = 7;
+  localparam int NOP_PAUSE      = 8;
+  localparam int NOP_REX_B      = 9;
+  localparam int NOP_EXTENSION  = 10;
+  localparam int NOP_RSP        = 11;
+  localparam int NOP_NEAR_LIMIT = 12;
+  localparam int NOP_FORMS      = 13;
+
+  // Forms of 90 and 0F 1F read from the micro-op fields, or from the raw
+  // bytes of a microcode micro-op, so that the bench counts and judges them
+  // apart from the model's idiom class.
+  function automatic int nop_form(lane_t lane);
+    logic [7:0] op;
+    logic [7:0] prefix;
+    int         pos;
+
+    if (lane.ucode) begin
+      pos = 0;
+      while (pos < 10 && is_prefix(lane.uop[8*pos +: 8])) pos++;
+      if (lane.malformed || pos == 0 || lane.uop[8*pos +: 8] != 8'h90) return NOP_NONE;
+      prefix = lane.uop[8*(pos-1) +: 8];
+      return (prefix[7:4] == 4'h4 && prefix[0]) ? NOP_REX_B : NOP_NONE;
+    end
+
+    op = lane.uop[28:21];
+    if (lane.uop[31:29] == 3'd0 && op == 8'h90) begin
+      case (lane.uop[20:19])
+        2'd2:    return NOP_PAUSE;
+        2'd3:    return NOP_REPEAT_F2;
+        2'd1:    return lane.uop[18] ? NOP_WIDE : NOP_SIZE_16;
+        default: return lane.uop[18] ? NOP_WIDE : NOP_PLAIN;
+      endcase
+    end
+
+    if (lane.uop[31:29] == 3'd1 && op == 8'h1F) begin
+      if (lane.uop[12:10] != 3'd0) return NOP_EXTENSION;
+      if (lane.stack != STACK_NONE) return (lane.uop[15:14] == 2'd0) ? NOP_RSP : NOP_NEAR_LIMIT;
+      if (lane.uop[15:14] == 2'd0) return NOP_REGISTER;
+      return (lane.uop[15:14] == 2'd1 && lane.uop[9:6] == 4'd4) ? NOP_STACK_BASE : NOP_MEMORY;
+    end
+    return NOP_NONE;
+  endfunction
+
+  // kind that the no-op rule gives each form
+  function automatic logic [2:0] nop_kind(int form);
+    case (form)
+      NOP_PLAIN, NOP_SIZE_16, NOP_WIDE, NOP_REPEAT_F2, NOP_REGISTER, NOP_STACK_BASE, NOP_MEMORY:
+        return KIND_NOP;
+      NOP_REX_B: return KIND_UCODE;
+      default:   return KIND_PLAIN;
+    endcase
+  endfunction
+
+  function automatic string nop_name(int form);
+    case (form)
+      NOP_PLAIN:      return "90";
+      NOP_SIZE_16:    return "66 90";
+      NOP_WIDE:       return "REX.W 90";
+      NOP_REPEAT_F2:  return "F2 90";
+      NOP_REGISTER:   return "0F 1F /0 on a register";
+      NOP_STACK_BASE: return "0F 1F /0 with base RSP";
+      NOP_MEMORY:     return "0F 1F /0 with another address";
+      NOP_PAUSE:      return "pause (F3 90)";
+      NOP_REX_B:      return "REX.B 90";
+      NOP_EXTENSION:  return "0F 1F /1 to /7";
+      NOP_RSP:        return "0F 1F on RSP";
+      NOP_NEAR_LIMIT: return "0F 1F with RSP near a limit";
+      default:        return "not a no-op form";
+    endcase
   endfunction
 
   // ==========================================================================
@@ -144,12 +227,12 @@ package dec_tb_pkg;
       int total;
       int draw;
       case (profile)
-        PROFILE_SYNC_FREE: weights = '{14, 12, 8, 6, 14, 3, 2, 10, 5, 8, 8, 2, 3, 5};
-        PROFILE_STACK:     weights = '{4, 4, 2, 2, 42, 10, 14, 2, 1, 2, 2, 5, 2, 8};
-        PROFILE_IDIOM:     weights = '{12, 20, 2, 2, 8, 2, 5, 4, 1, 2, 40, 1, 1, 0};
-        PROFILE_UCODE:     weights = '{8, 4, 4, 2, 8, 2, 2, 4, 2, 8, 40, 0, 14, 2};
-        PROFILE_SPANS:     weights = '{4, 2, 0, 0, 70, 8, 8, 0, 0, 0, 2, 0, 0, 6};
-        default:           weights = '{10, 10, 8, 5, 15, 4, 6, 8, 4, 7, 6, 6, 5, 6};
+        PROFILE_SYNC_FREE: weights = '{14, 12, 8, 6, 14, 3, 2, 10, 5, 8, 8, 2, 3, 5, 0};
+        PROFILE_STACK:     weights = '{4, 4, 2, 2, 42, 10, 14, 2, 1, 2, 2, 5, 2, 8, 0};
+        PROFILE_IDIOM:     weights = '{12, 20, 2, 2, 8, 2, 5, 4, 1, 2, 40, 1, 1, 0, 12};
+        PROFILE_UCODE:     weights = '{8, 4, 4, 2, 8, 2, 2, 4, 2, 8, 40, 0, 14, 2, 0};
+        PROFILE_SPANS:     weights = '{4, 2, 0, 0, 70, 8, 8, 0, 0, 0, 2, 0, 0, 6, 0};
+        default:           weights = '{10, 10, 8, 5, 15, 4, 6, 8, 4, 7, 6, 6, 5, 6, 0};
       endcase
       if (profile == PROFILE_UCODE) begin
         weights[CAT_UCODE] = 40;
@@ -439,6 +522,20 @@ package dec_tb_pkg;
             head.push_back(rng.chance(50) ? 8'hFF : rng.byte8());
             head.push_back(rng.chance(50) ? 8'hFF : 8'h00);
             head.push_back(value);
+          end
+        end
+
+        // The no-op category comes last with no weight outside the idiom
+        // profile, so that every other profile draws as before.
+        CAT_NOP: begin
+          add_legacy(head, 1);
+          add_rex(head, 30);
+          if (rng.chance(40)) begin
+            if (rng.chance(30)) head.push_back(8'hF3);
+            head.push_back(8'h90);
+          end else begin
+            add_bytes(head, '{8'h0F, 8'h1F});
+            add_modrm(head, rng.chance(60) ? 3'd0 : rng.bits3(), 1);
           end
         end
 
