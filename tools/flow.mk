@@ -12,9 +12,9 @@ EQUIVALENCE := eqcheck
 
 .SECONDEXPANSION:
 
-$(BUILD)/%/1_synth.v: $$($$*_RTL) $$($$*_SDC) tools/synth.tcl
+$(BUILD)/%/1_synth.v: $$($$*_RTL) $$($$*_SYNTH_SDC) $$($$*_SDC_READS) tools/synth.tcl
 	@mkdir -p $(@D)
-	$(call keyed,DESIGN=$* RESULTS=$(@D) RTL_FILES="$($*_RTL)" SDC_FILE=$($*_SDC) \
+	$(call keyed,DESIGN=$* RESULTS=$(@D) RTL_FILES="$($*_RTL)" SDC_FILE=$($*_SYNTH_SDC) \
 	  BLACKBOXES="$($*_BOXES)" KEEP_MODULES="$($*_KEEP)" RESET_INPUTS="$($*_RESETS)" \
 	  $(SYNTHESIS) tools/synth.tcl > $(@D)/1_synth.log 2>&1)
 
@@ -30,7 +30,7 @@ layout_env = FLOW_DIR=flow DESIGN=$(1) BLOCK_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_S
 # Layout runs are pinned to their own cores.
 LAYOUT_RUN = taskset -c $(LAYOUT_CORES) $(LAYOUT)
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_VIEWS) $(FLOW_COMMON) $$(call block_flow,$$*)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_SDC_READS) $$($$*_VIEWS) $(FLOW_COMMON) $$(call block_flow,$$*)
 	$(call keyed,$(call layout_env,$*) NETLIST=$< \
 	  $(LAYOUT_RUN) flow/$*/floorplan.tcl > $(@D)/2_floorplan.log 2>&1)
 
@@ -38,7 +38,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$($$*_SDC) $$($$*_VIEWS) $(FLO
 # stages also follow the tile's views, which timing repair reads, so that a
 # tile whose outline stays the same still moves the top on.
 define layout_stage
-$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $$$$($$$$*_VIEWS) $(FLOW_COMMON) $$$$(call block_flow,$$$$*) $(4) tools/laypnr_stage.tcl
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(2).odb $$$$($$$$*_SDC) $$$$($$$$*_SDC_READS) $$$$($$$$*_VIEWS) $(FLOW_COMMON) $$$$(call block_flow,$$$$*) $(4) tools/laypnr_stage.tcl
 	$$(call keyed,$$(call layout_env,$$*) INPUT_DB=$$< STAGE=$(1) \
 	  $$(LAYOUT_RUN) $(3) > $$(@D)/$(1).log 2>&1)
 endef

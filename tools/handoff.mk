@@ -41,7 +41,7 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(HA
 HANDOFF_TILE   := $(foreach name,dec_lane.gds dec_lane.lef dec_lane_ss.lib dec_lane_tt.lib dec_lane_ff.lib \
   dec_lane.v dec_lane_pg.v dec_lane_ss.spef dec_lane_ff.spef,$(HANDOFF_DIR)/$(name))
 HANDOFF_TOP    := $(foreach name,dec_top.gds dec_top.lef dec_top.v dec_top_pg.v dec_top_ss.spef dec_top_ff.spef,$(HANDOFF_DIR)/$(name))
-HANDOFF_SDC    := $(foreach name,dec_top_func dec_top_narrow dec_top_shift dec_lane_func dec_lane_shift,$(HANDOFF_DIR)/sdc/$(name).sdc)
+HANDOFF_SDC    := $(foreach grade,$(GRADES),$(foreach name,dec_top_func dec_top_narrow dec_top_shift dec_lane_func dec_lane_shift,$(HANDOFF_DIR)/sdc/$(grade)/$(name).sdc))
 HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt dec_lane_spares.txt dec_top_spares.txt runs.rst signoff.csv \
   $(if $(ECO_GATES),dec_lane_spares_used.txt dec_top_spares_used.txt),$(HANDOFF_DIR)/$(name))
 HANDOFF_FILES  := $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_OTHER)
@@ -93,19 +93,20 @@ $(HANDOFF_DIR)/dec_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(shell echo %
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each mode's constraints written out as plain SDC, with the port budgets'
-# reference resolved on the routed layout. $(1) level, $(2) mode.
+# Each mode's constraints at each speed grade written out as plain SDC, with
+# the port budgets' reference resolved on the routed layout. $(1) level,
+# $(2) mode, $(3) grade.
 define handoff_sdc
-$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc: $(HANDOFF_$(if $(filter dec_top,$(1)),TOP,LANE)_SIGNOFF)/report.json constraints/$(1)_$(2).sdc \
-  constraints/dec_top_func.sdc flow/handoff/sdc.tcl flow/kit.tcl
+$(HANDOFF_DIR)/sdc/$(3)/$(1)_$(2).sdc: $(HANDOFF_$(if $(filter dec_top,$(1)),TOP,LANE)_SIGNOFF)/report.json constraints/$(3)/$(1)_$(2).sdc \
+  constraints/$(1)_$(2).sdc constraints/dec_top_func.sdc constraints/grades.sdc flow/handoff/sdc.tcl flow/kit.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	FLOW_DIR=flow INPUT_DB=$(BUILD)/$(1)/6_final.odb MODE_SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	FLOW_DIR=flow INPUT_DB=$(BUILD)/$(1)/6_final.odb MODE_SDC=constraints/$(3)/$(1)_$(2).sdc SDC_OUT=$$@ \
 	  TILE_LIB=$(if $(filter dec_top,$(1)),$(BUILD)/dec_lane/dec_lane_ss.lib) \
-	  $(HANDOFF_TIMER) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
-	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	  $(HANDOFF_TIMER) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log 2>&1 \
+	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log; exit 1; }
 endef
-$(foreach mode,func narrow shift,$(eval $(call handoff_sdc,dec_top,$(mode))))
-$(foreach mode,func shift,$(eval $(call handoff_sdc,dec_lane,$(mode))))
+$(foreach grade,$(GRADES),$(foreach mode,func narrow shift,$(eval $(call handoff_sdc,dec_top,$(mode),$(grade)))))
+$(foreach grade,$(GRADES),$(foreach mode,func shift,$(eval $(call handoff_sdc,dec_lane,$(mode),$(grade)))))
 
 $(HANDOFF_DIR)/dec_top.upf: upf/dec_top.upf
 	@mkdir -p $(@D)
@@ -146,16 +147,20 @@ $(HANDOFF_DIR)/dec_top.lef $(HANDOFF_DIR)/dec_top_pg.v &: $(HANDOFF_TOP_SIGNOFF)
 # ----------------------------------------------------------------------------
 
 # One session for each mode and corner, from both routed netlists with that
-# corner's parasitics. $(1) mode, $(2) corner.
+# corner's parasitics. A model holds no period, so one model of each mode and
+# corner serves both speed grades; it is written and checked with the
+# constraints of HANDOFF_MODEL_GRADE. $(1) mode, $(2) corner.
+HANDOFF_MODEL_GRADE ?= 900mhz
+
 define handoff_model
 $(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib: $(HANDOFF_DIR)/dec_top.v $(HANDOFF_DIR)/dec_lane.v \
   $(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef $(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
-  constraints/dec_top_$(1).sdc constraints/dec_top_func.sdc flow/handoff/model.tcl \
+  constraints/$(HANDOFF_MODEL_GRADE)/dec_top_$(1).sdc constraints/dec_top_$(1).sdc constraints/dec_top_func.sdc constraints/grades.sdc flow/handoff/model.tcl \
   scripts/handoff/anchor_models.py scripts/handoff/check_models.tcl \
   $(foreach flavour,RVT LVT SLVT,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(2)_nldm_220123.lib)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo $$@
-	@MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_LIBERTY=$(FLAT_LIBERTY) MODEL_SDC=constraints/dec_top_$(1).sdc \
+	@MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_LIBERTY=$(FLAT_LIBERTY) MODEL_SDC=constraints/$(HANDOFF_MODEL_GRADE)/dec_top_$(1).sdc \
 	  TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
 	  TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef TILE_SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
 	  MODEL_LIB=$$@ $(HANDOFF_TIMER) flow/handoff/model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
@@ -170,7 +175,7 @@ endef
 # result. $(1) mode, $(2) corner, $(3) model.
 anchor_model = mkdir -p $(HANDOFF_WORK)/anchor && run=$(HANDOFF_WORK)/anchor/$(1)_$(2) && \
   anchor_env="CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(FLAT_LIBERTY) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-    CHECK_TABLE=$$run.flat CHECK_SDC=constraints/dec_top_$(1).sdc \
+    CHECK_TABLE=$$run.flat CHECK_SDC=constraints/$(HANDOFF_MODEL_GRADE)/dec_top_$(1).sdc \
     CHECK_TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v CHECK_TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
     CHECK_TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef CHECK_TILE_SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
     CHECK_MODEL=$(3)" && \
@@ -194,7 +199,7 @@ HANDOFF_CHECK_CORNERS ?= SS FF
 HANDOFF_TOLERANCE_PS  := 4
 
 check_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(FLAT_LIBERTY) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-  CHECK_TABLE=$(HANDOFF_WORK)/check/$(1)_$(2).flat CHECK_SDC=constraints/dec_top_$(1).sdc \
+  CHECK_TABLE=$(HANDOFF_WORK)/check/$(1)_$(2).flat CHECK_SDC=constraints/$(HANDOFF_MODEL_GRADE)/dec_top_$(1).sdc \
   CHECK_TOP_NETLIST=$(HANDOFF_DIR)/dec_top.v CHECK_TILE_NETLIST=$(HANDOFF_DIR)/dec_lane.v \
   CHECK_TOP_SPEF=$(HANDOFF_DIR)/dec_top_$(call lower,$(2)).spef CHECK_TILE_SPEF=$(HANDOFF_DIR)/dec_lane_$(call lower,$(2)).spef \
   CHECK_MODEL=$(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib

@@ -18,3 +18,10 @@ set_signoff_parts -noise_cures 0
 proc stage_finish {stage} {
   report_failing_paths -format tsv -max_count 50 -file $::env(BLOCK_DIR)/$stage.failing.tsv
 }
+
+# laypnr's hold repair also pads ends that already meet the margin, to keep
+# time in hand there. -hold_missed_only pads only the ends below it: release
+# 3.0's first layout at 1.0 ns took 925 hold buffers in the top's ECO stage
+# for 12 ends under the margin, most on tile-to-band paths that routed with
+# 20 ps or more to spare.
+set ::hold_repair_options {-hold_missed_only}

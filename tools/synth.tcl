@@ -53,7 +53,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+# A grade's constraints read the mode's own file and the grades from
+# constraints/, which gatesyn reads only from folders that it is given.
+read_sdc -read_dir /opt/signoff -read_dir constraints $env(SDC_FILE)
+if {![llength [get_clocks -quiet *]]} {
+  error "synth: $env(SDC_FILE) defined no clock"
+}
 
 # Clock gates stay as instantiated, also where an enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
