@@ -26,11 +26,36 @@ TOP_RTL   ?= $(or $(if $(filter rtl,$(RTL_DIR)),$(call json_files,design.json)),
                $(sort $(WRAPPERS) $(filter-out $(WRAPPERS),$(wildcard $(RTL_DIR)/*.sv))))
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# One layout of each level serves both grades (specification section 16.2).
+# It is implemented at LAYOUT_GRADE and signed off at every grade, each by its
+# own configurations: dec_lane and dec_top at 900 MHz, dec_lane_1ghz and
+# dec_top_1ghz at 1.0 GHz. A grade's constraints are those of
+# constraints/GRADE, which read constraints/grades.sdc and the mode's file.
+GRADES       := 900mhz 1ghz
+LAYOUT_GRADE ?= 1ghz
+
+# Synthesis maps each level for the 900 MHz grade's budgets, and the layout's
+# repair takes it to 1.0 GHz where the placed paths need it. Mapped for
+# 1.0 GHz, the tile's netlist grew by 11 um2, to 61.4 % of its fixed core
+# against the specification's 60 % within one point.
+SYNTH_GRADE  ?= 900mhz
+grade_suffix  = $(if $(filter 1ghz,$(1)),_1ghz)
+grade_configs = $(foreach grade,$(GRADES),dec_lane$(call grade_suffix,$(grade)) dec_top$(call grade_suffix,$(grade)))
+
+# Every file that a level's constraints read, for the content keys
+sdc_reads = constraints/grades.sdc constraints/$(1)_func.sdc
+
+# ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 
 dec_lane_RTL    = $(LANE_RTL)
-dec_lane_SDC    = constraints/dec_lane_func.sdc
+dec_lane_SDC    = constraints/$(LAYOUT_GRADE)/dec_lane_func.sdc
+dec_lane_SYNTH_SDC = constraints/$(SYNTH_GRADE)/dec_lane_func.sdc
+dec_lane_SDC_READS = $(call sdc_reads,dec_lane)
 dec_lane_BOXES  =
 dec_lane_KEEP   =
 dec_lane_RESETS = rst_n
@@ -38,7 +63,9 @@ dec_lane_CLOCKS = clk
 dec_lane_VIEWS  =
 
 dec_top_RTL     = $(TOP_RTL)
-dec_top_SDC     = constraints/dec_top_func.sdc
+dec_top_SDC     = constraints/$(LAYOUT_GRADE)/dec_top_func.sdc
+dec_top_SYNTH_SDC = constraints/$(SYNTH_GRADE)/dec_top_func.sdc
+dec_top_SDC_READS = $(call sdc_reads,dec_top)
 dec_top_BOXES   = dec_lane
 dec_top_KEEP    = dec_iso_clamp
 dec_top_RESETS  = rst_n rp_rst_n
@@ -194,17 +221,21 @@ equivalence: $(BUILD)/dec_lane/eq/equivalent
 # The final netlists of both levels against the RTL
 equivalence-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eq_final/equivalent)
 
-# Sign-off's early checks of the constraints on each level's placed DEF.
+# Sign-off's early checks of the constraints on each level's placed DEF, at
+# both speed grades.
 early: $(BUILD)/dec_lane/3_1_global.odb
-	signoff run signoff/dec_lane.toml --early $(BUILD)/dec_lane/3_1_global.def --out $(BUILD)/signoff/dec_lane.early
+	$(foreach grade,$(GRADES),signoff run signoff/dec_lane$(call grade_suffix,$(grade)).toml --early $(BUILD)/dec_lane/3_1_global.def \
+	  --out $(BUILD)/signoff/dec_lane$(call grade_suffix,$(grade)).early &&) true
 
 early-top: $(BUILD)/dec_top/3_4_repaired.odb
-	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/3_4_repaired.def --out $(BUILD)/signoff/dec_top.early
+	$(foreach grade,$(GRADES),signoff run signoff/dec_top$(call grade_suffix,$(grade)).toml --early $(BUILD)/dec_top/3_4_repaired.def \
+	  --out $(BUILD)/signoff/dec_top$(call grade_suffix,$(grade)).early &&) true
 
 # Sign-off's early checks of the top on its synthesized netlist, since CI
 # places only the tile.
 early-top-synth: $(BUILD)/dec_top/1_synth.v
-	signoff run signoff/dec_top.toml --early $(BUILD)/dec_top/1_synth.v --out $(BUILD)/signoff/dec_top.early
+	$(foreach grade,$(GRADES),signoff run signoff/dec_top$(call grade_suffix,$(grade)).toml --early $(BUILD)/dec_top/1_synth.v \
+	  --out $(BUILD)/signoff/dec_top$(call grade_suffix,$(grade)).early &&) true
 
 # The lock, the design description, every bench run on the RTL, coverage and
 # mutants at the top, and the mutants of the tile, tested where it stands.
@@ -241,23 +272,27 @@ clean:
 # ----------------------------------------------------------------------------
 
 # Every level from its RTL to GDS with its ECO stage and the clamp list; a
-# whole sign-off run of the tile and then of the top, one at a time, and the
-# project's own checks.
+# whole sign-off run of the tile and then of the top at each speed grade, one
+# at a time, all four on the same layouts; the project's own checks at each
+# grade, and the spare check of the layouts.
 # Every part runs even when an earlier one failed, and the last line counts
 # them.
 SIGNOFF_CORES ?= 8
+grade_period   = $(if $(filter 1ghz,$(1)),1.0,1.111)
 
 signoff: final $(CLAMP_BUILT)
 	@passed=0; failed=0; \
-	for config in dec_lane dec_top; do \
+	for config in $(grade_configs); do \
 	  echo "=== signoff $$config"; \
 	  if signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== signoff $$config failed"; fi; \
 	done; \
-	for step in netlist-checks layout-checks check-spares; do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory -k $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	for step in $(foreach grade,$(GRADES),netlist-checks:$(grade) layout-checks:$(grade)) check-spares:; do \
+	  target=$${step%%:*}; grade=$${step#*:}; \
+	  case $$grade in 1ghz) vars="GRADE=1ghz NETLIST_PERIOD=$(call grade_period,1ghz)";; 900mhz) vars="GRADE=900mhz NETLIST_PERIOD=$(call grade_period,900mhz)";; *) vars="";; esac; \
+	  echo "=== $$target $$grade"; \
+	  if $(MAKE) --no-print-directory -k $$target $$vars; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$target $$grade failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

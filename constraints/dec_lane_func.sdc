@@ -2,11 +2,14 @@
 # dec_lane_func.sdc : lane tile constraints, functional mode
 # ============================================================================
 
+# The speed grade's core period and what derives from it
+source [file join [file dirname [file normalize [info script]]] grades.sdc]
+
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -57,7 +60,7 @@ set_input_delay {*}$core -min 0   [get_ports take]
 # ----------------------------------------------------------------------------
 
 set results [get_ports {out_valid out_uop[*] out_side[*] busy}]
-set_output_delay {*}$core -max 750 $results
+set_output_delay {*}$core -max $tile_output_delay $results
 set_output_delay {*}$core -min 0   $results
 
 # ----------------------------------------------------------------------------
@@ -69,5 +72,5 @@ set_output_delay {*}$core -min 0   $results
 set_input_delay {*}$core -max 600 [get_ports {scan_en scan_in}]
 set_input_delay {*}$core -min 0   [get_ports {scan_en scan_in}]
 
-set_output_delay {*}$core -max 750 [get_ports scan_out]
+set_output_delay {*}$core -max $tile_output_delay [get_ports scan_out]
 set_output_delay {*}$core -min 0   [get_ports scan_out]

@@ -2,6 +2,9 @@
 # dec_lane_shift.sdc : lane tile constraints, scan shift
 # ============================================================================
 
+# The speed grade's core period and what derives from it
+source [file join [file dirname [file normalize [info script]]] grades.sdc]
+
 # ----------------------------------------------------------------------------
 # Core clock at the shift rate
 # ----------------------------------------------------------------------------

@@ -2,11 +2,14 @@
 # dec_top_func.sdc : decode stage constraints, eight-wide mode
 # ============================================================================
 
+# The speed grade's core period and what derives from it
+source [file join [file dirname [file normalize [info script]]] grades.sdc]
+
 # ----------------------------------------------------------------------------
 # Core clock and register port clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk    -period 1111  [get_ports clk]
+create_clock -name clk    -period $core_period [get_ports clk]
 create_clock -name rp_clk -period 10000 [get_ports rp_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk rp_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk rp_clk}]
@@ -23,9 +26,9 @@ set_timing_derate -late  -net_delay  1.05
 # The request and acknowledge pass through two-stage synchronizers, and the
 # address, data and read data are held stable while they cross. Bound each
 # crossing to one core period and drop its hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
 # ----------------------------------------------------------------------------
@@ -62,7 +65,7 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$port 0 [get_ports rp_rst_n]
 
 # Bound both resets to one core period and drop their hold checks.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -2,6 +2,9 @@
 # dec_top_shift.sdc : decode stage constraints, scan shift
 # ============================================================================
 
+# The speed grade's core period and what derives from it
+source [file join [file dirname [file normalize [info script]]] grades.sdc]
+
 # ----------------------------------------------------------------------------
 # Both clocks at the shift rate
 # ----------------------------------------------------------------------------
@@ -22,9 +25,9 @@ set_timing_derate -late  -net_delay  1.05
 
 # The clocks stay asynchronous in test, and the chains never join them. Bound
 # the crossings as in the functional modes and drop their hold checks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
 # ----------------------------------------------------------------------------
@@ -57,7 +60,7 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$port 0 [get_ports rp_rst_n]
 
 # Bound both resets to one core period and drop their hold checks.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
 
 # ----------------------------------------------------------------------------

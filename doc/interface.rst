@@ -13,7 +13,7 @@ core output comes from a register.
 ====================  ===  =====  ======  =====  ==================================================
 Port                  Dir  Width  Clock   Edge   Function
 ====================  ===  =====  ======  =====  ==================================================
-``clk``               in   1      --      south  core clock, 900 MHz
+``clk``               in   1      --      south  core clock, 900 MHz or 1.0 GHz by grade
 ``rst_n``             in   1      async   south  core reset, active low
 ``win_valid``         in   8      clk     north  lane k carries an instruction window
 ``win_bytes``         in   1024   clk     north  lane k window, byte b at ``[128k+8b+7 : 128k+8b]``
@@ -204,7 +204,9 @@ read of a counter or ``STATUS`` during traffic     the value in the core cycle o
 credit return in the cycle a row is loaded         both apply: in hand = in hand - loaded + returned
 width change while windows flow                    lanes not ready are not taken, and fetch presents them again
 write to ``CTRL`` setting ISO and LANE_EN          both take effect in the same core cycle
-request during a core reset                        held until the core reset ends, then performed
+request during a core reset                        held until the core reset ends, then performed; the port's
+                                                   core side sees the reset one ``clk`` cycle after the rest
+                                                   of the core, at its start and at its end
 core reset during an access                        an access already performed completes normally, its read
                                                    data and acknowledge being held through the reset (a
                                                    write is then overridden by the reset); an access not

@@ -13,8 +13,9 @@ the micro-ops into rows of eight
 slots and holds them in a queue until rename takes them. A register port on its
 own clock sets the width and the power state and reads counters.
 
-The block is one hard macro in ASAP7 at 900 MHz (``clk``, period 1111 ps). It
-has two levels. The lane tile ``dec_lane`` decodes one instruction a cycle. It
+The block is one hard macro in ASAP7 in two speed grades from one layout:
+900 MHz (``clk``, period 1111 ps) and, from release 3.0, 1.0 GHz (period
+1000 ps), section 16.2. It has two levels. The lane tile ``dec_lane`` decodes one instruction a cycle. It
 is hardened once and placed eight times as ``u_lane0`` to ``u_lane7``. The top
 ``dec_top`` holds the shared logic in a band along the south edge. Lanes four to
 seven are on the switched supply VDD_SW. In narrow mode they are powered down
@@ -511,9 +512,27 @@ synchronized request is high, so an access that was performed before a core
 reset completes normally, and a stale acknowledge can never complete a later
 request.
 
+The ``rp_clk`` side also decodes the address of each writable register
+(``CTRL``, ``SYNC_COUNT``, ``ELIM_COUNT``) into a select flop, taken with the
+address and held with it, so that the core side's write paths start at a
+ready select rather than at the address. The selects cross as the address
+does.
+
+The core side's registers that the core reset clears (``CTRL`` and the two
+counters) and its access gate take a local copy of the core reset, one
+flip-flop beside them, so that the reset's release reaches them from nearby
+and not across the band's reset tree. The request synchronizer, the
+acknowledge and the read data register keep the resets that section 11 gives.
+For the register port, a core reset therefore begins and ends one ``clk``
+cycle after it does for the rest of the core: an access can still be
+performed in the first cycle of a core reset, as if the reset had come a
+cycle later, and none is performed while the copy is active. The first row
+can reach rename no sooner than seven cycles after the release, so the
+counters miss nothing.
+
 The control register ``CTRL`` is in the ``clk`` domain and is reset only by
-``rst_n``. It resets to the safe state: narrow mode on, isolation on, lanes four
-to seven disabled.
+``rst_n``, through that copy. It resets to the safe state: narrow mode on,
+isolation on, lanes four to seven disabled.
 
 11 Resets
 =========
@@ -710,15 +729,20 @@ share of each.
 ===========================================  =========================================
 Budget                                       Value
 ===========================================  =========================================
-setup at SS 0.63 V 100 C, hold at SS and FF  1111 ps period, 30 ps setup and 8 ps hold
-                                             uncertainty, 5% OCV
-one stage at SS                              about 870 ps of logic and wire
+setup at SS 0.63 V 100 C, hold at SS and FF  1111 ps period at 900 MHz, 1000 ps at
+                                             1.0 GHz (section 16.2), 30 ps setup and 8 ps
+                                             hold uncertainty, 5% OCV
+one stage at SS                              about 870 ps of logic and wire at 900 MHz,
+                                             760 ps at 1.0 GHz
 inputs ``win_*`` and ``crd_*``               500 ps input delay
 outputs ``uop_*`` and ``win_ready``          550 ps output delay
+other core ports in func and narrow (test    500 ps input delay, 550 ps output delay
+and scan ports)
+minimum input and output delays              0 ps, at every port and grade
 register port                                4 ns each way on ``rp_clk``
 scan ports in ``shift``                      3 ns each way on a 10 ns period
 port drivers and loads                       BUFx4 (RVT) driver, 10 fF load
-crossings                                    ``set_max_delay`` of at most 1111 ps
+crossings                                    ``set_max_delay`` of one core period
 static IR drop at the workload's power       2.4% in all: top 2.0%, tile 0.4%
 SLVT                                         at most 25% of instances at each level
 cells, sign-off ceiling                      tile 40,000, top 36,000
@@ -730,9 +754,10 @@ delay (the top's 500 ps and 50 ps of buffer and wire). ``hold``, ``flush`` and
 ``rst_n`` come from band registers across up to 200 um and are given 400 ps.
 ``take`` is formed from band registers in about 250 ps and is given 600 ps.
 The outputs come straight from the output buffer's registers and feed the S0
-logic and the segment sums, so they are given 750 ps of output delay, which
-leaves the tile 361 ps from its clock to each output pin and the band about
-680 ps after setup, uncertainty and derate.
+logic and the segment sums, so the band takes 0.675 of the period as their
+output delay: 750 ps at 900 MHz, which leaves the tile 361 ps from its clock
+to each output pin and the band about 680 ps after setup, uncertainty and
+derate, and 675 ps at 1.0 GHz, which leaves the tile 325 ps (section 16.2).
 
 16.1 Timing models
 ------------------
@@ -758,6 +783,79 @@ difference before the check (release 1.1: ``scan_iso``'s setup at FF in
 shift mode by 6.1 ps, ``win_flush_offset[1]`` and ``[5]`` by 1.2 and
 1.5 ps), so that no model is more optimistic than flat timing by more than
 1 ps at that point. The TT models are not checked and stand as written.
+
+16.2 Speed grades
+-----------------
+
+The macro comes in two speed grades, 900 MHz and 1.0 GHz, from one layout of
+each level: the same GDS, netlists, views, outline, pins, supplies, domains,
+spares and clamps. The layout is implemented at 1.0 GHz and signed off at
+both grades, each by its own configurations (``dec_lane`` and ``dec_top`` at
+900 MHz, ``dec_lane_1ghz`` and ``dec_top_1ghz`` at 1.0 GHz). The grades
+differ only in the core period and in what derives from it, which the
+constraints set once for both (``constraints/grades.sdc``); every mode's
+constraints are read through its grade.
+
+==============================================  ============  ============
+Figure                                          900 MHz       1.0 GHz
+==============================================  ============  ============
+``clk`` period in func and narrow               1111 ps       1000 ps
+crossings and reset bound (``set_max_delay``)   1111 ps       1000 ps
+``win_*`` and ``crd_*`` input delay             500 ps        500 ps
+budget from those ports to the first register   581 ps        470 ps
+``uop_*`` and ``win_ready`` output delay        550 ps        550 ps
+budget from the last register to those ports    531 ps        420 ps
+register port, each way on ``rp_clk``           4 ns          4 ns
+scan shift, each way, 10 ns period              3 ns          3 ns
+tile output delay (the band's share)            750 ps        675 ps
+tile, from its clock to its output pins         361 ps        325 ps
+(before uncertainty)
+tile inputs ``win_*``, controls, ``take``       550, 400,     550, 400,
+                                                600 ps        600 ps
+==============================================  ============  ============
+
+The budgets are the period less the port delay and the 30 ps of setup
+uncertainty. The port delays stay as they are at both grades because they are
+the neighbouring units' own logic and wire: fetch drives the windows and takes
+``win_ready``, rename returns the credits and takes the micro-ops, and those
+units do not get faster because this block runs a faster clock. The whole
+111 ps therefore comes off the decode stage's own share at every port. The
+register port and scan shift run on their own 10 ns clocks and are the same
+at both grades. The tile's inputs come from the top's ports and band
+registers over fixed wires and stay absolute; its outputs feed the band's S0
+logic, so the period is split between the tile and the band in the same
+proportion at both grades.
+
+The fixed latency from a window to its micro-ops is seven cycles at both
+grades (7.78 ns at 900 MHz, 7.0 ns at 1.0 GHz); no stage was added for the
+faster grade, and fetch and rename still allow eight. The interface is the
+same at both grades.
+
+Power and IR drop are taken at each grade from the bench's activity at that
+grade's period; the IR check of section 16 holds at 1.25 times the bench's
+power at 1.0 GHz, the higher of the two, on each rail and within each level's
+share.
+
+Which checks bind at which grade:
+
+* setup in func and narrow, the crossings' and resets' ``set_max_delay``
+  bounds (one core period in every mode, shift included) and the port
+  budgets bind at 1.0 GHz; the 900 MHz grade has 111 ps more at the top's
+  ports and on the bounds, and 36 ps more on the tile's outputs;
+* hold, clock arrival, the views' hold against flat timing, slew, load and
+  setup in shift do not depend on the core period and give the same figures
+  at both grades, which both grades' runs check; so do the netlist
+  simulations of scan, the two reset orders, capture with isolation held
+  (DR-08) and power-down, which run at each grade's period;
+* power and IR drop are higher at 1.0 GHz and are checked at each grade.
+
+The IR shares of section 16 (top 2.0 %, tile 0.4 %, 2.4 % in all) are at the
+bench's power. The combined check holds 1.25 times the bench's power at each
+grade to 3 % on each rail (1.25 times 2.4 %), and each level to 1.25 times
+its own share.
+
+The timing plan that took the layout to 1.0 GHz stands in the run records
+(run 32).
 
 17 Spare cells
 ==============
@@ -932,8 +1030,11 @@ leaves a setup, hold, slew or load miss. It writes the spares used with
 their new function (``spares_used.txt``) and the changed nets
 (``changed_nets.txt``).
 
-The release 2.1 change (ECO 2) uses 9 spares in each tile and 48 in the
-top, given in the following table. The tile's gates form the no-op term
+Release 3.0 synthesizes the no-op rule with the rest of the design from
+the folded sources and lays the macro out anew, so every spare of release
+3.0 is free. The release 2.1 change (ECO 2), the last made in metal,
+used 9 spares in each tile and 48 in the top of release 2.0's layout,
+given in the following table. The tile's gates form the no-op term
 from the A-stage registers (``a_opcode``, ``a_space``, ``a_modrm``,
 ``a_pp``) and gate it with stack class none, read from the data of
 ``b_side[1:0]``. The band's gates form, for each lane, idiom class 3

@@ -59,8 +59,9 @@ proc limit_misses {} {
   return $count
 }
 
+# The layout tool's own hold options, if its stage hook sets any
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}[expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
   set_dont_use $::hold_cells
 }

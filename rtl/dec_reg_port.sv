@@ -51,11 +51,21 @@ module dec_reg_port (
     end
   end
 
-  // Held by the requester while the request is high, so they cross unsynchronized
+  // Held by the requester while the request is high, so they cross
+  // unsynchronized. The writable registers' addresses are decoded here, on
+  // the rp_clk side, so that the clk side's write paths start at a
+  // ready-made select instead of at the address.
+  logic request_ctrl;
+  logic request_sync_count;
+  logic request_elim_count;
+
   always_ff @(posedge rp_clk) begin
-    request_write <= rp_write;
-    request_addr  <= rp_addr;
-    request_data  <= rp_wdata;
+    request_write      <= rp_write;
+    request_addr       <= rp_addr;
+    request_data       <= rp_wdata;
+    request_ctrl       <= rp_addr == ADDR_CTRL;
+    request_sync_count <= rp_addr == ADDR_SYNC_COUNT;
+    request_elim_count <= rp_addr == ADDR_ELIM_COUNT;
   end
 
   dec_sync u_ack_sync (
@@ -85,6 +95,16 @@ module dec_reg_port (
   logic request_sync;
   logic access;
   logic write_access;
+  logic local_rst_n;
+
+  // The core side's own copy of the core reset, one register from its
+  // counters and controls, so that the release reaches them from nearby
+  // instead of across the band's reset tree. Every clk register of the port
+  // that the core reset clears takes this copy, so the port's registers
+  // enter and leave reset one cycle after the rest of the core, together.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // The core reset leaves the synchronized request, the acknowledge and the
   // read data alone, so that an access performed before a core reset still
@@ -100,7 +120,7 @@ module dec_reg_port (
   );
 
   // One access on each rising request, none during the core reset
-  assign access       = request_sync & ~core_ack & rst_n;
+  assign access       = request_sync & ~core_ack & local_rst_n;
   assign write_access = access & request_write;
 
   always_ff @(posedge clk) begin
@@ -109,10 +129,10 @@ module dec_reg_port (
 
   // CTRL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       narrow      <= 1'b1;
       lane_enable <= 4'd0;
-    end else if (write_access && (request_addr == ADDR_CTRL)) begin
+    end else if (write_access && request_ctrl) begin
       narrow      <= request_data[0];
       lane_enable <= request_data[7:4];
     end
@@ -120,9 +140,9 @@ module dec_reg_port (
 
   // ISO is kept out of the scan chains, so that isolation holds through test
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ctrl_iso <= 1'b1;
-    end else if (write_access && (request_addr == ADDR_CTRL)) begin
+    end else if (write_access && request_ctrl) begin
       ctrl_iso <= request_data[1];
     end
   end
@@ -132,9 +152,9 @@ module dec_reg_port (
   logic [31:0] elim_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sync_count <= 32'd0;
-    end else if (write_access && (request_addr == ADDR_SYNC_COUNT)) begin
+    end else if (write_access && request_sync_count) begin
       sync_count <= request_data + {28'd0, head_sync_count};
     end else begin
       sync_count <= sync_count + {28'd0, head_sync_count};
@@ -142,9 +162,9 @@ module dec_reg_port (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       elim_count <= 32'd0;
-    end else if (write_access && (request_addr == ADDR_ELIM_COUNT)) begin
+    end else if (write_access && request_elim_count) begin
       elim_count <= request_data + {28'd0, head_elim_count};
     end else begin
       elim_count <= elim_count + {28'd0, head_elim_count};

@@ -2,7 +2,14 @@
 # checks.mk : flat timing, combined IR drop and Vt mix checks
 # ============================================================================
 
-CHECKS_DIR := $(BUILD)/checks_sta
+# The checks judge one speed grade at a time, GRADE (900mhz by default, or
+# 1ghz), on that grade's sign-off runs and constraints, in a folder of their
+# own: $(BUILD)/checks_sta at 900 MHz and $(BUILD)/checks_sta_1ghz at 1.0 GHz.
+GRADE ?= 900mhz
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+CHECKS_DIR := $(BUILD)/checks_sta$(call grade_suffix,$(GRADE))
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -13,8 +20,8 @@ CHECKS_DIR := $(BUILD)/checks_sta
 # check an earlier layout, or set KEPT=1 for the copies that keep-signoff
 # made.
 KEPT_DIR     := $(CHECKS_DIR)/kept
-LANE_SIGNOFF ?= $(if $(KEPT),$(KEPT_DIR)/dec_lane,$(BUILD)/signoff/dec_lane)
-TOP_SIGNOFF  ?= $(if $(KEPT),$(KEPT_DIR)/dec_top,$(BUILD)/signoff/dec_top)
+LANE_SIGNOFF ?= $(if $(KEPT),$(KEPT_DIR)/dec_lane,$(BUILD)/signoff/dec_lane$(call grade_suffix,$(GRADE)))
+TOP_SIGNOFF  ?= $(if $(KEPT),$(KEPT_DIR)/dec_top,$(BUILD)/signoff/dec_top$(call grade_suffix,$(GRADE)))
 
 FLAT_TILE_NETLIST    ?= $(LANE_SIGNOFF)/layout/final.v
 FLAT_TOP_NETLIST     ?= $(TOP_SIGNOFF)/layout/final.v
@@ -28,7 +35,7 @@ TARGET_LANE_DEF ?= $(BUILD)/dec_lane/6_final.def
 TARGET_TOP_DEF  ?= $(BUILD)/dec_top/6_final.def
 TARGET_TILE_LEF ?= $(BUILD)/dec_lane/dec_lane.lef
 
-.PHONY: layout-checks keep-signoff ir-combined check-targets utilization check-arrival check-views hold-classes clock-nets
+.PHONY: layout-checks keep-signoff ir-combined check-targets utilization check-arrival check-views hold-classes clock-nets timing-classes
 
 layout-checks: keep-signoff flat-timing check-arrival check-views ir-combined check-targets
 
@@ -39,7 +46,7 @@ layout-checks: keep-signoff flat-timing check-arrival check-views ir-combined ch
 # The copy of the project in which sign-off plants a fault holds nothing of a
 # sign-off run's folder but its report, so the files that these checks read
 # are kept in a plain folder, where the faults find them.
-KEPT_FILES := report.json layout/final.v parasitics/SS.spef parasitics/FF.spef ir/*.voltage.csv
+KEPT_FILES := report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef ir/*.voltage.csv
 
 keep-signoff:
 	@$(if $(KEPT),echo "$@: KEPT=1 names the kept copies themselves"; exit 1)
@@ -61,8 +68,9 @@ keep-signoff:
 # OpenSTA passes no edge through it while shift holds scan_en at 1, so the
 # gated registers go untimed. The copies drop the condition.
 FLAT_LIBERTY := $(CHECKS_DIR)/liberty
-FLAT_VIEWS   := $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(FLAT_CORNERS), \
+flat_views    = $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(1), \
   $(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+FLAT_VIEWS   := $(call flat_views,$(FLAT_CORNERS))
 
 $(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
@@ -74,7 +82,7 @@ $(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # runs report on both builds
 FLAT_ENDPOINTS ?= $(if $(ECO),$(sort $(patsubst %/D,%,$(filter %/D,$(shell sed 's/\#.*//' eco/$(ECO)/gates.txt 2>/dev/null)))))
 
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY=$(FLAT_LIBERTY) \
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_SDC=constraints/$(GRADE)/dec_top_$(1).sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_PARASITICS)/$(2).spef
 
@@ -89,7 +97,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY=$(FLAT_LIBERTY) \
 ARRIVAL_MODES   ?= func narrow
 ARRIVAL_CORNERS ?= SS FF
 
-check-arrival: $(FLAT_VIEWS)
+check-arrival: $(call flat_views,$(ARRIVAL_CORNERS))
 	@rm -rf $(CHECKS_DIR)/arrival && mkdir -p $(CHECKS_DIR)/arrival
 	@status=0; \
 	for mode in $(ARRIVAL_MODES); do for corner in $(ARRIVAL_CORNERS); do \
@@ -107,13 +115,13 @@ check-arrival: $(FLAT_VIEWS)
 # Tile views against flat timing
 # ----------------------------------------------------------------------------
 
-# Hold through each tile pin in func at SS and FF, once with the tiles as the
-# timing views that the top's sign-off reads and once flat, on the same
+# Hold through each tile pin in func at SS, TT and FF, once with the tiles as
+# the timing views that the top's sign-off reads and once flat, on the same
 # netlists, parasitics and constraints. Tile-to-band and port-to-tile hold
 # must be no more optimistic by the views than flat.
-VIEW_CORNERS ?= SS FF
+VIEW_CORNERS ?= SS TT FF
 
-check-views: $(FLAT_VIEWS)
+check-views: $(call flat_views,$(VIEW_CORNERS))
 	@rm -rf $(CHECKS_DIR)/views && mkdir -p $(CHECKS_DIR)/views
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
@@ -171,6 +179,29 @@ check-targets:
 utilization: check-floorplan check-floorplan-top $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb
 	@python3 scripts/utilization.py --build $(BUILD) --platform $(PLATFORM_DIR) dec_lane dec_top
 
+
+# ----------------------------------------------------------------------------
+# Timing plan: setup endpoints by class
+# ----------------------------------------------------------------------------
+
+# The grade's setup endpoints below CLASS_BELOW ps in func at SS, by class,
+# with the known risks' worst paths, for the tile alone, the top with the
+# tiles' views and both levels flat (scripts/timing_classes.tcl), into
+# $(CHECKS_DIR)/classes. It reads the grade's sign-off runs, or KEPT=1.
+CLASS_BELOW ?= 0
+
+timing-classes: $(call flat_views,SS)
+	@rm -rf $(CHECKS_DIR)/classes && mkdir -p $(CHECKS_DIR)/classes
+	@status=0; \
+	for level in tile top flat; do \
+	  case $$level in top) view="FLAT_TILE_VIEW=$(BUILD)/dec_lane/dec_lane_ss.lib";; *) view="";; esac; \
+	  env $(call flat_env,func,SS) $$view CLASS_LEVEL=$$level CLASS_BELOW=$(CLASS_BELOW) \
+	    CLASS_TILE_SDC=constraints/$(GRADE)/dec_lane_func.sdc CLASS_PREFIX=$(CHECKS_DIR)/classes/$$level \
+	    $(FLAT_TIMER) scripts/timing_classes.tcl > $(CHECKS_DIR)/classes/$$level.log 2>&1 || \
+	    { echo "FAIL timing-classes $$level: see $(CHECKS_DIR)/classes/$$level.log"; status=1; continue; }; \
+	  cat $(CHECKS_DIR)/classes/$$level.classes.txt; echo; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hold cells of the top by class

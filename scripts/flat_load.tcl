@@ -11,7 +11,7 @@ set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set tile    dec_lane
 set inputs  [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)]
-set sdc     [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/dec_top_$mode.sdc"}]
+set sdc     [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/900mhz/dec_top_$mode.sdc"}]
 
 foreach path [concat $inputs [list $sdc]] {
   if {![file readable $path]} {

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--top", required=True, type=pathlib.Path, help="the top's sign-off folder")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
     parser.add_argument("--limit", type=float, default=3.0, help="drop on each rail, in percent of the supply")
+    parser.add_argument("--tile-share", type=float, default=0.4, help="the tile's share at the workload's power, in percent")
+    parser.add_argument("--top-share", type=float, default=2.0, help="the top's share at the workload's power, in percent")
     args = parser.parse_args()
 
     try:
@@ -73,20 +75,34 @@ def main():
 
     print(f"tile worst {tile_mv:.2f} mV ({tile_pct:.3f} %), top worst {top_mv:.2f} mV ({top_pct:.3f} %), "
           f"at {args.scale:g} times the workload's power")
-    print(f"{'rail':<8}{'tile mV':>9}{'top mV':>9}{'sum mV':>9}{'scaled mV':>11}{'scaled %':>10}{'limit %':>9}")
+    print(f"{'rail':<8}{'tile mV':>9}{'top mV':>9}{'sum mV':>9}{'scaled mV':>11}{'scaled %':>10}{'limit %':>9}"
+          f"{'tile %':>9}{'top %':>9}")
     failed = []
+    over_share = []
+    tile_limit = args.scale * args.tile_share
+    top_limit = args.scale * args.top_share
     for rail, (tile_net, top_net) in RAILS.items():
         sum_mv = tile[tile_net][0] + top[top_net][0]
         scaled_pct = args.scale * (tile[tile_net][1] + top[top_net][1])
+        tile_scaled = args.scale * tile[tile_net][1]
+        top_scaled = args.scale * top[top_net][1]
         print(f"{rail:<8}{tile[tile_net][0]:9.2f}{top[top_net][0]:9.2f}{sum_mv:9.2f}"
-              f"{args.scale * sum_mv:11.2f}{scaled_pct:10.3f}{args.limit:9.2f}")
+              f"{args.scale * sum_mv:11.2f}{scaled_pct:10.3f}{args.limit:9.2f}{tile_scaled:9.3f}{top_scaled:9.3f}")
         if scaled_pct > args.limit:
             failed.append(f"{rail} {scaled_pct:.3f} %")
+        # Each level within its own share, scaled alike
+        if tile_scaled > tile_limit:
+            over_share.append(f"{rail} tile {tile_scaled:.3f} % against {tile_limit:g} %")
+        if top_scaled > top_limit:
+            over_share.append(f"{rail} top {top_scaled:.3f} % against {top_limit:g} %")
 
     if failed:
         print(f"FAIL ir: above {args.limit:g} % on {', '.join(failed)}")
+    if over_share:
+        print(f"FAIL ir: over the level's share on {', '.join(over_share)}")
+    if failed or over_share:
         return 1
-    print(f"PASS ir: every rail within {args.limit:g} %")
+    print(f"PASS ir: every rail within {args.limit:g} %, the tile within {tile_limit:g} % and the top within {top_limit:g} %")
     return 0
 
 

@@ -18,15 +18,15 @@ gds   = "build/dec_lane/6_final.gds"
 # functional constraints.
 [[mode]]
 name = "func"
-sdc  = ["constraints/dec_lane_func.sdc"]
+sdc  = ["constraints/900mhz/dec_lane_func.sdc"]
 
 [[mode]]
 name = "narrow"
-sdc  = ["constraints/dec_lane_func.sdc"]
+sdc  = ["constraints/900mhz/dec_lane_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dec_lane_shift.sdc"]
+sdc  = ["constraints/900mhz/dec_lane_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets, from the top's
@@ -56,7 +56,8 @@ input_ns  = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# Output buffer to the band's S0 logic
+# Output buffer to the band's S0 logic: the grade's tile output delay
+# (constraints/grades.sdc), 750 ps at 900 MHz
 [[timing.port]]
 name      = ["out_*", "busy"]
 modes     = ["func", "narrow"]

@@ -17,16 +17,16 @@ gds   = "build/dec_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/dec_top_func.sdc"]
+sdc  = ["constraints/900mhz/dec_top_func.sdc"]
 
 # VDD_SW off: the isolation enable and narrow mode held asserted
 [[mode]]
 name = "narrow"
-sdc  = ["constraints/dec_top_narrow.sdc"]
+sdc  = ["constraints/900mhz/dec_top_narrow.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dec_top_shift.sdc"]
+sdc  = ["constraints/900mhz/dec_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Hardened lane tile
@@ -77,8 +77,9 @@ reason = "the register port's request and acknowledge each cross through a two-s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port.request_addr", "u_reg_port.request_data", "u_reg_port.request_write"]
-reason = "held stable by the requester while the request is high; the core side reads them only once the synchronized request is high"
+from   = ["u_reg_port.request_addr", "u_reg_port.request_data", "u_reg_port.request_write",
+          "u_reg_port.request_ctrl", "u_reg_port.request_sync_count", "u_reg_port.request_elim_count"]
+reason = "held stable by the requester while the request is high, as are the address's decoded selects taken with it; the core side reads them only once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"

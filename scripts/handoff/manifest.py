@@ -66,7 +66,7 @@ def describe(name, runs):
         (r"dec_top_(func|narrow|shift)_(ss|tt|ff)\.lib", "dec_top", r"\1", r"\2", "top_signoff"),
         (r"dec_lane_(ss|tt|ff)\.lib", "dec_lane", "all", r"\1", "lane_layout"),
         (r"(dec_top|dec_lane)_(ss|ff)\.spef", r"\1", "all", r"\2", "\\1_signoff"),
-        (r"sdc/(dec_top|dec_lane)_(func|narrow|shift)\.sdc", r"\1", r"\2", "SS", "\\1_layout"),
+        (r"sdc/(900mhz|1ghz)/(dec_top|dec_lane)_(func|narrow|shift)\.sdc", r"\2", r"\3 at \1", "SS", "\\2_layout"),
         (r"dec_top_clamps\.txt", "dec_top", "all", "none", "top_signoff"),
         (r"(dec_top|dec_lane)_spares(_used)?\.txt", r"\1", "all", "none", "\\1_layout"),
         (r"dec_top_pg\.v", "dec_top", "all", "none", "top_layout"),
