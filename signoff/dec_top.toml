@@ -98,10 +98,11 @@ command = "make check-scan THREADS=4"
 says    = "SCAN FAIL"
 needs   = ["build/dec_top/6_final.v"]
 
-# The ISO bit of CTRL left without its core reset
+# The ISO bit of CTRL left without its core reset, which reaches it through
+# the register port's local copy
 [[fault]]
 name    = "reset_control_flop"
-build   = "sh tests/faults/netlist_edit.sh unreset --flop u_reg_port.ctrl_iso"
+build   = "sh tests/faults/netlist_edit.sh unreset --flop u_reg_port.ctrl_iso --reset u_reg_port.local_rst_n"
 command = "make check-reset THREADS=4"
 says    = "RESET FAIL"
 needs   = ["build/dec_top/6_final.v"]
