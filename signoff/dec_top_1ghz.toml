@@ -29,6 +29,15 @@ name = "shift"
 sdc  = ["constraints/1ghz/dec_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs at this grade's core period, so that power and IR drop
+# are those of the 1.0 GHz grade
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# ----------------------------------------------------------------------------
 # Hardened lane tile
 # ----------------------------------------------------------------------------
 
