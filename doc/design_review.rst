@@ -393,3 +393,103 @@ table with their fixes and the check or run that covers them.
      - Sections 1, 7 and 9 were not updated for kind 6.
      - Updated.
      - Specification, sections 1, 7 and 9
+
+7 Review of the 1.0 GHz speed grade
+===================================
+
+Release 3.0's speed grade was reviewed before its sign-off by one reviewer
+who had only the requirements, the specification with its speed-grade
+section (16.2) and the timing plan (run 32). The reviewer read no RTL,
+bench, constraints or layout. The findings are listed in the following
+table with their fixes and the check or run that covers them. Figures are
+run 33's unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SG-1
+     - fault
+     - The 16 prefix-class flip-flops and a netlist mapped at 1.0 ns put the tile over 60 % within one point at the floorplan, and the band on its bound.
+     - Confirmed: 62.3 % with the flip-flops and 61.4 % without them, both mapped at 1.0 ns. The prefix class was taken out, and synthesis maps both levels for the 900 MHz budgets; the layout is implemented at 1.0 ns (run 32, section 3).
+     - ``make check-floorplan`` and ``check-floorplan-top`` (tile 60.4 %, band 52.9 %); CI runs the first
+   * - SG-2
+     - ambiguity
+     - With the register port's copy of the core reset one cycle late, an access can be performed in the first cycle of a core reset, against section 10's "no access while the core reset is active".
+     - Section 10 and interface section 5.3 now say that the port sees the core reset one cycle after the rest of the core, at its start and its end, and that such an access behaves as if the reset had come a cycle later.
+     - The locked bench's reset runs (``core_reset``, ``rp_reset``) pass on the RTL; ``make check-reset`` in both release orders
+   * - SG-3
+     - ambiguity
+     - The plan said "all core-side registers" take the copy; if the request synchronizer did, a performed write would be performed again.
+     - Only ``CTRL``, the counters and the access gate take it; the request synchronizer, acknowledge and read data keep section 11's resets. Section 10 says so, and the plan's wording follows.
+     - Bench ``core_reset`` and ``regs`` runs; sign-off's rtl and equiv checks tie the netlist to this RTL
+   * - SG-4
+     - ambiguity
+     - The prefix class register's enable while the tile holds was not given.
+     - None needed: the prefix class was taken out (SG-1).
+     - --
+   * - SG-5
+     - ambiguity
+     - The class's budget was quoted at the block's 470 ps, not the tile's 420 ps, and the interface kept "every input behind its port buffer".
+     - None needed: the prefix class was taken out, and every core input is again captured behind its port buffer alone.
+     - --
+   * - SG-6
+     - ambiguity
+     - Minimum port delays were not given, and the credit registers beside their pins need hold cells.
+     - Section 16's table gives a 0 ps minimum at every port and grade. The credit region was taken out after three trials (run 32); the credit registers keep their setup slack.
+     - Sign-off hold at FF, port to band class of ``make hold-classes``
+   * - SG-7
+     - ambiguity
+     - The tile's 325 ps share leaves out the uncertainty, the band's room is not stated, and "111 ps more on every one" is only 36 ps at the tile's outputs.
+     - Section 16.2's table says the tile's share is before uncertainty, and the text gives the 36 ps at the tile's outputs.
+     - ``dec_lane_1ghz`` port budgets in sign-off; flat tile-to-band setup in ``make flat-timing GRADE=1ghz``
+   * - SG-8
+     - ambiguity
+     - "One stage" was given at 900 MHz only.
+     - Section 16 gives 870 ps at 900 MHz and 760 ps at 1.0 GHz.
+     - --
+   * - SG-9
+     - ambiguity
+     - The IR limits were stated at the bench's power but applied at 1.25 times it; no 900 MHz figure.
+     - Section 16.2 says the shares are at the bench's power and the combined check holds 3 % on each rail and 1.25 times each level's share, at each grade; ``make ir-combined`` now checks each level's share too and was seen to fail on a reduced share.
+     - ``make layout-checks GRADE=900mhz`` and ``GRADE=1ghz``
+   * - SG-10
+     - ambiguity
+     - The SLVT cap's denominator and its hold during repair.
+     - The cap is on instances at each level (section 16's table); ``make check-targets`` counts them on each level's final DEF and fails above 25 %, at both grades.
+     - ``make check-targets``; the ``slvt_share`` fault
+   * - SG-11
+     - ambiguity
+     - Reset listed as both grade-dependent and not; the crossing bound in shift; "capture" undefined.
+     - Section 16.2 separates the resets' ``set_max_delay`` bound (one core period in every mode, shift included) from the reset simulations, and names the capture check (DR-08).
+     - Shift-mode sign-off at both grades
+   * - SG-12
+     - ambiguity
+     - Scan ports have no func-mode budget, yet the worst class of release 2.0 at 1.0 GHz ends at ``scan_out[4..7]``.
+     - Section 16's table gives the other core ports, test and scan included, 500 ps in and 550 ps out in func and narrow, as the specification's limits do.
+     - Sign-off func timing of ``scan_out`` at both grades
+   * - SG-13
+     - note
+     - The running-offset recurrence had the least margin (+4.5 ps at 1.0 GHz on release 2.0).
+     - Implemented at 1.0 ns, the recurrence is timed and repaired as such; its slack is recorded.
+     - ``make timing-classes GRADE=1ghz`` risk line, run 33
+   * - SG-14
+     - note
+     - Eight micro-ops a cycle at 1.0 GHz assume rename returns credits as the interface gives, in cycles.
+     - None needed: the credit loop is counted in cycles at both grades (interface section 3); the bench runs at the grade's period.
+     - Bench ``workload`` and ``credits`` (8.000 and 4.000 micro-ops a cycle)
+   * - SG-15
+     - ambiguity
+     - The interface named one clock; the hand-off's grades were not stated.
+     - Interface section 1 gives both grades. The hand-off has SDC by mode and grade and one timing model per mode and corner, which holds no period; the integration notes list both.
+     - ``make handoff`` manifest
+   * - SG-16
+     - note
+     - Section 17.4 still gave release 2.1's spare use.
+     - Section 17.4 says that release 3.0 lays the macro out anew and uses no spare.
+     - ``make check-spares`` with no spare in use

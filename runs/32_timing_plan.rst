@@ -110,9 +110,10 @@ Core reset release into the counters (top)
    control register through one tree across the band; the counters' 32-bit
    next-value logic sits behind it. Fix (RTL): the register port takes a local
    copy of the core reset in a flip-flop beside its registers
-   (``local_rst_n``), and all its core-side registers and its access gate use
-   it; the port enters and leaves reset one cycle after the core, as one unit
-   (specification section 10).
+   (``local_rst_n``), which ``CTRL``, the two counters and the access gate
+   use; the request synchronizer, acknowledge and read data keep their own
+   resets. For the port, a core reset begins and ends one cycle after it does
+   for the rest of the core (specification section 10).
 
 Register port crossing into the counters (top)
    The held address crossed from ``rp_clk`` and was decoded on the ``clk``
@@ -252,4 +253,15 @@ gate copy in column 4, whose clock input net routed over 67.7 um, clocks its
 column lay within 248 to 270 ps. The tile balance of the ECO stage delayed
 five tiles, which moves each tile inside its band range but cannot narrow
 the band range itself. The sign-off figure is run 33's.
+
+Tried and dropped: one band leaf at the middle (``clknet_leaf_22_clk``, a
+BUFx12f at 152.6 um) drives the stack engine's and lane 4's S0 gates in the
+band and two of the micro-op delay's S1 gate copies in the north strip, over
+67.7 um of routed net, and the S0 registers behind it are the latest of
+every tile path. After the tree, the strip's loads of each such net were put
+behind a buffer of their own (31 nets, trunk nets among them). The spread
+came to 29.9 ps at SS and 19.3 ps at FF, but the top's setup fell to
++14.8 ps and its hold to +6.6 ps at the layout tool's timing, so the tree
+moved as a whole and the gain was within the margin of sign-off's
+extraction. It was taken out.
 
