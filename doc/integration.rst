@@ -11,20 +11,30 @@ tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
 function in the specification. Each figure below names the run that gave it,
-which is run 28 of the run table for a sign-off figure and the hand-off of
-release 2.0 (run 29) for a figure of the handed-off views. Where a figure
+which is run 33 of the run table for a sign-off figure and the hand-off of
+release 3.0 (run 34) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
 
-Release 2.1 is release 2.0 with ECO 2, made in metal alone on release 2.0's
+Release 3.0 comes in two speed grades from one layout: 900 MHz and 1.0 GHz
+(specification, section 16.2). The GDS, LEF, netlists, parasitics, UPF,
+clamp list, spare inventories and timing models are the same for both; only
+the constraints differ, in the core period and what derives from it, and
+the hand-off carries them for each grade. The port delays that the level
+above must meet are the same at both grades (section 8). Release 3.0 has
+release 2.1's function, the no-op marker included, with ECO 2 folded into
+the sources, and both levels were laid out anew, so every sign-off and model
+figure below was measured again. The outline, the pins, the supplies and the
+power plan are unchanged.
+
+Release 2.1 was release 2.0 with ECO 2, made in metal alone on release 2.0's
 spare cells: a no-op (90 unless F3 is its last repeat prefix, and 0F 1F /0)
 whose stack class is none reaches rename as kind 6, the no-op marker, which
 rename can retire without an execution slot (specification, sections 5 and
 7; interface, section 4). Release 2.0 sends it as kind 0. No cell, pin,
 fill, power wire or clock net of either level changed, so the outline, the
-pins, the supplies and the power plan below are release 2.0's. Figures of
-release 2.1 name runs 30 and 31, its sign-off and hand-off; figures that
-name runs 28 and 29 are release 2.0's and were not measured again.
+pins, the supplies and the power plan were release 2.0's. Its figures
+stand in runs 30 and 31.
 
 Release 2.0 has the function of release 1.2, in which a 32-bit move onto its
 own register is an ordinary micro-op of kind 0 (specification, section 5).
@@ -64,7 +74,8 @@ File                                      Contents
                                           RC at FF
 ``dec_lane.*``                            the same views of the tile, with one
                                           model a corner for every mode
-``sdc/*.sdc``                             constraints of each level and mode
+``sdc/GRADE/*.sdc``                       constraints of each level and mode at
+                                          grade ``900mhz`` or ``1ghz``
 ``dec_top.upf``                           power intent
 ``dec_top_clamps.txt``                    isolation clamp of every switched output
 ``runs.rst``, ``signoff.csv``             run table and signed-off figures
@@ -73,9 +84,6 @@ File                                      Contents
                                           group, kind, cell, place and supply
                                           (section 12)
 ``dec_top_spares.txt``                    the same for the top's own spare cells
-``dec_lane_spares_used.txt``,             release 2.1: the spares that ECO 2 put to
-``dec_top_spares_used.txt``               use, each with its new function and
-                                          connections (section 12)
 ========================================  ===========================================
 
 The netlists without supply pins and the parasitics are those that the
@@ -88,8 +96,9 @@ The tile's models are characterized on the parasitics of sign-off's
 extractor, and carry guard bands: each clock-to-output arc has an early copy
 at 1.5 % less delay, which a timer takes for hold, and each hold check 4 ps
 more (runs 18d and 20). The top was signed off with these models; timed so
-in func mode at SS and FF, its hold on tile-to-band and port-to-tile paths
-was no more optimistic than flat timing of both levels (run 28).
+in func mode, its hold on tile-to-band and port-to-tile paths
+was no more optimistic than flat timing of both levels at SS, TT and FF
+(run 33).
 
 The SDC files are the project's constraints of each mode, read onto the
 routed layout and written out again (``flow/handoff/sdc.tcl``). The project's
@@ -166,18 +175,19 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The top's sign-off run gives 27.66 mW for the sustained eight-wide workload
-at TT. Of this, 15.13 mW is macro power, since each tile counts with the
-1.891 mW of the tile's own run, and the band takes 12.54 mW (run 28; 12.32 mW
-in release 1.1). The following table splits the power by supply, with the
-current at 0.7 V (run 28).
+The top's sign-off runs give 30.12 mW for the sustained eight-wide workload
+at TT at 1.0 GHz and 27.79 mW at 900 MHz. Of this, 16.62 and 15.33 mW are
+macro power, since each tile counts with the 2.078 and 1.916 mW of the
+tile's own runs, and the band takes 13.49 and 12.46 mW (run 33). The
+following table splits the power by supply at each grade, with the current
+at 0.7 V (run 33).
 
-==========  =====================  ==========  ============
-Supply      Load                   Power (mW)  Current (mA)
-==========  =====================  ==========  ============
-``VDD``     band and lanes 0 to 3  20.1        28.7
-``VDD_SW``  lanes 4 to 7           7.6         10.8
-==========  =====================  ==========  ============
+==========  =====================  ===================  ===================
+Supply      Load                   1.0 GHz, mW (mA)     900 MHz, mW (mA)
+==========  =====================  ===================  ===================
+``VDD``     band and lanes 0 to 3  21.8 (31.1)          20.1 (28.8)
+``VDD_SW``  lanes 4 to 7           8.3 (11.9)           7.7 (10.9)
+==========  =====================  ===================  ===================
 
 6 Resets
 ========
@@ -196,25 +206,25 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 7 Clocks
 ========
 
-``clk`` (900 MHz, 1111 ps) enters at the middle of the south edge and
+``clk`` (1111 ps at 900 MHz, 1000 ps at 1.0 GHz) enters at the middle of the south edge and
 ``rp_clk`` (100 MHz) at the west edge. They are asynchronous to each other.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
 the clock pin to the registers as the table below gives. The figures are the
-models' clock tree paths at a 20 ps input edge, rising (run 29, ``func``
-models).
+models' clock tree paths at a 20 ps input edge, rising (run 34, ``func``
+models). They hold at both grades.
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     245.5 to 283.2 ps  181.2 to 209.6 ps  144.3 to 168.0 ps
-``rp_clk``  56.9 to 61.1 ps    43.4 to 47.3 ps    35.2 to 38.7 ps
+``clk``     244.1 to 291.9 ps  180.8 to 216.1 ps  144.5 to 173.8 ps
+``rp_clk``  69.1 to 74.1 ps    52.5 to 56.8 ps    42.6 to 46.6 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
 and large positive hold times at most core inputs (section 8). Sign-off gives
-the mean clock arrival at the port registers in ``func`` mode as 280.6 ps for
-``clk`` and 71.8 ps for ``rp_clk`` at SS, and 160.9 ps and 40.8 ps at FF
-(run 28). A chip that balances its clock to the macro's pin sees the port
+the mean clock arrival at the port registers in ``func`` mode as 277.6 ps for
+``clk`` and 83.4 ps for ``rp_clk`` at SS, and 160.6 ps and 48.6 ps at FF
+(run 33). A chip that balances its clock to the macro's pin sees the port
 registers that much later than its own.
 
 8 Timing models and port budgets
@@ -234,21 +244,27 @@ Mode        Use                                             Models
 ==========  ==============================================  ========================
 
 The macro was signed off with the port budgets of the specification,
-section 16, counted from the mean clock arrival at its port registers, and
-the level above must meet them there. Seen from the clock pin, as the
+sections 16 and 16.2, counted from the mean clock arrival at its port
+registers, and the level above must meet them there. They are the same at
+both grades: 500 ps of input delay on ``win_*`` and ``crd_*``, 550 ps of
+output delay on ``uop_*`` and ``win_ready``, 4 ns each way on the register
+port, 3 ns on the scan ports in shift, and 0 ps minimum delay everywhere. The
+macro's own share is what the period leaves: 581 and 531 ps at 900 MHz, 470
+and 420 ps at 1.0 GHz. The hand-off's SDC files give each mode at each
+grade. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (run 29, ``func`` models as timed in the model check of
-section 10, worst port of each group). Note that the setup time of
-``crd_return`` at SS rose from -10.3 ps in release 1.1 to 73.5 ps. The
-credit registers (``u_uop_queue.returned``) stand at the band's west end,
-about 110 um from the pins at the middle of the south edge, in both
-releases, and the buffering of that wire came out slower in release 2.0.
+edge and a 10 fF load (run 34, ``func`` models as timed in the model check of
+section 10, worst port of each group). They do not depend on the grade; the
+grade sets only the period against which the level above meets them. The
+setup time of ``crd_return`` at SS fell from 73.5 ps in release 2.0 to
+-75.5 ps: release 3.0's repair at 1.0 GHz buffered the wire from the pins to
+the credit registers faster.
 
 ==============  =====================  ======================  =====================  ====================
 Inputs          Setup, SS (ps)         Hold, SS (ps)           Setup, FF (ps)         Hold, FF (ps)
 ==============  =====================  ======================  =====================  ====================
-``win_*``       101.0 (win_valid[3])   153.1 (win_bytes[211])  20.0 (win_valid[3])    105.4 (win_bytes[927])
-``crd_return``  73.5 (crd_return[3])   127.3 (crd_return[2])   7.3 (crd_return[3])    77.6 (crd_return[2])
+``win_*``       31.9 (win_valid[6])    166.0 (win_bytes[582])  -9.0 (win_valid[2])    110.0 (win_end[53])
+``crd_return``  -75.5 (crd_return[3])  145.4 (crd_return[1])   -53.3 (crd_return[3])  88.8 (crd_return[2])
 ==============  =====================  ======================  =====================  ====================
 
 The outputs leave as the following table gives.
@@ -256,8 +272,8 @@ The outputs leave as the following table gives.
 ==============  ===============================  =================================
 Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
 ==============  ===============================  =================================
-``uop_*``       521.9 (uop_valid[2])             217.3 (uop_data[754])
-``win_ready``   554.8 (win_ready[4])             237.1 (win_ready[0])
+``uop_*``       526.2 (uop_valid[4])             218.7 (uop_kind[8])
+``win_ready``   514.9 (win_ready[1])             231.1 (win_ready[0])
 ==============  ===============================  =================================
 
 9 IR drop
@@ -266,26 +282,28 @@ Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (p
 The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
-(specification, section 16). At the workload's power the top's worst drop
-was 1.39% and the tile's 0.26% (run 28). The drops of the two levels add, so
-each rail's worst drop in the tile and in the top was summed and scaled to
-1.25 times the power, from ideal bumps. The results are given in the
-following table (run 28), as drops at the workload's power and as the total
-at 1.25 times that power, against 0.7 V.
+(specification, section 16). The workload's power is higher at 1.0 GHz (the
+top 30.12 mW and the tile 2.08 mW at TT, against 27.79 and 1.92 mW at
+900 MHz), and so is the drop. At the workload's power the top's worst drop
+was 1.46% and the tile's 0.24% at 1.0 GHz (run 33). The drops of the two
+levels add, so each rail's worst drop in the tile and in the top was summed
+and scaled to 1.25 times the power, from ideal bumps. The results at the
+1.0 GHz grade, which binds, are given in the following table (run 33), as
+drops at the workload's power and as the total at 1.25 times that power,
+against 0.7 V.
 
 ==========  =========  ========  ====================  =====================
 Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
                                  (%)                   above (%)
 ==========  =========  ========  ====================  =====================
-``VDD``     1.67       9.71      2.032                 0.96
-``VDD_SW``  1.67       8.78      1.865                 1.13
-``VSS``     1.79       7.70      1.694                 1.30
+``VDD``     1.39       10.23     2.076                 0.92
+``VDD_SW``  1.39       9.65      1.972                 1.03
+``VSS``     1.65       8.46      1.805                 1.20
 ==========  =========  ========  ====================  =====================
 
 The level above may add at most the figure in the last column ahead of the
-bumps, at 1.25 times the workload's power, if the 3% is to hold at the cells.
-This is less than release 1.1 left (1.14, 1.20 and 1.35%), since the tile's
-drop rose on both its rails and the top's on VDD.
+bumps, at 1.25 times the 1.0 GHz workload's power, if the 3% is to hold at
+the cells. At 900 MHz the totals are 1.921, 1.819 and 1.663 %.
 
 10 Isolation and hand-off checks
 ================================
@@ -295,50 +313,44 @@ on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
 isolation strategy ``iso_east`` and the final netlist agree. The check gave
-the following line (run 29)::
+the following line (run 34)::
 
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
 
 The four unread outputs are the spare side-band bit (``out_side[14]``) of
 each switched tile, each with a spare clamp under it (section 12). The
 power-down simulation of the final netlists shows that no unknown from the
-switched tiles reaches an always-on register or output (run 28).
+switched tiles reaches an always-on register or output, at each grade's
+period (run 33).
 
 Each ``dec_top`` model at SS and FF is timed against flat timing of the
 routed netlists with their parasitics, on every port's setup, hold and
 clock-to-output arcs, and may differ by at most 4 ps (specification,
 section 16.1). Before that check, each SS and FF model's setup and hold
 tables that read more than 1 ps below flat timing are raised to it. In
-release 2.0 that raised the setup of ``scan_in[4]`` by 1.9 ps at SS and FF
-in func and shift mode, and the setup of ``scan_iso`` at FF in shift mode by
-14.4 ps. The narrow models needed no raise. Both sides of the check, and
+release 3.0 that raised the setup of ``win_bytes[414]`` by 1.3 ps and of
+``win_end[27]`` by 1.1 ps at SS and FF in func and shift mode, and the setup
+of ``scan_iso`` at FF in shift mode by 6.0 ps. The narrow models needed no
+raise. The models are written and checked with the 900 MHz constraints; a
+model holds no period, so the same models serve the 1.0 GHz grade. Both sides of the check, and
 the model writer, time with the layout tool's joint-input term off, as flat
 timing does. The TT models are not checked.
-The results are given in the following table (run 29), as the largest
+The results are given in the following table (run 34), as the largest
 difference, model less flat, of each kind of arc.
 
 ======  ======  =====  =====================  ==========================  ====================  ====================
 Mode    Corner  Ports  Setup                  Hold                        Latest output         Earliest output
 ======  ======  =====  =====================  ==========================  ====================  ====================
-func    SS      2262   -1.0 (win_bytes[489])  -0.0 (win_bytes[484])       +0.7 (scan_out[6])    -0.5 (scan_out[3])
-func    FF      2262   -1.0 (win_bytes[489])  -0.0 (win_bytes[609])       +0.6 (scan_out[6])    -0.2 (win_ready[4])
-narrow  SS      2257   -0.1 (scan_in[7])      -0.2 (crd_return[0])        +0.6 (uop_data[246])  -0.5 (uop_data[17])
-narrow  FF      2257   +0.2 (scan_in[6])      -0.2 (scan_in[6])           +0.3 (uop_valid[2])   -0.5 (uop_data[738])
-shift   SS      2268   -1.0 (win_bytes[489])  +0.3 (scan_iso)             +0.7 (scan_out[7])    -0.7 (scan_out[6])
-shift   FF      2268   -1.0 (win_bytes[489])  +0.1 (scan_iso)             +0.5 (scan_out[7])    -0.2 (win_ready[4])
+func    SS      2262   -0.9 (win_bytes[364])  +0.0 (win_bytes[159])       +0.6 (uop_data[211])  -0.4 (uop_data[315])
+func    FF      2262   -1.0 (win_bytes[364])  +0.0 (win_bytes[313])       +0.6 (scan_out[6])    -0.3 (scan_out[6])
+narrow  SS      2257   +0.5 (rp_addr[2])      +0.2 (scan_in[4])           +0.8 (scan_out[1])    -0.5 (uop_data[108])
+narrow  FF      2257   +0.2 (rp_addr[2])      -0.1 (scan_in[4])           +0.7 (scan_out[3])    -0.4 (uop_data[108])
+shift   SS      2268   -0.9 (win_bytes[364])  +0.2 (scan_iso)             +0.6 (uop_data[211])  -0.5 (scan_out[5])
+shift   FF      2268   -1.0 (win_bytes[364])  +0.0 (scan_iso)             +0.5 (scan_out[6])    -0.2 (scan_out[5])
 ======  ======  =====  =====================  ==========================  ====================  ====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
-
-Release 2.1's hand-off (run 31) passed the same checks on the ECO's
-layouts: the clamp list gave the same line, every model arc lies within
-1.0 ps of flat timing, and the anchor step raised the setup of
-``scan_in[4]`` by 1.9 ps and that of ``scan_iso`` at FF in shift mode by
-13.8 ps. Its largest differences equal those of the table, but for the
-hold in func mode (-0.0 ps at ``win_bytes[746]`` at SS and +0.0 ps at
-``win_bytes[61]`` at FF) and in narrow mode (+0.1 ps setup at
-``scan_in[4]`` at SS, -0.2 ps hold at ``scan_in[5]`` at FF).
 
 11 Test
 =======
@@ -399,66 +411,54 @@ output to its loads, and names the spares that it used to the spare check.
 A spare clamp put to use must also be added to the clamp list. The rules for
 such a change are given in the specification, section 17.3.
 
-Release 2.1's ECO 2 put 9 spares of each tile and 48 of the top to use
-(specification, section 17.4), none of them a flip-flop or a clamp. The
-inventories mark each used spare, and the lists of used spares give its new
-function and connections. The following table gives what remains for a
-later change (spare check of run 30). The distance is that from the
-farthest logic cell to a group that is still whole; the groups in part
-used still hold their other cells.
-
-========  ======  ============  ==========  ===========  ================
-Level     Whole   In part used  Spares      Spares left  Farthest from a
-          groups  groups        used                     whole group (um)
-========  ======  ============  ==========  ===========  ================
-tile      2 of 6  4             9           105          40.69
-top, own  11      12            48          409          68.28
-          of 23
-========  ======  ============  ==========  ===========  ================
-
-The spares left count the tie cells and the flip-flops, none of which was
-used.
+In release 3.0 every spare is free: the layout was made anew from the
+folded sources, so ECO 2's spares of release 2.1 are whole again. Every
+logic cell lies within 14.26 um of a whole group in the tile (bound 15 um)
+and within 22.90 um in the top (bound 25 um) (spare check of run 33).
 
 13 Sign-off status
 ==================
 
-Release 2.1 was signed off with release 2.0 in one ``make signoff`` from a
-clean checkout (run 30): SIGNOFF PASS for ``dec_lane_eco2`` (29 checks) and
-``dec_top_eco2`` (32 checks) beside release 2.0's two, with the frozen
-checks of both levels reading no cell added, removed, resized or moved and
-no change to the base layers, the clock tree, the pins or the outline, and
-every own check passing on the ECO's netlists and layouts. The changed
-registers keep at least 44.2 ps of setup in flat timing, the tile's worst
-setup path is now the change's own (44.5 ps at SS), and the IR drop, the
-clock arrival and the view checks moved by 0.1 ps or 0.002 % at most. The
-release runs of both ECO configurations are recorded in run 31.
-
-Release 2.0 was signed off as the following table gives. Each level was
-signed off in func, narrow and shift, at SS and FF for timing, with its
-extracted parasitics.
+Release 3.0 was signed off at both grades in one ``make signoff`` from a
+clean checkout (run 33), as the following table gives. Each configuration
+was signed off in func, narrow and shift, at SS and FF for timing, with its
+extracted parasitics, and the own checks ran once at each grade.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks          run 28
-``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks          run 28
-release bars, faults planted         SIGNOFF PASS at both levels      run 29
-scan shift, nine chains and tile     pass                             run 28
-four-state reset, both orders        pass                             run 28
-power-down and test capture          pass                             run 28
-flat timing, every mode, SS and FF   setup +76.9 ps, hold +10.0 ps    run 28
-tile and band clock arrival, flat    20.9 ps at SS, 14.6 ps at FF,    run 28
+``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 33
+                                     setup +152.5 ps
+``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 33
+                                     setup +150.0 ps
+``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 33
+                                     setup +65.3 ps
+``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 33
+                                     setup +39.0 ps
+hold, both levels                    tile +9.7 ps, top +6.3 ps        run 33
+release bars, faults planted         SIGNOFF PASS on all four         run 34
+                                     configurations
+scan shift, nine chains and tile     pass                             run 33
+four-state reset, both orders        pass                             run 33
+power-down and test capture          pass at each grade's period      run 33
+flat timing, every mode, SS and FF   setup +139.0 ps at 900 MHz,      run 33
+                                     +28.0 ps at 1.0 GHz; hold
+                                     +8.8 ps
+tile and band clock arrival, flat    29.1 ps at SS, 19.8 ps at FF,    run 33
                                      limit 30 ps
-tile views against flat timing       no view optimistic on hold       run 28
-combined IR drop at 1.25 times       2.03 % worst rail, limit 3 %     run 28
-SLVT share of cells                  tile 0.2 %, top 14.9 %,          run 28
+tile views against flat timing       no view optimistic on hold at    run 33
+                                     SS, TT and FF
+combined IR drop at 1.25 times       2.08 % worst rail at 1.0 GHz,    run 33
+                                     1.92 % at 900 MHz, limit 3 %
+SLVT share of cells                  tile 1.7 %, top 16.5 %,          run 33
                                      limit 25 %
-spare cells, hook-up and reach       pass, 14.18 um in the tile       run 28
-                                     (limit 15 um), 22.95 um in the
-                                     top (limit 25 um)
-timing models against flat timing    1.0 ps worst, limit 4 ps         run 29
-clamp list                           452 clamps, agrees with UPF      run 29
+spare cells, hook-up and reach       pass, none in use                run 33
+timing models against flat timing    1.0 ps worst, limit 4 ps         run 34
+clamp list                           452 clamps, agrees with UPF      run 34
 ===================================  ===============================  ==========
+
+Release 2.1 (runs 30 and 31) and release 2.0 (runs 28 and 29) were signed
+off at 900 MHz on their own commits.
 
 The following were not signed off. Sign-off's DRC of the top ran on 40 of
 its 200 windows. The IR drop is static, without glitch power. Behaviour with

@@ -18,8 +18,13 @@ clean checkout and its hand-off and release runs, whose figures
 in metal alone on release 2.0's spare cells: run 30 is its ``make
 signoff`` from a clean checkout, which signs off release 2.0 and the ECO,
 with the trials of the working build in its record, and run 31 its hand-off
-and release runs. ``runs/signoff.csv`` holds run 30's figures of the ECO's
-configurations beside release 2.0's. Rows 18 and 20 are series of layouts with partial sign-off runs, each
+and release runs. Release 3.0 lays release 2.1's function out anew and signs
+it off at 900 MHz and at 1.0 GHz: run 32 is its timing plan with the working
+builds, run 33 its ``make signoff`` from a clean checkout at both grades and
+run 34 its hand-off and release runs. ``runs/signoff.csv`` now holds run
+33's figures of the four configurations; the ECO configurations' rows left
+with them. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
+the grade that binds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
 1 Run table
@@ -107,6 +112,16 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 signoff, PASS (dec_top)
 31    both      release 2.1 hand-off and    80.2      0         9.9        0         0      3853.9
                 release runs
+32    both      1.0 GHz timing plan,        45.0      0         10.3       0         0      --
+                working builds (dec_lane)
+32    both      1.0 GHz timing plan,        42.7      0         10.3       0         0      --
+                working builds (dec_top)
+33    both      clean make signoff at       65.3      0         9.7        0         0      702.8
+                both grades, PASS
+                (dec_lane_1ghz)
+33    both      clean make signoff at       39.0      0         6.3        0         0      3842.2
+                both grades, PASS
+                (dec_top_1ghz)
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
