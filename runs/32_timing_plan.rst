@@ -233,6 +233,15 @@ all                        719            967              68
 Release 3.0's column is the working build that run 33 rebuilds from a clean
 checkout; its sign-off figures are in run 33.
 
+Their setup cost at 1.0 GHz: in release 3.0 the paths through the tiles'
+pins have +81.1 ps of setup in flat timing at SS (run 33), and the 68 hold
+cells left sit on scan links and port paths, none on a path that binds
+setup. The first 1.0 GHz layout's 825 tile-to-band cells stood on the same
+kind of path, the tile's output register into an S0 register, whose setup
+was not timed flat on that layout; the top's own timing read +44.6 ps there
+against +27.2 ps on release 3.0's layout, whose tree came out differently
+once the clock stage padded fewer ends.
+
 Tried and dropped: after routing, the top's own ECO edit resized the leaf
 clock buffers whose tile-path registers arrived after every tile (32 leaves,
 BUFx4 to BUFx12f), to bring them earlier. The estimate on the routed wires
