@@ -5,10 +5,22 @@
 include = "signoff/dec_lane.limits.toml"
 design  = "designs/dec_lane.json"
 
+[vars]
+power_test = "workload"
+
 [files]
 synth = "build/dec_lane/1_synth.v"
 def   = "build/dec_lane/6_final.def"
 gds   = "build/dec_lane/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench's sustained eight-wide run gives the activity. A narrow-mode
+# figure is taken with -D power_test=narrow, into a folder of its own.
+[power]
+workload = "test=$power_test"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,10 +6,22 @@ include  = ["signoff/dec_top.limits.toml", "signoff/dec_top_power.toml"]
 design   = "design.json"
 patience = 4
 
+[vars]
+power_test = "workload"
+
 [files]
 synth = "build/dec_top/1_synth.v"
 def   = "build/dec_top/6_final.def"
 gds   = "build/dec_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench's sustained eight-wide run gives the activity. A narrow-mode
+# figure is taken with -D power_test=narrow, into a folder of its own.
+[power]
+workload = "test=$power_test"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,6 +6,9 @@ include  = ["signoff/dec_top_1ghz.limits.toml", "signoff/dec_top_power.toml"]
 design   = "design.json"
 patience = 4
 
+[vars]
+power_test = "workload"
+
 [files]
 synth = "build/dec_top/1_synth.v"
 def   = "build/dec_top/6_final.def"
@@ -33,9 +36,10 @@ sdc  = ["constraints/1ghz/dec_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The workload runs at this grade's core period, so that power and IR drop
-# are those of the 1.0 GHz grade
+# are those of the 1.0 GHz grade. A narrow-mode figure is taken with
+# -D power_test=narrow, into a folder of its own.
 [power]
-workload = "test=workload +period_ns=1.0"
+workload = "test=$power_test +period_ns=1.0"
 
 # ----------------------------------------------------------------------------
 # Hardened lane tile
