@@ -39,8 +39,8 @@ lower = $(shell echo $(1) | tr A-Z a-z)
 
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(HANDOFF_DIR)/dec_top_$(mode)_$(corner).lib))
 HANDOFF_TILE   := $(foreach name,dec_lane.gds dec_lane.lef dec_lane_ss.lib dec_lane_tt.lib dec_lane_ff.lib \
-  dec_lane.v dec_lane_pg.v dec_lane_ss.spef dec_lane_ff.spef,$(HANDOFF_DIR)/$(name))
-HANDOFF_TOP    := $(foreach name,dec_top.gds dec_top.lef dec_top.v dec_top_pg.v dec_top_ss.spef dec_top_ff.spef,$(HANDOFF_DIR)/$(name))
+  dec_lane.v dec_lane_pg.v dec_lane_ss.spef dec_lane_tt.spef dec_lane_ff.spef,$(HANDOFF_DIR)/$(name))
+HANDOFF_TOP    := $(foreach name,dec_top.gds dec_top.lef dec_top.v dec_top_pg.v dec_top_ss.spef dec_top_tt.spef dec_top_ff.spef,$(HANDOFF_DIR)/$(name))
 HANDOFF_SDC    := $(foreach grade,$(GRADES),$(foreach name,dec_top_func dec_top_narrow dec_top_shift dec_lane_func dec_lane_shift,$(HANDOFF_DIR)/sdc/$(grade)/$(name).sdc))
 HANDOFF_OTHER  := $(foreach name,dec_top.upf dec_top_clamps.txt dec_lane_spares.txt dec_top_spares.txt runs.rst signoff.csv \
   $(if $(ECO_GATES),dec_lane_spares_used.txt dec_top_spares_used.txt),$(HANDOFF_DIR)/$(name))
@@ -84,7 +84,8 @@ $(HANDOFF_DIR)/dec_top.v: $(HANDOFF_TOP_SIGNOFF)/layout/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Slow corner with maximum RC, fast corner with minimum RC
+# The parasitics that sign-off read at each corner. ASAP7 has one set of
+# extraction rules, so the three files of a level hold the same values.
 $(HANDOFF_DIR)/dec_lane_%.spef: $(HANDOFF_LANE_SIGNOFF)/parasitics/$$(shell echo % | tr a-z A-Z).spef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -165,7 +166,7 @@ $(HANDOFF_DIR)/dec_top_$(1)_$(call lower,$(2)).lib: $(HANDOFF_DIR)/dec_top.v $(H
 	  TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(2).spef TILE_SPEF=$(HANDOFF_LANE_SIGNOFF)/parasitics/$(2).spef \
 	  MODEL_LIB=$$@ $(HANDOFF_TIMER) flow/handoff/model.tcl > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1; }
-	$(if $(filter SS FF,$(2)),@$$(call anchor_model,$(1),$(2),$$@))
+	@$$(call anchor_model,$(1),$(2),$$@)
 endef
 
 # The model writer's setup and hold tables that read more than 1 ps below
@@ -191,11 +192,10 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(eval $(call handoff_
 # Model check against flat timing
 # ----------------------------------------------------------------------------
 
-# Each model of the slow and fast corners against flat timing of the handed-
-# off netlists and parasitics, with the handed-off constraints. The
-# tolerance is the specification's.
+# Each model against flat timing of the handed-off netlists and parasitics,
+# with the handed-off constraints. The tolerance is the specification's.
 HANDOFF_CHECK_MODES   ?= $(HANDOFF_MODES)
-HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_CHECK_CORNERS ?= SS TT FF
 HANDOFF_TOLERANCE_PS  := 4
 
 check_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(FLAT_LIBERTY) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
