@@ -37,6 +37,17 @@ def commit(root):
     raise SystemExit(f"manifest: {ref} not found in {git}")
 
 
+# Corners of the model check's passing rows, by mode. The check fails as a
+# whole on any failing row, so a model without a row was never checked.
+def model_checks(path):
+    checked = {}
+    for line in path.read_text().splitlines()[1:]:
+        fields = line.split()
+        if len(fields) > 2 and fields[-1] == "PASS":
+            checked.setdefault(fields[0], []).append(fields[1])
+    return checked
+
+
 # The run must have read the layout that stands in the build folder now.
 def signoff_run(folder, build, level):
     report = folder / "report.json"
@@ -61,11 +72,11 @@ def layout_run(folder, level):
 
 # File name patterns, first match wins: level, mode, corner and the run
 # that made the file.
-def describe(name, runs):
+def describe(name, runs, checked):
     rules = [
         (r"dec_top_(func|narrow|shift)_(ss|tt|ff)\.lib", "dec_top", r"\1", r"\2", "top_signoff"),
         (r"dec_lane_(ss|tt|ff)\.lib", "dec_lane", "all", r"\1", "lane_layout"),
-        (r"(dec_top|dec_lane)_(ss|ff)\.spef", r"\1", "all", r"\2", "\\1_signoff"),
+        (r"(dec_top|dec_lane)_(ss|tt|ff)\.spef", r"\1", "all", r"\2", "\\1_signoff"),
         (r"sdc/(900mhz|1ghz)/(dec_top|dec_lane)_(func|narrow|shift)\.sdc", r"\2", r"\3 at \1", "SS", "\\2_layout"),
         (r"dec_top_clamps\.txt", "dec_top", "all", "none", "top_signoff"),
         (r"(dec_top|dec_lane)_spares(_used)?\.txt", r"\1", "all", "none", "\\1_layout"),
@@ -73,7 +84,7 @@ def describe(name, runs):
         (r"(dec_top|dec_lane)(_pg)?\.v", r"\1", "all", "none", "\\1_signoff"),
         (r"(dec_top|dec_lane)\.(gds|lef)", r"\1", "all", "none", "\\1_layout"),
         (r"dec_top\.upf", "dec_top", "all", "none", None),
-        (r"model_check\.txt", "dec_top", "all", "SS FF", "top_signoff"),
+        (r"model_check\.txt", "dec_top", "all", " ".join(checked), "top_signoff"),
         (r"clamp_check\.txt", "dec_top", "all", "none", "top_signoff"),
         (r"(runs\.rst|signoff\.csv)", "both", "all", "none", None),
     ]
@@ -103,6 +114,8 @@ def main():
         "lane_layout": layout_run(options.build, "dec_lane"),
     }
     revision = commit(Path.cwd())
+    checks = model_checks(options.dir / "model_check.txt")
+    corners = [corner for corner in ("SS", "TT", "FF") if any(corner in found for found in checks.values())]
 
     rows = []
     for name in sorted(options.files):
@@ -110,7 +123,11 @@ def main():
         if not path.is_file():
             print(f"manifest: {path} is missing", file=sys.stderr)
             return 1
-        level, mode, corner, run = describe(name, runs)
+        level, mode, corner, run = describe(name, runs, corners)
+        model = re.fullmatch(r"dec_top_(\w+)_(ss|tt|ff)\.lib", name)
+        if model and model.group(2).upper() not in checks.get(model.group(1), []):
+            print(f"manifest: {name} has no passing row in model_check.txt", file=sys.stderr)
+            return 1
         rows.append((name, level, mode, corner, sha256(path)[:16], run))
 
     widths = [max(len(row[column]) for row in rows + [("file", "level", "mode", "corner", "sha256", "run")])
