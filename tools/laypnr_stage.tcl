@@ -25,3 +25,35 @@ proc stage_finish {stage} {
 # for 12 ends under the margin, most on tile-to-band paths that routed with
 # 20 ps or more to spare.
 set ::hold_repair_options {-hold_missed_only}
+
+# Clock nets route first and near their shortest: each gets a length limit
+# of its pins' half perimeter times clock_route_stretch, plus a few microns
+# for the ways into pins. Routed at will, the band's leaves in its crowded
+# middle detoured and arrived up to 40 ps later than the tree builder had
+# estimated, against 16 ps for the median leaf (run 36).
+proc limit_clock_routes {stretch} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box ""
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+      }
+    }
+    if {$box eq ""} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    set half_perimeter [ord::dbu_to_microns [expr {($x2 - $x1) + ($y2 - $y1)}]]
+    set_net_routing -max_length [format %.2f [expr {$half_perimeter * $stretch + 2.0}]] [get_nets [$net getName]]
+    incr count
+  }
+  puts "clock routes: $count clock nets limited to $stretch times their half perimeter"
+}

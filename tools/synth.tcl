@@ -67,7 +67,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $results/1_synth_stages
+synthesize -effort high -tries 4 -stages $results/1_synth_stages
 report_results
 report_results > $results/1_synth_results.txt
 report_cell_usage -flat > $results/1_synth_cells.txt
