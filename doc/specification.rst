@@ -28,7 +28,9 @@ this specification.
 ==========
 
 Every core input is captured in a register with nothing ahead of it but the
-port buffer, and every core output comes straight from a register. The stages
+port buffer, and every core output comes straight from a register. The
+window's start and end marks, and ``win_valid``, also reach the enables of
+the input register's clock gates (section 14.1). The stages
 are counted in the following table from the tile's input register.
 
 ====  ===============  ===========  ===================================================
@@ -697,6 +699,56 @@ arrive within 23.0 ps at SS and 22.0 ps at FF, timed flat on both levels'
 sign-off parasitics (``make check-arrival``, which fails above 30 ps), in
 func over every tile and in narrow over lanes zero to three. Release 1.0's
 layout gave 38.1 and 24.1 ps by the same check.
+
+14.1 Clock gating
+-----------------
+
+Each register group below is clocked only in the cycles given, through its
+own ``dec_clock_gate``. In every other cycle the register keeps its value.
+Each gate takes ``scan_en`` on its test enable, so it is open in scan shift
+and follows its enable in capture, as every other gate does. The gates from
+release 3.1 on are marked.
+
+==========================  ===============================================  =======
+Registers                   Clocked in a cycle that                          From
+==========================  ===============================================  =======
+input window, each pair     loads a window whose marks let decode read a     3.1
+of bytes                    byte of the pair
+input marks                 loads a window                                   1.0
+decode A window, each pair  moves a valid entry into decode A whose marks    3.1
+of bytes                    let decode read a byte of the pair
+decode A fields             moves a valid entry into decode A                1.0
+decode B                    moves a valid entry into decode B                1.0
+output buffer head          loads a valid entry, empties the head, or        3.1
+                            flushes or resets the tile
+output buffer second        loads a valid entry into the second entry        1.0
+S0 and S1 micro-op bits     moves a valid micro-op on                        1.0
+[71:0]
+S0 and S1 micro-op bits     moves a valid micro-op on, where the bytes       3.1
+[95:72]                     taken or those held are not zero, and in reset
+S2 row, queue head row and  as in sections 3.2 and 8                         1.0
+queue row behind it
+==========================  ===============================================  =======
+
+Both the input register and decode A hold the window in its own byte
+positions. Decode reads a byte only from the first start mark on (byte 0
+where there is none), and beyond byte start + 10, which bounds the eleven
+bytes of a microcode micro-op, only up to the last end mark. A byte ahead of
+the start mark, or past both bounds, affects no micro-op or side band, so its
+old value may stay: where decode A does take such a byte, as the opcode
+behind a run of prefixes longer than the marks, the instruction's decoded
+length differs from its marked one and it leaves as a microcode micro-op
+whatever the byte. A pair is loaded when either byte may be read, by a flat
+term of the marks: pairs 0 to 5 when a start mark lies at or below the
+pair's upper byte or none is set, pair 6 when, besides, no start mark lies at
+byte 0 or 1 or an end mark lies at byte 12 or above, and pair 7 likewise with
+bytes 0 to 3 and byte 14. The marks thus reach the input register's gates as
+well as its own bits.
+
+The upper bytes of S0 and S1 carry a flag in the same gated registers as the
+bytes, so the flag loads exactly when they do: reset sets it, and each load
+sets it when the bytes taken are not zero. A clear flag stands for zero
+bytes, so the gate may stay closed while the bytes taken are zero too.
 
 15 Test
 =======

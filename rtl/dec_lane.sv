@@ -25,6 +25,25 @@ module dec_lane (
   output logic         scan_out
 );
 
+  // Window pairs that decode reads
+  // Decode reads no byte ahead of the first start mark (byte 0 where there
+  // is none), and beyond byte start + 10, which bounds the microcode bytes,
+  // only bytes up to the last end mark. A pair of bytes that it cannot read
+  // keeps its old value, so that its registers and the byte selects behind
+  // them do not switch. Each pair's term is a flat OR of marks, since the
+  // marks reach the input register's gates from the tile's pins; pairs 5 to
+  // 7 take their first byte's bound, which loads a pair now and then that
+  // is not read.
+  function automatic logic [7:0] pairs_read(logic [15:0] start_marks, logic [15:0] end_marks);
+    logic no_start;
+    no_start = start_marks == 16'b0;
+    for (int pair = 0; pair < 6; pair++) begin
+      pairs_read[pair] = no_start | (|(start_marks & ((16'd4 << (2 * pair)) - 16'd1)));
+    end
+    pairs_read[6] = (no_start | (|start_marks[13:0])) & (~(|start_marks[1:0]) | (|end_marks[15:12]));
+    pairs_read[7] = (no_start | (|start_marks[15:0])) & (~(|start_marks[3:0]) | (|end_marks[15:14]));
+  endfunction
+
   // ==========================================================================
   // Input register
   // ==========================================================================
@@ -65,9 +84,32 @@ module dec_lane (
   );
 
   always_ff @(posedge input_clk) begin
-    input_window <= win_bytes;
-    input_start  <= win_start;
-    input_end    <= win_end;
+    input_start <= win_start;
+    input_end   <= win_end;
+  end
+
+  logic [7:0] input_pairs;
+
+  assign input_pairs = pairs_read(win_start, win_end);
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_input_pair
+
+    logic            pair_clk;
+    logic [1:0][7:0] pair_bytes;
+
+    dec_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (window_load & input_pairs[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_bytes <= win_bytes[16 * pair +: 16];
+    end
+
+    assign input_window[2 * pair +: 2] = pair_bytes;
+
   end
 
   // ==========================================================================
@@ -207,7 +249,6 @@ module dec_lane (
   );
 
   always_ff @(posedge a_clk) begin
-    a_window        <= input_window;
     a_end           <= input_end;
     a_first_start   <= first_start;
     a_marked_length <= marked_length;
@@ -227,6 +268,31 @@ module dec_lane (
     a_segment       <= segment;
     a_vex_register  <= vex_register;
     a_vex_length    <= vex_length;
+  end
+
+  // Window pairs that decode B can read
+  logic [7:0] a_pairs;
+
+  assign a_pairs = pairs_read(input_start, input_end);
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_window_pair
+
+    logic            pair_clk;
+    logic [1:0][7:0] pair_bytes;
+
+    dec_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (~hold & input_valid & a_pairs[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_bytes <= input_window[2 * pair +: 2];
+    end
+
+    assign a_window[2 * pair +: 2] = pair_bytes;
+
   end
 
   // ==========================================================================

@@ -70,7 +70,9 @@ module dec_lane_outbuf #(
   assign occupied_next = head_valid_next | second_valid_next;
 
   // Head entry, all zeros while empty
-  assign head_enable = clear | take;
+  // An empty head already holds zeros, so its clock stays off until it loads
+  // or empties.
+  assign head_enable = clear | (take & (source_valid | head_valid));
 
   dec_clock_gate u_head_gate (
     .clk         (clk),
@@ -78,6 +80,19 @@ module dec_lane_outbuf #(
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
+
+  // The clock gate relies on an empty head holding zeros. The assertion
+  // starts once reset has acted; nothing else reads the flag, so synthesis
+  // keeps no cell of it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !head_valid |-> head_data == '0);
 
   always_ff @(posedge head_clk) begin
     if (clear) begin
