@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : flat timing, combined IR drop and Vt mix checks
+# checks.mk : flat timing, IR drop, Vt mix and power checks
 # ============================================================================
 
 # The checks judge one speed grade at a time, GRADE (900mhz by default, or
@@ -267,3 +267,40 @@ spare-leakage: $(BUILD)/dec_lane/6_final.odb $(BUILD)/dec_top/6_final.odb
 	@mkdir -p $(CHECKS_DIR)
 	@$(call spare_leakage_run,dec_lane,$(BUILD)/dec_lane/6_final.v,)
 	@$(call spare_leakage_run,dec_top,$(BUILD)/dec_top/6_final.v,$(BUILD)/dec_lane/dec_lane_tt.lib)
+
+# ----------------------------------------------------------------------------
+# Power split
+# ----------------------------------------------------------------------------
+
+# Each configuration's power at TT by instance, from its sign-off folder under
+# POWER_SIGNOFF (scripts/power_split.tcl), and its tables by level, unit,
+# group, supply and clock gate (scripts/power_split.py), into
+# $(BUILD)/power_split/CONFIG. A top's tables take the tile of its own grade,
+# and each total must be sign-off's power_mw within 0.5 %. The four
+# power runs are independent, so make -j4 runs them together.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_SPLIT   := $(BUILD)/power_split
+POWER_CONFIGS ?= dec_lane dec_top dec_lane_1ghz dec_top_1ghz
+
+.PHONY: power-split $(addprefix power-split-,$(POWER_CONFIGS))
+
+$(addprefix power-split-,$(POWER_CONFIGS)): power-split-%:
+	@rm -rf $(POWER_SPLIT)/$* && mkdir -p $(POWER_SPLIT)/$*
+	@POWER_RUN=$(POWER_SIGNOFF)/$* POWER_TSV=$(POWER_SPLIT)/$*/power.tsv \
+	  openroad -no_splash -exit -threads 1 scripts/power_split.tcl > $(POWER_SPLIT)/$*/power_split.log 2>&1 || \
+	  { grep -hE '^(FAIL|Error|\[ERROR)' $(POWER_SPLIT)/$*/power_split.log; \
+	    echo "FAIL power-split $*: see $(POWER_SPLIT)/$*/power_split.log"; exit 1; }
+	@tail -1 $(POWER_SPLIT)/$*/power_split.log
+
+power-split: $(addprefix power-split-,$(POWER_CONFIGS))
+	@status=0; \
+	for config in $(POWER_CONFIGS); do \
+	  case $$config in \
+	    dec_top*) tile="--tile-table $(POWER_SPLIT)/$$(echo $$config | sed s/dec_top/dec_lane/)/power.tsv" ;; \
+	    *)        tile="" ;; \
+	  esac; \
+	  python3 scripts/power_split.py --name $$config --table $(POWER_SPLIT)/$$config/power.tsv $$tile \
+	    --report $(POWER_SIGNOFF)/$$config/report.json > $(POWER_SPLIT)/$$config/tables.rst || status=1; \
+	  cat $(POWER_SPLIT)/$$config/tables.rst; \
+	done; \
+	exit $$status
