@@ -22,6 +22,12 @@ gds   = "build/dec_lane/6_final.gds"
 [power]
 workload = "test=$power_test"
 
+# Release 3.1's power goal for the tile: within release 3.0's 900 MHz
+# figure (1.916 mW, run 33) at both grades
+[[goal]]
+figure = "power_mw"
+max    = 1.916
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -41,6 +41,12 @@ sdc  = ["constraints/1ghz/dec_lane_shift.sdc"]
 [power]
 workload = "test=$power_test +period_ns=1.0"
 
+# Release 3.1's power goal for the tile: within release 3.0's 900 MHz
+# figure (1.916 mW, run 33) at both grades
+[[goal]]
+figure = "power_mw"
+max    = 1.916
+
 # ----------------------------------------------------------------------------
 # Port budgets, from the top's at the 1.0 GHz grade
 # ----------------------------------------------------------------------------

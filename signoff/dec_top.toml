@@ -23,6 +23,12 @@ gds   = "build/dec_top/6_final.gds"
 [power]
 workload = "test=$power_test"
 
+# Release 3.1's power goal: the top at 1.0 GHz within release 3.0's
+# 900 MHz power (27.79 mW, run 33), and 900 MHz never above it
+[[goal]]
+figure = "power_mw"
+max    = 27.79
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

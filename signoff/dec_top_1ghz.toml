@@ -41,6 +41,12 @@ sdc  = ["constraints/1ghz/dec_top_shift.sdc"]
 [power]
 workload = "test=$power_test +period_ns=1.0"
 
+# Release 3.1's power goal: the top at 1.0 GHz within release 3.0's
+# 900 MHz power (27.79 mW, run 33)
+[[goal]]
+figure = "power_mw"
+max    = 27.79
+
 # ----------------------------------------------------------------------------
 # Hardened lane tile
 # ----------------------------------------------------------------------------
