@@ -15,6 +15,11 @@ if {[info exists ::env(STAGE_HOOK)]} {
 set folder $::env(BLOCK_DIR)
 set block  [ord::get_db_block]
 
+# Clock nets route first and near their shortest, as in the route stages
+if {[info procs limit_clock_routes] ne ""} {
+  limit_clock_routes $clock_route_stretch
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

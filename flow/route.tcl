@@ -14,6 +14,12 @@ if {[info exists ::env(STAGE_HOOK)]} {
 }
 set folder $::env(BLOCK_DIR)
 
+# Clock nets route first and near their shortest, where the layout tool can
+# be told so (its stage hook).
+if {[info procs limit_clock_routes] ne ""} {
+  limit_clock_routes $clock_route_stretch
+}
+
 # ----------------------------------------------------------------------------
 # Global route, repair on its wires, and the route again
 # ----------------------------------------------------------------------------

@@ -29,6 +29,11 @@ set final_hold_margin 9.5
 set route_adjustment  0.25
 set slew_margin       10
 
+# Clock nets route first, each within this many times its pins' half
+# perimeter where the layout tool takes such a limit, so that the routed
+# leaves keep the tree builder's estimate (run 36).
+set clock_route_stretch 1.3
+
 # Ports get the smallest buffer of the regular flavour. Setup slack beyond
 # 80 ps at placement goes back as area, which leaves about 60 ps routed.
 set port_buffer       BUFx2_ASAP7_75t_R

@@ -118,10 +118,15 @@ proc port_nets {names} {
 }
 
 # Each register goes to the one lane that claims it, and one that two lanes
-# claim stays free.
+# claim stays free. A register that a lane's outputs reach is that lane's,
+# whatever the slots behind the crossbar claim: the S1 registers feed every
+# slot, and left free they were placed as far off as the north strip.
 proc claim {owners registers lane} {
   upvar $owners owner
   foreach register $registers {
+    if {[info exists owner($register)] && [string match "* north" $owner($register)] && [string match "* south" $lane]} {
+      continue
+    }
     if {[info exists owner($register)] && $owner($register) ne $lane} {
       set owner($register) -1
     } elseif {![info exists owner($register)]} {
@@ -145,14 +150,15 @@ proc make_region {name box members} {
 
 array set owner {}
 
+# S0 and S1 registers of each lane, behind its clamps where it has them
 for {set lane 0} {$lane < 8} {incr lane} {
   set tile [$block findInst u_lane$lane]
-
-  # S0 and S1 registers of the lane, behind its clamps where it has them
   set stages [registers_after [output_nets $tile]]
   set stages [concat $stages [registers_after [concat {*}[lmap register $stages { output_nets $register }]]]]
   claim owner $stages "$lane north"
+}
 
+for {set lane 0} {$lane < 8} {incr lane} {
   # the head row's slot, then the queue rows and S2 behind it
   set slot [port_nets [concat \
     [bus_bits uop_valid $lane $lane] \

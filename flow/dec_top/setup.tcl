@@ -54,6 +54,11 @@ set route_hold_repair 0
 set route_adjustment  0.25
 set slew_margin       20
 
+# Clock nets route first, each within this many times its pins' half
+# perimeter where the layout tool takes such a limit, so that the routed
+# leaves keep the tree builder's estimate (run 36).
+set clock_route_stretch 1.3
+
 # Ports get the smallest buffer of the regular flavour. The top keeps its
 # setup slack, which the global route takes most of.
 set port_buffer       BUFx2_ASAP7_75t_R
