@@ -493,3 +493,69 @@ run 33's unless another run is named.
      - Section 17.4 still gave release 2.1's spare use.
      - Section 17.4 says that release 3.0 lays the macro out anew and uses no spare.
      - ``make check-spares`` with no spare in use
+
+8 Review of the power recovery
+==============================
+
+Release 3.1's power plan (run 36) was reviewed before its final layout by
+one reviewer who had only the requirements, the specification with its
+clock-gating section (14.1) and the plan. The reviewer read no RTL, bench,
+constraints or layout. The findings are listed in the following table with
+their fixes and the check or run that covers them, beside the two findings
+on release 3.0 that release 3.1 answers (R3-1 and R3-2). Figures are run
+37's unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - PR-1
+     - medium
+     - The input register's pair gates take enables made from ``win_start`` and ``win_end`` in the same cycle, so logic stands between the marks' pins and a clocked element, against section 2, and its delay counts at both grades.
+     - Confirmed: the first layout with a pair term built as a chain read the window-mark path into a tile at -2.7 ps in the top's own timing (run 36, trial H). Each pair's term is now a flat OR of marks (section 14.1), and sections 2 and 14.1 say that the marks reach the input register's gates.
+     - Sign-off timing of both levels at both grades, and flat timing; trial I read the same path at +26.2 ps
+   * - PR-2
+     - medium
+     - The area that pays for C1 and C3 was taken from a synthesis at the 900 MHz budgets, while the layout is implemented at 1.0 GHz.
+     - Not a fault of the build: both grades' layout comes from the 900 MHz synthesis (section 16.2), and the utilization check reads that netlist. With C1 to C3 in the RTL, synthesis at its high effort keeping the best of four builds gives the tile 60.8 % and the band 52.5 %.
+     - ``make check-floorplan`` and ``check-floorplan-top`` in ``make signoff``; CI runs the first
+   * - PR-3
+     - medium
+     - If the upper-byte flag were clocked on every advance while its bytes kept their value, a bubble would clear it over a non-zero immediate, and a later zero immediate would leave the old one in place.
+     - The flag stands in the same gated registers as its bytes and loads exactly when they do; section 14.1 says so.
+     - RTL assertion that a clear flag stands for zero bytes at S0 and S1, run by the bench; a mutant that clears the flag on every load fails it at 546 ns of the workload (run 36)
+   * - PR-4
+     - medium
+     - A flush or a power-up with the head's gate closed could leave a micro-op, or unknowns, on an empty head.
+     - Not a fault of the RTL: a flush and the tile's reset clock the head and load zeros (section 14.1's table). The plan's C2 text now says so.
+     - RTL assertion that an empty head holds zeros, run by the bench (a mutant without the head-valid term fails it at 3,547 ns); bench ``flush`` and ``core_reset``; sign-off's gatesim from random starts; the power-down simulation
+   * - PR-5
+     - medium
+     - A mutant that holds a new enable at 1 changes no port, so the locked bench cannot catch it.
+     - The bench stays locked. The assertions catch the mutants that break what a gate relies on (above); those that only open a gate more often change no output, so sign-off's mutant check sets them aside where its proof shows that, and each that survives is listed with its reason in run 38.
+     - Sign-off's mutants check in ``make signoff`` and at the release
+   * - PR-6
+     - low
+     - With a start mark at byte 0, bytes 0 to 11 all 0x2E and an end mark at byte 11, decode A takes stale byte 12 as the opcode, so a register that decode reads differs from release 3.0's. Read as aligned positions, the rule would leave a byte of a ``ret`` at byte 15 stale.
+     - Section 14.1 now says that both registers hold the window in its own byte positions, and that a stale byte can reach decode A only for an instruction whose decoded length differs from its marks, which leaves as a microcode micro-op whatever the byte.
+     - The locked bench's malformed and microcode runs (``ucode``, ``random``) at both grades
+   * - PR-7
+     - low
+     - Several of the plan's figures did not add up: the cycle times, and "register data pins" for the 101,219 annotated pins.
+     - The plan gives the bench's own end times and names the pins as the annotated ones; utilization figures name the build that gave them.
+     - --
+   * - R3-1
+     - finding
+     - Release 3.0 met the 30 ps arrival limit by 0.9 ps at SS; its flow's own extraction read 31.9 ps.
+     - RESULT
+     - ``make check-arrival`` at both grades in ``make signoff``
+   * - R3-2
+     - finding
+     - Release 3.0's hand-off left the TT models unchecked; its first ``dec_top_shift_tt.lib`` read ``scan_iso`` setup 6.8 ps below flat timing.
+     - The hand-off carries TT parasitics of both levels, and anchors and checks the TT models as the SS and FF ones; the manifest fails for a model without a passing row.
+     - ``make handoff`` (run 38); a TT model with one arc 10 ps fast fails the check
