@@ -108,4 +108,160 @@ proc tile_spread {tile ranges} {
   return $worst
 }
 
+# ----------------------------------------------------------------------------
+# Late ungated registers on tile paths
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the band's ungated registers against the gated
+# ones by strings of small buffers, and after routing a few of them come out
+# well after the rest: in run 36's trial M two valid bits of S1 arrived at
+# 276.7 and 277.5 ps at SS, where the other band registers on tile paths lay
+# within 244.6 to 268.3 ps. A register on a tile path that arrives more than
+# band_arrival_window after the earliest of them, and stands behind no clock
+# gate, moves to the nearest net of the ungated tree, a leaf or a level
+# above, whose driver stands within band_leaf_reach and whose loads see the
+# clock inside that window. These nets carry the same clock, so nothing but
+# the arrival changes.
+set band_arrival_window 22.0
+set band_leaf_reach     20.0
+
+proc behind_gate {net} {
+  set seen 0
+  while {$net ne "NULL" && [incr seen] < 64} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc rejoin_late_registers {} {
+  set arrival [dict create]
+  foreach inst [tile_path_registers] {
+    set time [clock_arrival [get_pins [$inst getName]/CLK] slow]
+    if {$time ne ""} {
+      dict set arrival $inst $time
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+  set bound [expr {$earliest + $::band_arrival_window}]
+
+  # Nets of the ungated tree, at any level, and the arrival at their loads
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        break
+      }
+    }
+    if {$load eq "" || [behind_gate $net]} {
+      continue
+    }
+    set time [clock_arrival [get_pins $load] slow]
+    if {$time ne "" && $time >= $earliest && $time <= $bound - 2.0} {
+      dict set leaves $net [inst_center $inst]
+    }
+  }
+
+  set moved 0
+  dict for {inst time} $arrival {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$time <= $bound || [behind_gate $net]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    set best ""
+    set best_distance $::band_leaf_reach
+    dict for {leaf place} $leaves {
+      lassign $place leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf ne $net && $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "late register: %s at %.1f ps, no ungated net within %.0f um" [$inst getName] $time $::band_leaf_reach]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "late register: %s from %.1f to %.1f ps at SS, on %s %.1f um away" [$inst getName] $time \
+      [clock_arrival [get_pins [$inst getName]/CLK] slow] [$best getName] $best_distance]
+  }
+  puts "late registers: $moved moved, bound [format %.1f $bound] ps"
+}
+
+# ----------------------------------------------------------------------------
+# Tile metal at the tile's edges
+# ----------------------------------------------------------------------------
+
+# The tile's abstract leaves M5 open along its north and south edges, where
+# its pins stand, but the tile's own routes also run there now and then: in
+# release 3.1's first layout a via of a top net landed 0.28 um inside lane
+# 2's south edge, on the tile's scan_out route, which only the merged GDS
+# showed (a short at sign-off's LVS and an M5 marker at its DRC).
+# flow/tile_bands.py finds the tile's metal in those bands, away from its
+# pins, and the top's nets that touch it. That metal is closed to the top's
+# routes here, and those nets are routed again by the ECO's route.
+proc clear_tile_band_metal {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set tile_def [file join [file dirname $::env(TILE_LEF)] 6_final.def]
+  set lines [split [exec python3 $::env(FLOW_DIR)/tile_bands.py --tile-def $tile_def --top-def $::input_def] \n]
+  set closed 0
+  set routed 0
+  foreach line $lines {
+    switch -- [lindex $line 0] {
+      OBS {
+        odb::dbObstruction_create $block $layer {*}[lrange $line 1 4]
+        incr closed
+      }
+      NET {
+        set wire [[$block findNet [lindex $line 1]] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        lappend ::band_nets [lindex $line 1]
+        incr routed
+      }
+      "" {}
+      default {
+        error "tile bands: unread line '$line'"
+      }
+    }
+  }
+  puts "tile bands: $closed pieces of tile metal closed, $routed top nets to route again"
+}
+
+set band_nets {}
+clear_tile_band_metal
+rejoin_late_registers
 balance_tile_clocks
