@@ -552,8 +552,8 @@ on release 3.0 that release 3.1 answers (R3-1 and R3-2). Figures are run
    * - R3-1
      - finding
      - Release 3.0 met the 30 ps arrival limit by 0.9 ps at SS; its flow's own extraction read 31.9 ps.
-     - RESULT
-     - ``make check-arrival`` at both grades in ``make signoff``
+     - Partly met: at the cause, each lane's S1 registers stay in its region and out of the north strip, clock nets route first near their shortest, and the ECO stage moves late ungated registers on tile paths to earlier nets of their tree (run 36, sections 5 and 6). Release 3.1 reads 25.2 ps at SS and 20.0 ps at FF, 0.2 ps over the 25 ps asked on lane 1; no hold cell was added for it.
+     - ``make check-arrival`` at both grades in ``make signoff`` (run 37)
    * - R3-2
      - finding
      - Release 3.0's hand-off left the TT models unchecked; its first ``dec_top_shift_tt.lib`` read ``scan_iso`` setup 6.8 ps below flat timing.

@@ -11,10 +11,20 @@ tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
 function in the specification. Each figure below names the run that gave it,
-which is run 33 of the run table for a sign-off figure and the hand-off of
-release 3.0 (run 34) for a figure of the handed-off views. Where a figure
+which is run 37 of the run table for a sign-off figure and the hand-off of
+release 3.1 (run 38) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
+
+Release 3.1 is a drop-in replacement for release 3.0 that draws less power:
+the same pins at the same positions, outline, supplies, domains, clamps,
+spares, function, latency (7 cycles) and throughput, and the same port
+budgets at both grades. It gates the clocks of registers whose value would
+not change or is not read (specification, section 14.1) and lays both
+levels out anew, so every sign-off, power and model figure below was
+measured again on release 3.1 (runs 37 and 38). The netlists, GDS, LEF,
+parasitics, timing models and clamp list are new and replace release 3.0's
+as a set; the clamp list names the same 452 outputs with new cell names.
 
 Release 3.0 comes in two speed grades from one layout: 900 MHz and 1.0 GHz
 (specification, section 16.2). The GDS, LEF, netlists, parasitics, UPF,
@@ -99,7 +109,7 @@ at 1.5 % less delay, which a timer takes for hold, and each hold check 4 ps
 more (runs 18d and 20). The top was signed off with these models; timed so
 in func mode, its hold on tile-to-band and port-to-tile paths
 was no more optimistic than flat timing of both levels at SS, TT and FF
-(run 33).
+(run 37).
 
 The SDC files are the project's constraints of each mode, read onto the
 routed layout and written out again (``flow/handoff/sdc.tcl``). The project's
@@ -176,18 +186,21 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The top's sign-off runs give 30.12 mW for the sustained eight-wide workload
-at TT at 1.0 GHz and 27.79 mW at 900 MHz. Of this, 16.62 and 15.33 mW are
-macro power, since each tile counts with the 2.078 and 1.916 mW of the
-tile's own runs, and the band takes 13.49 and 12.46 mW (run 33). The
-following table splits the power by supply at each grade, with the current
-at 0.7 V (run 33).
+The top's sign-off runs give 27.15 mW for the sustained eight-wide workload
+at TT at 1.0 GHz and 25.08 mW at 900 MHz, against 30.12 and 27.79 mW for
+release 3.0. Of this, 14.49 and 13.38 mW are macro power, since each tile
+counts with the 1.811 and 1.673 mW of the tile's own runs, and the band
+takes 12.66 and 11.69 mW (run 37). The following table splits the power by
+supply at each grade, with the current at 0.7 V (run 37). In narrow mode,
+with VDD_SW off, the bench's narrow run draws 4.86 mW at 1.0 GHz and
+4.52 mW at 900 MHz from VDD (run 38), averaged over its power-down
+sequence.
 
 ==========  =====================  ===================  ===================
 Supply      Load                   1.0 GHz, mW (mA)     900 MHz, mW (mA)
 ==========  =====================  ===================  ===================
-``VDD``     band and lanes 0 to 3  21.8 (31.1)          20.1 (28.8)
-``VDD_SW``  lanes 4 to 7           8.3 (11.9)           7.7 (10.9)
+``VDD``     band and lanes 0 to 3  19.9 (28.4)          18.4 (26.3)
+``VDD_SW``  lanes 4 to 7           7.2 (10.3)           6.7 (9.6)
 ==========  =====================  ===================  ===================
 
 6 Resets
@@ -211,21 +224,21 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 ``rp_clk`` (100 MHz) at the west edge. They are asynchronous to each other.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
 the clock pin to the registers as the table below gives. The figures are the
-models' clock tree paths at a 20 ps input edge, rising (run 34, ``func``
+models' clock tree paths at a 20 ps input edge, rising (run 38, ``func``
 models). They hold at both grades.
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     244.1 to 291.9 ps  180.8 to 216.1 ps  144.5 to 173.8 ps
-``rp_clk``  69.1 to 74.1 ps    52.5 to 56.8 ps    42.6 to 46.6 ps
+``clk``     220.0 to 276.7 ps  163.8 to 205.1 ps  131.1 to 163.8 ps
+``rp_clk``  48.4 to 53.3 ps    37.5 to 41.4 ps    30.9 to 34.2 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
 and large positive hold times at most core inputs (section 8). Sign-off gives
-the mean clock arrival at the port registers in ``func`` mode as 277.6 ps for
-``clk`` and 83.4 ps for ``rp_clk`` at SS, and 160.6 ps and 48.6 ps at FF
-(run 33). A chip that balances its clock to the macro's pin sees the port
+the mean clock arrival at the port registers in ``func`` mode as 254.3 ps for
+``clk`` at SS and 147.2 ps at FF (run 37), against 277.6 and 160.6 ps in
+release 3.0. A chip that balances its clock to the macro's pin sees the port
 registers that much later than its own.
 
 8 Timing models and port budgets
@@ -254,27 +267,28 @@ macro's own share is what the period leaves: 581 and 531 ps at 900 MHz, 470
 and 420 ps at 1.0 GHz. The hand-off's SDC files give each mode at each
 grade. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (run 34, ``func`` models as timed in the model check of
+edge and a 10 fF load (run 38, ``func`` models as timed in the model check of
 section 10, worst port of each group). They do not depend on the grade; the
 grade sets only the period against which the level above meets them. The
-setup time of ``crd_return`` at SS fell from 73.5 ps in release 2.0 to
--75.5 ps: release 3.0's repair at 1.0 GHz buffered the wire from the pins to
-the credit registers faster.
+setup time of ``win_*`` at SS rose from 31.9 ps in release 3.0 to 150.0 ps,
+since the window's start and end marks now also reach the clock gates of the
+tile's input register (specification, sections 2 and 14.1); the budget of
+500 ps is met at both grades.
 
-==============  =====================  ======================  =====================  ====================
-Inputs          Setup, SS (ps)         Hold, SS (ps)           Setup, FF (ps)         Hold, FF (ps)
-==============  =====================  ======================  =====================  ====================
-``win_*``       31.9 (win_valid[6])    166.0 (win_bytes[582])  -9.0 (win_valid[2])    110.0 (win_end[53])
-``crd_return``  -75.5 (crd_return[3])  145.4 (crd_return[1])   -53.3 (crd_return[3])  88.8 (crd_return[2])
-==============  =====================  ======================  =====================  ====================
+==============  ======================  ============================  =====================  ============================
+Inputs          Setup, SS (ps)          Hold, SS (ps)                 Setup, FF (ps)         Hold, FF (ps)
+==============  ======================  ============================  =====================  ============================
+``win_*``       150.0 (win_start[122])  147.4 (win_flush_offset[1])   57.9 (win_start[16])   99.5 (win_flush_offset[2])
+``crd_return``  -31.4 (crd_return[1])   126.0 (crd_return[2])         -36.5 (crd_return[1])  76.6 (crd_return[2])
+==============  ======================  ============================  =====================  ============================
 
 The outputs leave as the following table gives.
 
 ==============  ===============================  =================================
 Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
 ==============  ===============================  =================================
-``uop_*``       526.2 (uop_valid[4])             218.7 (uop_kind[8])
-``win_ready``   514.9 (win_ready[1])             231.1 (win_ready[0])
+``uop_*``       516.0 (uop_valid[3])             205.3 (uop_data[543])
+``win_ready``   507.3 (win_ready[5])             227.4 (win_ready[0])
 ==============  ===============================  =================================
 
 9 IR drop
@@ -284,12 +298,12 @@ The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
 (specification, section 16). The workload's power is higher at 1.0 GHz (the
-top 30.12 mW and the tile 2.08 mW at TT, against 27.79 and 1.92 mW at
+top 27.15 mW and the tile 1.81 mW at TT, against 25.08 and 1.67 mW at
 900 MHz), and so is the drop. At the workload's power the top's worst drop
-was 1.46% and the tile's 0.24% at 1.0 GHz (run 33). The drops of the two
+was 1.21% and the tile's 0.21% at 1.0 GHz (run 37). The drops of the two
 levels add, so each rail's worst drop in the tile and in the top was summed
 and scaled to 1.25 times the power, from ideal bumps. The results at the
-1.0 GHz grade, which binds, are given in the following table (run 33), as
+1.0 GHz grade, which binds, are given in the following table (run 37), as
 drops at the workload's power and as the total at 1.25 times that power,
 against 0.7 V.
 
@@ -297,14 +311,14 @@ against 0.7 V.
 Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
                                  (%)                   above (%)
 ==========  =========  ========  ====================  =====================
-``VDD``     1.39       10.23     2.076                 0.92
-``VDD_SW``  1.39       9.65      1.972                 1.03
-``VSS``     1.65       8.46      1.805                 1.20
+``VDD``     1.47       8.48      1.778                 1.22
+``VDD_SW``  1.47       8.41      1.764                 1.24
+``VSS``     1.40       7.43      1.578                 1.42
 ==========  =========  ========  ====================  =====================
 
 The level above may add at most the figure in the last column ahead of the
 bumps, at 1.25 times the 1.0 GHz workload's power, if the 3% is to hold at
-the cells. At 900 MHz the totals are 1.921, 1.819 and 1.663 %.
+the cells. At 900 MHz the totals are 1.636, 1.623 and 1.450 %.
 
 10 Isolation and hand-off checks
 ================================
@@ -314,7 +328,7 @@ on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
 isolation strategy ``iso_east`` and the final netlist agree. The check gave
-the following line (run 34)::
+the following line (run 38)::
 
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
 
@@ -322,42 +336,40 @@ The four unread outputs are the spare side-band bit (``out_side[14]``) of
 each switched tile, each with a spare clamp under it (section 12). The
 power-down simulation of the final netlists shows that no unknown from the
 switched tiles reaches an always-on register or output, at each grade's
-period (run 33).
+period (run 37).
 
 Each ``dec_top`` model at SS, TT and FF is timed against flat timing of the
 routed netlists with the parasitics of its corner, on every port's setup,
 hold and clock-to-output arcs, and may differ by at most 4 ps
 (specification, section 16.1). Before that check, each model's setup and
 hold tables that read more than 1 ps below flat timing are raised to it. In
-release 3.0 that raised the setup of ``win_bytes[414]`` by 1.3 ps and of
-``win_end[27]`` by 1.1 ps at every corner in func and shift mode, and the
-setup of ``scan_iso`` in shift mode by 6.8 ps at TT and 6.0 ps at FF. The
-narrow models needed no raise. The models are written and checked with the
-900 MHz constraints; a model holds no period, so the same models serve the
-1.0 GHz grade. Both sides of the check, and the model writer, time with the
-layout tool's joint-input term off, as flat timing does.
+release 3.1 that raised the setup of ``scan_iso`` in shift mode by 6.0 ps at
+SS and 4.4 ps at TT; no other arc read more than 1 ps below flat timing. The
+models are written and checked with the 900 MHz constraints; a model holds
+no period, so the same models serve the 1.0 GHz grade. Both sides of the
+check, and the model writer, time with the layout tool's joint-input term
+off, as flat timing does.
 
 Release 3.0 was first handed off with TT models that were neither raised nor
 checked. Its ``dec_top_shift_tt.lib`` read the setup of ``scan_iso`` 6.8 ps
-below flat timing (488.2 against 495.0 ps), beyond the 4 ps, and must be
-replaced by the checked model. Its func and narrow TT models were within
-1.3 ps. The results of the check of release 3.0's hand-off are given in the
-following table, as the largest difference, model less flat, of each kind of
-arc. The SS and FF rows are those of run 34.
+below flat timing (488.2 against 495.0 ps), beyond the 4 ps, and should not
+be used; release 3.1's models replace it (run 38, section 2). The results of the check of
+release 3.1's hand-off are given in the following table, as the largest
+difference, model less flat, of each kind of arc (run 38).
 
-======  ======  =====  =====================  ==========================  ====================  ====================
-Mode    Corner  Ports  Setup                  Hold                        Latest output         Earliest output
-======  ======  =====  =====================  ==========================  ====================  ====================
-func    SS      2262   -0.9 (win_bytes[364])  +0.0 (win_bytes[159])       +0.6 (uop_data[211])  -0.4 (uop_data[315])
-func    TT      2262   -0.9 (win_bytes[364])  +0.0 (win_bytes[910])       +0.7 (scan_out[7])    -0.3 (uop_data[315])
-func    FF      2262   -1.0 (win_bytes[364])  +0.0 (win_bytes[313])       +0.6 (scan_out[6])    -0.3 (scan_out[6])
-narrow  SS      2257   +0.5 (rp_addr[2])      +0.2 (scan_in[4])           +0.8 (scan_out[1])    -0.5 (uop_data[108])
-narrow  TT      2257   +0.4 (rp_addr[2])      +0.2 (win_flush_offset[1])  +0.7 (scan_out[3])    -0.5 (uop_data[13])
-narrow  FF      2257   +0.2 (rp_addr[2])      -0.1 (scan_in[4])           +0.7 (scan_out[3])    -0.4 (uop_data[108])
-shift   SS      2268   -0.9 (win_bytes[364])  +0.2 (scan_iso)             +0.6 (uop_data[211])  -0.5 (scan_out[5])
-shift   TT      2268   -0.9 (win_bytes[364])  +0.3 (scan_iso)             +0.6 (scan_out[7])    -0.5 (scan_out[5])
-shift   FF      2268   -1.0 (win_bytes[364])  +0.0 (scan_iso)             +0.5 (scan_out[6])    -0.2 (scan_out[5])
-======  ======  =====  =====================  ==========================  ====================  ====================
+======  ======  =====  ====================  ========================  ====================  ====================
+Mode    Corner  Ports  Setup                 Hold                      Latest output         Earliest output
+======  ======  =====  ====================  ========================  ====================  ====================
+func    SS      2262   +0.7 (rp_addr[3])     -0.0 (win_bytes[515])     +0.7 (scan_out[6])    -0.4 (uop_data[310])
+func    TT      2262   +0.5 (rp_addr[3])     -0.0 (win_start[28])      +0.5 (scan_out[6])    -0.3 (scan_out[7])
+func    FF      2262   +0.4 (rp_addr[3])     +0.0 (rp_addr[1])         +0.5 (scan_out[6])    -0.2 (uop_data[310])
+narrow  SS      2257   +0.8 (rp_addr[3])     -0.1 (scan_in[7])         +0.6 (uop_data[308])  -0.6 (uop_data[637])
+narrow  TT      2257   +0.5 (rp_addr[3])     -0.1 (crd_return[1])      +0.5 (uop_data[300])  -0.5 (uop_data[637])
+narrow  FF      2257   +0.4 (rp_addr[3])     -0.1 (crd_return[1])      +0.4 (scan_out[2])    -0.4 (uop_data[639])
+shift   SS      2268   +0.7 (rp_addr[3])     +0.6 (scan_iso)           +0.7 (scan_out[6])    -0.7 (scan_out[7])
+shift   TT      2268   +0.5 (rp_addr[3])     +0.3 (scan_iso)           +0.6 (scan_out[6])    -0.3 (uop_data[412])
+shift   FF      2268   +0.4 (rp_addr[3])     +0.2 (scan_iso)           +0.5 (scan_out[6])    -0.2 (uop_data[310])
+======  ======  =====  ====================  ========================  ====================  ====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
@@ -421,54 +433,60 @@ output to its loads, and names the spares that it used to the spare check.
 A spare clamp put to use must also be added to the clamp list. The rules for
 such a change are given in the specification, section 17.3.
 
-In release 3.0 every spare is free: the layout was made anew from the
-folded sources, so ECO 2's spares of release 2.1 are whole again. Every
-logic cell lies within 14.26 um of a whole group in the tile (bound 15 um)
-and within 22.90 um in the top (bound 25 um) (spare check of run 33).
+In release 3.1 every spare is free: the layout was made anew, with the
+same spare groups at the same places. Every logic cell lies within 15 um of
+a whole group in the tile and within 25 um in the top (spare check of run
+37).
 
 13 Sign-off status
 ==================
 
-Release 3.0 was signed off at both grades in one ``make signoff`` from a
-clean checkout (run 33), as the following table gives. Each configuration
+Release 3.1 was signed off at both grades in one ``make signoff`` from a
+clean checkout (run 37), as the following table gives. Each configuration
 was signed off in func, narrow and shift, at SS and FF for timing, with its
 extracted parasitics, and the own checks ran once at each grade.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 33
-                                     setup +152.5 ps
-``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 33
-                                     setup +150.0 ps
-``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 33
-                                     setup +65.3 ps
-``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 33
-                                     setup +39.0 ps
-hold, both levels                    tile +9.7 ps, top +6.3 ps        run 33
-release bars, faults planted         SIGNOFF PASS on all four         run 34
+``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 37
+                                     setup +142.1 ps
+``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 37
+                                     setup +145.2 ps
+``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 37
+                                     setup +33.6 ps
+``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 37
+                                     setup +34.2 ps
+power at TT, top                     27.15 mW at 1.0 GHz, 25.08 mW    run 37
+                                     at 900 MHz, goal 27.79 mW
+power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 37
+                                     900 MHz, goal 1.916 mW
+hold, both levels                    tile +10.4 ps, top +6.4 ps       run 37
+release bars, faults planted         SIGNOFF PASS on all four         run 38
                                      configurations
-scan shift, nine chains and tile     pass                             run 33
-four-state reset, both orders        pass                             run 33
-power-down and test capture          pass at each grade's period      run 33
-flat timing, every mode, SS and FF   setup +139.0 ps at 900 MHz,      run 33
-                                     +28.0 ps at 1.0 GHz; hold
-                                     +8.8 ps
-tile and band clock arrival, flat    29.1 ps at SS, 19.8 ps at FF,    run 33
+scan shift, nine chains and tile     pass                             run 37
+four-state reset, both orders        pass                             run 37
+power-down and test capture          pass at each grade's period      run 37
+flat timing, every mode, SS and FF   setup +144.4 ps at 900 MHz,      run 37
+                                     +33.4 ps at 1.0 GHz; hold
+                                     +7.6 ps
+tile and band clock arrival, flat    25.2 ps at SS, 20.0 ps at FF,    run 37
                                      limit 30 ps
-tile views against flat timing       no view optimistic on hold at    run 33
+tile views against flat timing       no view optimistic on hold at    run 37
                                      SS, TT and FF
-combined IR drop at 1.25 times       2.08 % worst rail at 1.0 GHz,    run 33
-                                     1.92 % at 900 MHz, limit 3 %
-SLVT share of cells                  tile 1.7 %, top 16.5 %,          run 33
+combined IR drop at 1.25 times       1.78 % worst rail at 1.0 GHz,    run 37
+                                     1.64 % at 900 MHz, limit 3 %
+SLVT share of cells                  tile 1.9 %, top 15.6 %,          run 37
                                      limit 25 %
-spare cells, hook-up and reach       pass, none in use                run 33
-timing models against flat timing    1.0 ps worst, limit 4 ps         run 34
-clamp list                           452 clamps, agrees with UPF      run 34
+spare cells, hook-up and reach       pass, none in use                run 37
+timing models against flat timing    0.8 ps worst at SS, TT and FF,   run 38
+                                     limit 4 ps
+clamp list                           452 clamps, agrees with UPF      run 38
 ===================================  ===============================  ==========
 
-Release 2.1 (runs 30 and 31) and release 2.0 (runs 28 and 29) were signed
-off at 900 MHz on their own commits.
+Release 3.0 (runs 33 and 34) was signed off at both grades, and release
+2.1 (runs 30 and 31) and release 2.0 (runs 28 and 29) at 900 MHz, each on
+its own commit.
 
 The following were not signed off. Sign-off's DRC of the top ran on 40 of
 its 200 windows. The IR drop is static, without glitch power. Behaviour with

@@ -815,8 +815,8 @@ derate, and 675 ps at 1.0 GHz, which leaves the tile 325 ps (section 16.2).
 ------------------
 
 The timing models of ``dec_top`` that the hand-off carries are held to flat
-timing of the routed netlists with their parasitics, in every mode at SS and
-FF. Each port is driven with a 20 ps edge, about what the BUFx4 driver gives,
+timing of the routed netlists with their parasitics, in every mode at SS,
+TT and FF. Each port is driven with a 20 ps edge, about what the BUFx4 driver gives,
 and loaded with 10 fF. Its setup and hold times and its latest and earliest
 clock-to-output delays are counted from the clock edge at the clock port,
 since that is where the level above times the model.
@@ -834,7 +834,8 @@ at the check's 20 ps edges, the hand-off raises that table by the
 difference before the check (release 1.1: ``scan_iso``'s setup at FF in
 shift mode by 6.1 ps, ``win_flush_offset[1]`` and ``[5]`` by 1.2 and
 1.5 ps), so that no model is more optimistic than flat timing by more than
-1 ps at that point. The TT models are not checked and stand as written.
+1 ps at that point. From release 3.1 the TT models are anchored and checked
+as the SS and FF ones, on TT parasitics that the hand-off carries.
 
 16.2 Speed grades
 -----------------

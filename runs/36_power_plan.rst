@@ -157,6 +157,8 @@ K      I with the best of four synthesis builds      1.811   13.425  27.91   +26
                                                                              +22.8
 M      K with clock routes limited (C6)              1.811   12.661  27.15   +26.2,      60.8, 52.5    34.4
                                                                              +31.3
+R      M with late ungated registers moved (C7)      1.811   --      --      +26.2,      60.8, 52.5    25.2
+                                                                             +31.4
 =====  ============================================  ======  ======  ======  ==========  ============  ========
 
 B's band registers arrived about 40 ps later than trial A's after the tree,
@@ -196,3 +198,53 @@ limit of 1.3 times its pins' half perimeter, so that the routers take clock
 nets first and keep them near their shortest (``clock_route_stretch``).
 On trial M the latest registers gained 34 ps and the median 18 ps, and the
 band's power fell by 0.76 mW.
+
+6 Clock arrival (C7)
+====================
+
+Review finding R3-1 asks for tile and band registers on one path within
+25 ps at SS, at the cause of release 3.0's 29.1 ps. On trial M, timed flat on
+its sign-off parasitics, every tile missed the specification's 30 ps (32.8
+to 34.4 ps at SS, 21.7 to 22.3 ps at FF): the band's registers on tile
+paths lay within 244.6 to 268.3 ps at SS but for the S1 and S0 valid bits
+of lanes 2 and 3, at 276.7 and 277.5 ps. These are ungated registers, which
+the tree builder balanced against the gated rows by strings of small
+buffers (two BUFx4 of 34 to 45 ps each behind the valid bits' leaf), and
+those strings came out of routing slower than estimated. The strip's S1
+registers of release 3.0 were gone (C4), and the clock routes' limit (C6)
+had already taken the latest leaves from 40 to 34 ps over the estimate.
+
+The top's ECO stage now moves each ungated band register on a tile path
+that arrives more than 22 ps after the earliest of them to the nearest net
+of the ungated tree, within 20 um, whose loads see the clock inside that
+window; the nets carry the same clock, so only the arrival changes. On
+trial R it moved five registers (the valid bits of lanes 2 and 3 from 281.6
+to 250.6 ps at SS on the flow's extraction) and left two at 268.8 ps for
+want of a net within reach. ``make check-arrival GRADE=1ghz`` on R's
+sign-off parasitics then read 23.5 to 25.2 ps at SS and 17.6 to 19.9 ps at
+FF, with setup unchanged (+31.4 ps at the flow). The tile-balance cells
+that release 3.0's ECO stage puts ahead of early tiles stay as they were.
+
+Tried and dropped: trial O weakened the early leaves' buffers after
+routing instead, which sped up their neighbours (the early end moved from
+243.9 to 239.8 ps); trial P closed the north strip to all but the
+window-ready registers during global placement, which left the range at
+33 ps and the setup at +9.7 ps; trial Q tightened the clock routes' limit
+to 1.15 times the half perimeter, which left the top at +2.7 ps and one
+tile 44 ps from its band.
+
+7 Tile metal at the tile's edges
+================================
+
+The first ``make signoff`` of these sources (trial M's layout) failed the
+top's LVS on one short, ``net15919`` to ``u_lane2_scan_out``, and its DRC on
+two M5 markers at (74.14, 27.18) and (74.12, 27.31). A top net had dropped a
+via 0.28 um inside lane 2's south edge, where the tile's abstract leaves M5
+open for its pins, onto a jog of the tile's own ``scan_out`` route. The ECO
+stage now finds the tile's M5 metal in its edge bands away from its pins
+(``flow/tile_bands.py``, from both levels' DEFs), closes it to the top's
+routes and routes again each top net that touches it: on the layout of
+trial R one net, which sign-off's routing and LVS checks then passed (trial
+R6). Utilization, power and arrival do not depend on it. The script reads
+only DEF text, and stops on a DEF without nets, pins or a placed tile.
+

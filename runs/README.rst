@@ -21,9 +21,11 @@ with the trials of the working build in its record, and run 31 its hand-off
 and release runs. Release 3.0 lays release 2.1's function out anew and signs
 it off at 900 MHz and at 1.0 GHz: run 32 is its timing plan with the working
 builds, run 33 its ``make signoff`` from a clean checkout at both grades and
-run 34 its hand-off and release runs. ``runs/signoff.csv`` now holds run
-33's figures of the four configurations; the ECO configurations' rows left
-with them. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
+run 34 its hand-off and release runs. Release 3.1 cuts the 1.0 GHz grade's
+power: run 35 splits release 3.0's power, run 36 is the power plan with its
+trial layouts, run 37 release 3.1's ``make signoff`` from a clean checkout
+and run 38 its hand-off, narrow-mode power and release runs.
+``runs/signoff.csv`` now holds run 37's figures of the four configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
 the grade that binds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
@@ -121,6 +123,18 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 (dec_lane_1ghz)
 33    both      clean make signoff at       39.0      0         6.3        0         0      3842.2
                 both grades, PASS
+                (dec_top_1ghz)
+35    both      power split of release      --        --        --         --        --     --
+                3.0, both grades
+36    both      power plan, trial layouts   26.2      0         9.9        0         0      --
+                (trial M, dec_lane)
+36    both      power plan, trial layouts   31.4      0         7.2        0         0      --
+                (trial R, dec_top)
+37    both      clean make signoff of       33.6      0         10.4       0         0      709.1
+                release 3.1, PASS
+                (dec_lane_1ghz)
+37    both      clean make signoff of       34.2      0         6.4        0         0      3762.5
+                release 3.1, PASS
                 (dec_top_1ghz)
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
