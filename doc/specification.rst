@@ -689,7 +689,11 @@ enable. After routing, the top's ECO stage reads each tile's arrival and
 the range of the band registers on its paths on the extracted wires, and a
 tile that lies more than 5 ps before the middle of that range at SS gets
 one buffer ahead of its clock pin, the one that leaves the least spread at
-SS and FF.
+SS and FF. Before that, from release 3.1, each ungated band register on a
+tile path that arrives more than 22 ps after the earliest such register
+moves to the nearest net of the ungated tree, within 20 um, whose loads see
+the clock inside that window; clock nets are routed first, each within 1.3
+times its pins' half perimeter.
 
 As built for release 1.1 (run 21), the RTL's 35 clock gates stand as 63
 (28 copies), the tree of ``clk`` has 597 buffers and four tiles have a
