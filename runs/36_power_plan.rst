@@ -40,11 +40,11 @@ are at TT and 1.0 GHz for the whole top (eight tiles and the band).
 =====  ==================================  ==================================  ========  ==================================
 Cause  Where the power goes                Fix at the cause                    Estimate  Cost
 =====  ==================================  ==================================  ========  ==================================
-C1     The tile's window registers: the    Each pair of window bytes has its   1.7 mW    16 clock gates a tile; 8.0 um2
-       input register and decode A's copy  own gate, open only for the bytes             of cells (0.7 point of
-       load all 16 bytes (0.58 mW a tile,  that decode can read (section 14.1            utilization); decode A's paths
-       4.6 mW in all). Decode reads no     of the specification)                         start behind the new gates
-       byte ahead of the start mark, and
+C1     The tile's window registers: the    Each pair of window bytes has its   1.7 mW    16 clock gates a tile and their
+       input register and decode A's copy  own gate, open only for the bytes             mark terms (decode A's alone
+       load all 16 bytes (0.58 mW a tile,  that decode can read (section 14.1            took the tile to 61.1 %, trial
+       4.6 mW in all). Decode reads no     of the specification)                         A); decode A's paths start
+       byte ahead of the start mark, and                                                 behind the new gates
        past byte start + 10 none beyond
        the last end mark.
 C2     The tile's output buffer head is    The head's gate opens to load an    0.3 mW    two gates
