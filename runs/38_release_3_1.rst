@@ -70,7 +70,28 @@ only to load or empty, gives most of the tile's saving there.
 4 Release runs
 ==============
 
-RELEASE_RESULTS
+``signoff run --release`` on the four configurations, each into its own
+folder in the clean clone's ``build``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dec_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS dec_lane_1ghz: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS dec_top_1ghz: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS dec_top: 32 passed; not applicable: frozen, antenna
+
+Every planted fault was caught: five in the tile and twelve in the top at
+900 MHz, two and four at 1.0 GHz. The first release run of ``dec_top``
+failed its record check alone (``power_mw: 26.182, recorded as 25.075``):
+the 1.0 GHz tile's release run had ended just before, and sign-off counts
+each tile of the top with the power of the tile's latest run on the same
+layout, here the 1.0 GHz tile's 1.811 mW in place of the 900 MHz tile's
+1.673 mW. The tile's 900 MHz release run and then the top's were run again
+in that order, as ``make signoff`` orders them.
+
+Two release runs of the 1.0 GHz configurations were first started in the
+working checkout by mistake, on its older build, and stopped; their folders
+were removed, and the runs above are the clean clone's.
 
 5 Mutants
 =========
