@@ -43,7 +43,7 @@ of win_valid[6] on clk differs by -10.0 ps``), and without TT parasitics the
 check stopped (``FAIL func TT: build/handoff/dec_top_tt.spef is missing``).
 
 Every timing view is written in a session with one corner loaded: the
-tile's views one laypnr session per corner, the top's models one per mode
+tile's views one layout-tool session per corner, the top's models one per mode
 and corner, as their logs show (each reads only its corner's Liberty and
 parasitics), and the tile's FF view carries its own clock-to-output (122
 to 139 ps against 220 to 259 ps at SS).
