@@ -29,31 +29,8 @@ module dec_stack_engine (
   // Spans of lanes first..last, in a triangle
   localparam int SPANS = 36;
 
-  // Spans of LONG_LENGTH lanes and more leave S0 as a sum word and a carry
-  // word, and S1 ends their carry chains, because a carry chain behind the
-  // full adders does not fit after the tile's output time.
-  localparam int LONG_LENGTH = 3;
-  localparam int LONG_SPANS  = (9 - LONG_LENGTH) * (10 - LONG_LENGTH) / 2;
-
   function automatic int span_index(int first, int last);
     return last * (last + 1) / 2 + first;
-  endfunction
-
-  function automatic bit is_long(int first, int last);
-    return last - first + 1 >= LONG_LENGTH;
-  endfunction
-
-  function automatic int long_index(int first, int last);
-    int count;
-    count = 0;
-    for (int end_lane = 0; end_lane < 8; end_lane++) begin
-      for (int start_lane = 0; start_lane <= end_lane; start_lane++) begin
-        if (is_long(start_lane, end_lane) && (span_index(start_lane, end_lane) < span_index(first, last))) begin
-          count++;
-        end
-      end
-    end
-    return count;
   endfunction
 
   // Signed overflow of an 8-bit sum. Offsets and spans are kept modulo 256,
@@ -107,7 +84,6 @@ module dec_stack_engine (
   logic [SPANS-1:0][7:0]      save_sum;
   logic [SPANS-1:0][7:0]      save_carry;
   logic [SPANS-1:0][7:0]      span_in;
-  logic [LONG_SPANS-1:0][7:1] long_carry_in;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -150,19 +126,12 @@ module dec_stack_engine (
     end
   end
 
-  // Short spans in full, long spans as both words
+  // Every span leaves S0 in full: S0 ends each carry-save pair with an
+  // 8-bit prefix adder, so that S1 reads one word a span (release 4.0; the
+  // long spans' carry words were 147 registers)
   always_comb begin
-    long_carry_in = '0;
-    for (int last = 0; last < 8; last++) begin
-      for (int first = 0; first <= last; first++) begin
-        if (is_long(first, last)) begin
-          span_in[span_index(first, last)]        = save_sum[span_index(first, last)];
-          long_carry_in[long_index(first, last)] = save_carry[span_index(first, last)][7:1];
-        end else begin
-          span_in[span_index(first, last)] = prefix_add(save_sum[span_index(first, last)],
-                                                        save_carry[span_index(first, last)]);
-        end
-      end
+    for (int span = 0; span < SPANS; span++) begin
+      span_in[span] = prefix_add(save_sum[span], save_carry[span]);
     end
   end
 
@@ -171,7 +140,6 @@ module dec_stack_engine (
   logic [7:0]                 s0_read;
   logic [7:0]                 s0_write;
   logic [SPANS-1:0][7:0]      s0_span;
-  logic [LONG_SPANS-1:0][7:1] s0_long_carry;
 
   dec_clock_gate u_s0_gate (
     .clk         (clk),
@@ -185,7 +153,6 @@ module dec_stack_engine (
     s0_read       <= read_in;
     s0_write      <= write_in;
     s0_span       <= span_in;
-    s0_long_carry <= long_carry_in;
   end
 
   // ==========================================================================
@@ -208,24 +175,11 @@ module dec_stack_engine (
   // Reads and writes always leave the offset at zero
   assign stop = s0_read | s0_write;
 
-  // Spans in full, and R added to those from lane 0
+  // Spans as registered, and R added to those from lane 0
   always_comb begin
-    for (int last = 0; last < 8; last++) begin
-      for (int first = 0; first <= last; first++) begin
-        if (is_long(first, last)) begin
-          span[span_index(first, last)] = prefix_add(s0_span[span_index(first, last)],
-                                                     {s0_long_carry[long_index(first, last)], 1'b0});
-        end else begin
-          span[span_index(first, last)] = s0_span[span_index(first, last)];
-        end
-      end
-    end
+    span = s0_span;
     for (int lane = 0; lane < 8; lane++) begin
-      if (is_long(0, lane)) begin
-        running_sum[lane] = running_offset + s0_span[span_index(0, lane)] + {s0_long_carry[long_index(0, lane)], 1'b0};
-      end else begin
-        running_sum[lane] = running_offset + s0_span[span_index(0, lane)];
-      end
+      running_sum[lane] = running_offset + s0_span[span_index(0, lane)];
     end
   end
 

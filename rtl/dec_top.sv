@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dec_top #(
-  parameter int QUEUE_DEPTH    = 16,  // 8 or 16
+  parameter int QUEUE_DEPTH    = 8,   // 8 or 16 (release 4.0: 8)
   parameter int RENAME_CREDITS = 32
 ) (
   input  logic          clk,
