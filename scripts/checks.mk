@@ -304,3 +304,47 @@ power-split: $(addprefix power-split-,$(POWER_CONFIGS))
 	  cat $(POWER_SPLIT)/$$config/tables.rst; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Area split
+# ----------------------------------------------------------------------------
+
+# Each level's cell area by instance, from its synthesized netlist and its
+# routed database under AREA_BUILD (scripts/area_split.tcl), and its tables by
+# unit, kind, register group and layout addition, with the top's die split
+# (scripts/area_split.py), into AREA_OUT. The layout tool runs the Tcl, since
+# OpenROAD does not read the newer schema of the databases that it writes.
+# Each total must match the LEF sizes, the synthesis results and the layout
+# report.
+AREA_BUILD ?= $(BUILD)
+AREA_OUT   ?= $(AREA_BUILD)/area_split
+AREA_RUN   ?= $(LAYOUT) -no_splash -threads 1
+AREA_LEFS  := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+AREA_TILE  := $(AREA_BUILD)/dec_lane/dec_lane.lef
+
+# $(1) level, $(2) input, $(3) table name, $(4) extra environment
+area_table = AREA_INPUT=$(2) AREA_TOP=$(1) AREA_TSV=$(AREA_OUT)/$(3).tsv $(4) \
+  $(AREA_RUN) scripts/area_split.tcl > $(AREA_OUT)/$(3).log 2>&1 || \
+  { grep -hE '^(FAIL|Error|\[ERROR)' $(AREA_OUT)/$(3).log; echo "FAIL area-split $(1): see $(AREA_OUT)/$(3).log"; exit 1; }
+
+.PHONY: area-split
+
+area-split:
+	@mkdir -p $(AREA_OUT)
+	@for level in dec_lane dec_top; do \
+	  rm -f $(AREA_OUT)/$$level.rst $(AREA_OUT)/$${level}_*.tsv $(AREA_OUT)/$${level}_*.log; \
+	  case $$level in dec_top) tile=$(AREA_TILE) ;; *) tile="" ;; esac; \
+	  $(call area_table,$$level,$(AREA_BUILD)/$$level/1_synth.v,$${level}_synth,AREA_TILE_LEF=$$tile); \
+	  $(call area_table,$$level,$(AREA_BUILD)/$$level/6_final.odb,$${level}_routed, \
+	    AREA_TILE_LEF=$$tile AREA_ROWS=$(AREA_OUT)/$${level}_rows.tsv); \
+	done
+	@status=0; \
+	for level in dec_lane dec_top; do \
+	  case $$level in dec_top) tile="--lef $(AREA_TILE)" ;; *) tile="" ;; esac; \
+	  python3 scripts/area_split.py --name $$level --synth $(AREA_OUT)/$${level}_synth.tsv \
+	    --routed $(AREA_OUT)/$${level}_routed.tsv --rows $(AREA_OUT)/$${level}_rows.tsv \
+	    $(addprefix --lef ,$(AREA_LEFS)) $$tile --synth-results $(AREA_BUILD)/$$level/1_synth_results.txt \
+	    --layout-report $(AREA_BUILD)/$$level/6_final.rpt > $(AREA_OUT)/$$level.rst || status=1; \
+	  cat $(AREA_OUT)/$$level.rst; \
+	done; \
+	exit $$status
