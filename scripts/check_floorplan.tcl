@@ -284,11 +284,11 @@ if {$design eq "dec_top"} {
   }
   for {set lane 1} {$lane < [llength $tiles]} {incr lane} {
     set gap [um [expr {[[[lindex $tiles $lane] getBBox] xMin] - [[[lindex $tiles $lane-1] getBBox] xMax]}]]
-    expect {$gap >= 3.0 && $gap <= 10.0} [format "channel %d is %.2f um" $lane $gap]
+    expect {$gap >= 1.0 && $gap <= 10.0} [format "channel %d is %.2f um, not 1 to 10 um" $lane $gap]
   }
   set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
   puts [format "outline %.1f x %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]
-  expect {$aspect >= 3.0 && $aspect <= 4.0} [format "outline %.2f to 1, not about 3.5 to 1" $aspect]
+  expect {$aspect >= 3.45 && $aspect <= 3.55} [format "outline %.2f to 1, not 3.45 to 3.55" $aspect]
 
   # Band: every cell of the floorplan but the north strip's win_ready
   # registers and spares, and a buffer for each port but the window inputs,
@@ -365,9 +365,10 @@ if {$design eq "dec_top"} {
   expect {$clamped == $clamp_cells} "$clamped outputs of the switched lanes reach $clamp_cells clamps"
   expect {$farthest <= $clamp_reach} [format "a clamp stands %.2f um from its pin" $farthest]
 
-  # Pins: windows above their lane, slots below it, shared core ports at the
-  # south edge's middle, register port and test on the west edge.
-  set middle [expr {([um [$die xMin]] + [um [$die xMax]]) / 2}]
+  # Pins: windows above their lane, slots below it, shared core ports within
+  # the middle channel's width, register port and test on the west edge.
+  set middle_west [um [[[lindex $tiles 3] getBBox] xMax]]
+  set middle_east [um [[[lindex $tiles 4] getBBox] xMin]]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     lassign [pin_place $name] side layer along
@@ -384,9 +385,9 @@ if {$design eq "dec_top"} {
       set wanted [expr {[string match win_* $name] ? "north" : "south"}]
       expect {$side eq $wanted && $along >= [um [$box xMin]] && $along <= [um [$box xMax]]} "pin $name is not on the $wanted edge over lane $lane"
     } elseif {[regexp {^(crd_|clk$|rst_n$)} $name]} {
-      expect {$side eq "south" && abs($along - $middle) <= 5.0} "pin $name is not at the middle of the south edge"
+      expect {$side eq "south" && $along > $middle_west && $along < $middle_east} "pin $name is not in the middle channel's width on the south edge"
     } elseif {[regexp {^win_flush} $name]} {
-      expect {$side eq "north" && abs($along - $middle) <= 5.0} "pin $name is not at the middle of the north edge"
+      expect {$side eq "north" && $along > $middle_west && $along < $middle_east} "pin $name is not in the middle channel's width on the north edge"
     } elseif {[regexp {^(rp_|scan_|test_mode)} $name]} {
       expect {$side eq "west"} "pin $name is not on the west edge"
     }

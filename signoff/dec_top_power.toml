@@ -3,6 +3,6 @@
 # ============================================================================
 
 [power]
-sources.VDD = [["M9", 68.940, 10.235], ["M9", 68.940, 18.235], ["M9", 68.940, 2.235], ["M9", 80.140, 10.235], ["M9", 80.140, 18.235], ["M9", 80.140, 2.235], ["M9", 169.740, 10.235], ["M9", 169.740, 18.235], ["M9", 169.740, 2.235], ["M9", 180.940, 10.235], ["M9", 180.940, 18.235], ["M9", 180.940, 2.235], ["M9", 24.140, 52.235], ["M9", 24.140, 60.235], ["M9", 24.140, 68.235], ["M9", 68.940, 52.235], ["M9", 68.940, 60.235], ["M9", 68.940, 68.235], ["M9", 80.140, 52.235], ["M9", 80.140, 60.235], ["M9", 80.140, 68.235]]
-sources.VDD_SW = [["M9", 175.340, 52.235], ["M9", 175.340, 60.235], ["M9", 175.340, 65.340], ["M9", 220.140, 52.235], ["M9", 220.140, 60.235], ["M9", 220.140, 65.340], ["M9", 231.340, 52.235], ["M9", 231.340, 60.235], ["M9", 231.340, 65.340]]
-sources.VSS = [["M9", 15.740, 10.235], ["M9", 15.740, 18.235], ["M9", 15.740, 4.740], ["M9", 21.340, 10.235], ["M9", 21.340, 18.235], ["M9", 21.340, 4.740], ["M9", 26.940, 10.235], ["M9", 26.940, 18.235], ["M9", 26.940, 4.740], ["M9", 116.540, 10.235], ["M9", 116.540, 18.235], ["M9", 116.540, 4.740], ["M9", 122.140, 10.235], ["M9", 122.140, 18.235], ["M9", 122.140, 4.740], ["M9", 127.740, 10.235], ["M9", 127.740, 18.235], ["M9", 127.740, 4.740], ["M9", 217.340, 10.235], ["M9", 217.340, 18.235], ["M9", 217.340, 4.740], ["M9", 222.940, 10.235], ["M9", 222.940, 18.235], ["M9", 222.940, 4.740], ["M9", 228.540, 10.235], ["M9", 228.540, 18.235], ["M9", 228.540, 4.740], ["M9", 116.540, 52.235], ["M9", 116.540, 60.235], ["M9", 116.540, 68.140], ["M9", 122.140, 52.235], ["M9", 122.140, 60.235], ["M9", 122.140, 68.140], ["M9", 127.740, 52.235], ["M9", 127.740, 60.235], ["M9", 127.740, 68.140]]
+sources.VDD = [["M9", 68.940, 16.885], ["M9", 68.940, 4.840], ["M9", 68.940, 8.885], ["M9", 169.740, 16.885], ["M9", 169.740, 4.840], ["M9", 169.740, 8.885], ["M9", 12.940, 50.885], ["M9", 12.940, 58.885], ["M9", 12.940, 66.885], ["M9", 24.140, 50.885], ["M9", 24.140, 58.885], ["M9", 24.140, 66.885], ["M9", 68.940, 50.885], ["M9", 68.940, 58.885], ["M9", 68.940, 66.885]]
+sources.VDD_SW = [["M9", 164.140, 50.885], ["M9", 164.140, 57.040], ["M9", 220.140, 50.885], ["M9", 220.140, 57.040]]
+sources.VSS = [["M9", 10.140, 16.885], ["M9", 10.140, 7.640], ["M9", 10.140, 8.885], ["M9", 15.740, 16.885], ["M9", 15.740, 7.640], ["M9", 15.740, 8.885], ["M9", 21.340, 16.885], ["M9", 21.340, 7.640], ["M9", 21.340, 8.885], ["M9", 110.940, 16.885], ["M9", 110.940, 7.640], ["M9", 110.940, 8.885], ["M9", 116.540, 16.885], ["M9", 116.540, 7.640], ["M9", 116.540, 8.885], ["M9", 122.140, 16.885], ["M9", 122.140, 7.640], ["M9", 122.140, 8.885], ["M9", 211.740, 16.885], ["M9", 211.740, 7.640], ["M9", 211.740, 8.885], ["M9", 217.340, 16.885], ["M9", 217.340, 7.640], ["M9", 217.340, 8.885], ["M9", 222.940, 16.885], ["M9", 222.940, 7.640], ["M9", 222.940, 8.885], ["M9", 110.940, 50.885], ["M9", 110.940, 58.885], ["M9", 110.940, 65.440], ["M9", 116.540, 50.885], ["M9", 116.540, 58.885], ["M9", 116.540, 65.440], ["M9", 122.140, 50.885], ["M9", 122.140, 58.885], ["M9", 122.140, 65.440]]

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 set tiles       [lsort $tiles]
 
 # Tile origins step by a multiple of both the site and the M5 pitch, so that
-# every tile's pins lie on the top's tracks. The channels come out at 3.19 um.
+# every tile's pins lie on the top's tracks. The channels come out at 1.458 um.
 set tile_step    [expr {$tile_step_sites * $site_width}]
 set core_width   [expr {$core_sites * $site_width}]
 set band_height  [expr {$band_rows * $row_height}]
@@ -165,6 +165,24 @@ for {set index 0} {$index < 6} {incr index} {
     [spare_rows_near $x [expr {$strip_bottom + $strip_height / 2}] $strip_rows $strip_bottom]
 }
 
+# The strip is a region of its own, closed to the band's cells. Left open,
+# it took band logic and repair buffers that the band's density pushed out
+# (release 4.0's first layout: the strip 97 % full, 894 band cells in it,
+# and the band's wire 24 % longer over the tiles). The win_ready registers
+# and the strip's spares are its group, and the port buffers join it as
+# they are placed.
+set strip_members [lmap inst [$block getInsts] { expr {[string match spare_t* [$inst getName]] ? $inst : [continue]} }]
+foreach bterm [$block getBTerms] {
+  if {[string match win_ready* [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend strip_members [$iterm getInst]
+      }
+    }
+  }
+}
+make_region north_strip [list $margin $strip_bottom [expr {$margin + $core_width}] [expr {$strip_bottom + $strip_height}]] $strip_members
+
 # Lone clamp gates under the outputs of lanes four to seven that have no
 # load, within reach of their pins, so that such an output can be put to use
 # in metal.
@@ -219,11 +237,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   spread_pins $south south M5 $west $east
 }
 
-# The flush and its offset reach the running offset at the band's middle
-# through the channel between lanes three and four, and the clock, reset and
-# credits enter at the middle of the south edge.
-spread_pins [concat win_flush [bus_bits win_flush_offset 0 7]] north M5 [expr {$middle - 1}] [expr {$middle + 1}]
-spread_pins [concat crd_return[0] crd_return[1] clk rst_n crd_return[2] crd_return[3]] south M5 [expr {$middle - 1}] [expr {$middle + 1}]
+# The flush and its offset reach the running offset at the band's middle,
+# and the clock, reset and credits enter at the middle of the south edge.
+# Both groups stay within the channel's width between lanes three and four,
+# so that they keep clear of those lanes' own pins.
+set channel_width [expr {$tile_step - $tile_width}]
+spread_pins [concat win_flush [bus_bits win_flush_offset 0 7]] north M5 [expr {$middle - $channel_width / 2}] [expr {$middle + $channel_width / 2}]
+spread_pins [concat crd_return[0] crd_return[1] clk rst_n crd_return[2] crd_return[3]] south M5 [expr {$middle - $channel_width / 2}] [expr {$middle + $channel_width / 2}]
 
 # The register port and the test ports enter on the west edge beside the
 # band's west end.

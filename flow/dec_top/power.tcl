@@ -30,25 +30,28 @@ set switched_west [expr {$margin + 4 * $tile_step - ($tile_step - $tile_width) /
 # M8 and M9 carry no signals, so the mesh fills two thirds of each layer
 # with 1.8 um straps, under the 1.805 um width that asks for two cuts, at
 # the 1 um spacing of wide metal. VSS returns the current of both domains
-# and gets every second strap. The M8 offset puts the last VSS strap across
-# the north strip's lower edge, where its M7 straps over the switched half
-# meet it. The M9 offset puts a strap of its own net under every bump pad.
+# and gets every second strap. The M8 offset puts a VSS strap across the
+# tiles' north edge, 1.06 um below the strip's own VDD strap, where the
+# strip's M7 straps over the switched half meet it. The M9 offset puts a
+# strap of its own net under every bump pad.
+set strip_strap_width  0.48
+set strip_strap_bottom [expr {$tile_top + $tile_halo + 0.35}]
+set mesh_offset        [expr {fmod($strip_strap_bottom - 1.06 - 0.9 - $margin - 2.8, 5.6)}]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 12.5 -offset 1.0   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.0   -pitch 11.2 -offset 2.3   -nets {VDD VSS VDD_SW VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.0   -pitch 11.2 -offset $mesh_offset -nets {VDD VSS VDD_SW VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.0   -pitch 11.2 -offset 1.2   -nets {VDD VSS VDD_SW VSS}
 
 # Over the switched half the strip's VDD can reach M8 only within the strip,
 # since the tiles below carry VDD_SW. One VDD strap therefore runs the length
-# of the strip above the last VSS strap, which ends at 68.14 um, and joins
-# the strip's M7 straps to the M9 mesh. pdngen holds its offset and width
-# together within the core, which leaves room for 0.48 um.
-set strip_strap_width  0.48
-set strip_strap_bottom 69.20
+# of the strip, 0.35 um above its lower edge, and joins the strip's M7 straps
+# to the M9 mesh. pdngen holds its offset and width together within the
+# core, which leaves room for 0.48 um.
 add_pdn_stripe -grid core -layer M8 -width $strip_strap_width -pitch $core_height -number_of_straps 1 -nets {VDD} \
   -offset [expr {$strip_strap_bottom + $strip_strap_width / 2 - $margin}]
 

@@ -21,17 +21,18 @@ set_thread_count $::env(THREADS)
 # Targets
 # ----------------------------------------------------------------------------
 
-# The outline, fixed at RTL freeze: a core of 4,552 sites (245.808 um) by
-# 94 band rows, two halos of 1.08 um around the tiles and 4 strip rows
-# (69.390 um), in a die of 246.888 x 70.470 um. Tiles of 27.918 x 40.770 um
-# stand at a step of 576 sites (31.104 um).
-set core_sites        4552
-set band_rows         94
+# The outline of release 4.0, derived from its netlist (specification,
+# section 13): a core of 4,325 sites (233.550 um) by 84 band rows, two halos
+# of 1.08 um around the tiles and 4 strip rows (66.690 um), in a die of
+# 234.630 x 67.770 um. Tiles of 27.918 x 40.770 um stand at a step of 544
+# sites (29.376 um), which leaves channels of 1.458 um.
+set core_sites        4325
+set band_rows         84
 set strip_rows        4
 set tile_halo         1.08
 set tile_size_x       27.918
 set tile_size_y       40.770
-set tile_step_sites   576
+set tile_step_sites   544
 set signal_layers     M2-M7
 set clock_layers      M6-M7
 set tap_distance      25
