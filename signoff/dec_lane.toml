@@ -28,6 +28,12 @@ workload = "test=$power_test"
 figure = "power_mw"
 max    = 1.916
 
+# Release 4.0 keeps the tile's outline of specification section 13,
+# 27.918 x 40.770 um (1,138.2 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 1138.3
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

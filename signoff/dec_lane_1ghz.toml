@@ -47,6 +47,12 @@ workload = "test=$power_test +period_ns=1.0"
 figure = "power_mw"
 max    = 1.916
 
+# Release 4.0 keeps the tile's outline of specification section 13,
+# 27.918 x 40.770 um (1,138.2 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 1138.3
+
 # ----------------------------------------------------------------------------
 # Port budgets, from the top's at the 1.0 GHz grade
 # ----------------------------------------------------------------------------

@@ -47,6 +47,12 @@ workload = "test=$power_test +period_ns=1.0"
 figure = "power_mw"
 max    = 27.79
 
+# Release 4.0's outline, 8 % under release 3.1's 17,398 um2: the die of
+# specification section 13 is 15,901 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 16000
+
 # ----------------------------------------------------------------------------
 # Hardened lane tile
 # ----------------------------------------------------------------------------
