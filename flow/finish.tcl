@@ -30,7 +30,21 @@ if {$stage eq "5_3_fill"} {
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
+# The placement regions guided placement alone and leave the final database.
+# Sign-off's placement check stops with an index error on a region over the
+# rows above a gap in the rows, as the north strip's is (release 4.0's first
+# clean run), while the fill stage's check above passed with it.
 if {$stage eq "6_final"} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
   write_verilog -remove_cells $netlist_skip $folder/6_final.v
 }
 
