@@ -559,3 +559,113 @@ on release 3.0 that release 3.1 answers (R3-1 and R3-2). Figures are run
      - Release 3.0's hand-off left the TT models unchecked; its first ``dec_top_shift_tt.lib`` read ``scan_iso`` setup 6.8 ps below flat timing.
      - The hand-off carries TT parasitics of both levels, and anchors and checks the TT models as the SS and FF ones; the manifest fails for a model without a passing row.
      - ``make handoff`` (run 38); a TT model with one arc 10 ps fast fails the check
+
+9 Review of the area recovery
+=============================
+
+Release 4.0's area plan (run 40) was reviewed before its final layout by one
+reviewer who had only the requirements, the specification and the plan, and
+who read no RTL, bench, constraints or layout. The findings are listed in
+the following table with their fixes and the check or run that covers them,
+beside the two findings on release 3.1 that release 4.0 answers (R4-1 and
+R4-2). Figures are run 41's unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - AR-1
+     - high
+     - At depth 8 ``win_ready`` falls one cycle sooner under a stalled rename, so fetch sees one group fewer accepted after the last credit, and the bench tells the two depths apart at the ports.
+     - Accepted as the cost of A1: the architects allow depths 8 to 16, the specification has defined both since release 1.0 (section 3.2), and the function (every micro-op, its order, no loss or repeat, latency without contention and sustained throughput) is the same. The interface (section 4) and the integration notes give the change with the bench's figures: 6,400 against 6,408 windows in ``credits`` and 2.29 against 2.43 windows a cycle in ``random``.
+     - The locked bench at depth 8 on RTL and both netlists at both grades (sign-off's bench and gatesim, run 41); the depth comparison of run 40
+   * - AR-2
+     - medium
+     - Trial 2, whose flow the final layout keeps, missed setup by 0.1 ps on ``scan_out[7]`` in func (ISO through lane 7's clamp to the west edge), and its routed setup is 31.5 ps under release 3.1's.
+     - Kept and recorded. Run 41 signs the layout off at both grades: setup +6.3 ps in sign-off at 1.0 GHz (``win_start[64]`` into lane 4) and +0.3 ps in flat timing (``scan_out[7]``). Run 41, section 4, traces the loss against release 3.1 to a clock tree two buffer levels deeper and a band 10.6 % lower for the same crossbar traffic; the README lists the thin margins.
+     - Sign-off timing at both grades and flat timing (run 41)
+   * - AR-3
+     - medium
+     - The specification keeps 30 ps for tile and band clock arrival, and no trial reports it; each tile's clock pin moves with the narrower row.
+     - The specification's limit stays 30 ps, and R4-1's 25 ps is an aim recorded against it. Run 41 reads 28.7 ps at SS (lane 0) and 20.5 ps at FF; R4-1 is not met (below).
+     - ``make check-arrival`` at both grades (run 41)
+   * - AR-4
+     - medium
+     - Section 16.2 stated the IR rule twice in different words, which could read as 1.25 times each share at 1.25 times the power.
+     - Section 16.2 now states one rule: each level within its share at the bench's power, and the two levels added within 3 % at 1.25 times it, on each rail at each grade.
+     - ``make ir-combined`` at both grades in ``make signoff`` (run 41)
+   * - AR-5
+     - medium
+     - The shared pins at the middle spread at 0.162 and 0.243 um, off the M5 track pitch.
+     - Not a fault: ``place_pin`` puts each pin on the nearest M5 track, and the north pins at the middle stand 0.144 or 0.192 um apart and the south ones 0.240 um apart, all on M5 tracks (run 41's DEF). The floorplan check holds them within the channel.
+     - ``make check-floorplan-top`` in ``make signoff``; failed on trial 1's pins (run 40)
+   * - AR-6
+     - medium
+     - The die margin of 0.54 um is 11.25 M5 pitches, so the tiles' pins may stand off the top's M5 tracks.
+     - Unchanged from every earlier release: the tiles stand at the same margin and at a step that is a multiple of the site and M5 pitch, as before. The router reaches each pin on M5 from outside the tile.
+     - Sign-off's DRC and LVS of the top (run 41)
+   * - AR-7
+     - medium
+     - The outline has no slack: the band stands at 52.6 % against 53 %, 85 rows would give 3.448 to 1, and a tile netlist 0.7 % larger would pass 61 %.
+     - Recorded: the netlist is synthesized at the 900 MHz budgets (section 16.2), deterministically, and the floorplan check fails a netlist that leaves the window. The headroom is 18.6 um2 in the band and 2.2 um2 in the tile; the fallback of a two-row strip (run 40, A5) would give 3.48 to 1 at 85 band rows.
+     - ``make check-floorplan`` and ``check-floorplan-top`` in ``make signoff`` and CI
+   * - AR-8
+     - medium
+     - The plan said that port buffers do not count, while the specification counts one BUFx2 for each port but the window inputs.
+     - The plan's section 1 now says that the layout's port buffers do not count, and that the floorplan counts one BUFx2 for each port but the window inputs, as section 13 does; the 2,756.2 um2 includes them.
+     - ``make check-floorplan-top``
+   * - AR-9
+     - medium
+     - Trial 2 had no power, IR, arrival or pin-check figure, and its hold at FF fell from +7.3 to +3.6 ps in the flow.
+     - Run 41 gives every figure: 26.66 mW at 1.0 GHz, IR 2.04 % on the worst rail at 1.25 times the power, arrival 28.7 ps, the floorplan check with its pin rules passed. Hold at FF is +3.9 ps in sign-off and +5.1 ps in flat timing; the window ports' paths into the tiles bind, whose clock pins arrive about 57 ps later than in release 3.1 in the deeper tree (run 41, section 4).
+     - ``make signoff`` (run 41)
+   * - AR-10
+     - medium
+     - Global routing had 35 % more gcells over capacity than release 3.1, with no location; M2 and M4 run east to west, so "M2 to M5 through the channels" is wrong.
+     - The overflow lies in the band, across lanes 1 to 6 and most at its south rows (run 40's map), not in the channels. The plan names M3 and M5 as the layers that cross a channel.
+     - Trial layouts of run 40; sign-off's routing and DRC (run 41)
+   * - AR-11
+     - medium, question
+     - At depth 8 the queue is the output register alone, so its occupancy assertion is met trivially, and S2 holds the waiting row.
+     - The bench's flow model checks every micro-op, its order and the credits at the ports in every run, which covers a row held in S2; the RTL asserts that the credits in hand never exceed 32.
+     - The locked bench at depth 8 (run 41)
+   * - AR-12
+     - low, question
+     - A flush in the cycle in which S2's row would be sent might drop the row's credits.
+     - Not a fault: the RTL sends no row in a flush cycle (the head row loads zeros), so no credit is taken for a flushed row, as the interface (section 3) says.
+     - The bench's ``flush`` run, which checks the credits in hand after each drain
+   * - AR-13
+     - low
+     - A3 moves the end of the carry chains across the S0 register; random streams rarely reach long spans that overflow.
+     - ``tests/stack_retime`` runs release 3.1's and 4.0's stack engines side by side on 400,000 cycles weighted to overflowing deltas (345,428 syncs at lane 2 and beyond) and compares every output; an engine that drops the lowest carry bit fails in cycle 5.
+     - ``sh tests/stack_retime/run.sh`` (run 40)
+   * - AR-14
+     - low
+     - Section 17.2's spare figures and the band's half step were release 3.1's.
+     - Updated: 636.7 um2 of tile cells, the band's 2,756.2 um2, the half step of 14.69 um, and both ways of counting the band's spares (32.55 um2 with ties, 31.6 um2 as the utilization counts them).
+     - --
+   * - AR-15
+     - low
+     - Three figures of the plan did not add up (the strip's cells, the registers removed, the die's narrowing).
+     - Corrected: 1,056 band cells in trial 1's strip, 864 + 147 + 12 = 1,023 registers, 12.26 um.
+     - --
+   * - AR-16
+     - low
+     - Two rows of bumps need 66 um of height, and the pads now stand 0.885 um from the north and south edges.
+     - Recorded in section 13: the bumps stand on a 50 um grid centred on the die, the die is 67.77 um tall, and each pad covers a strap of its own net, which bumps.tcl gives a feed point.
+     - Sign-off's IR run from those feed points (run 41)
+   * - R4-1
+     - finding
+     - Release 3.1 reached 25.2 ps of tile and band arrival at SS against the 25 ps asked.
+     - Not met: 28.7 ps at SS on lane 0 and 20.5 ps at FF. The band's own registers on lane 0's paths arrive from 294.9 to 323.6 ps, with the tile's between 302.4 and 309.9 ps, in a top clock tree two buffer levels deeper than release 3.1's. The ECO stage's moves of late ungated registers stand as in release 3.1, and no hold cell was added for it. The specification's 30 ps holds.
+     - ``make check-arrival`` at both grades (run 41)
+   * - R4-2
+     - finding
+     - The README's targets table listed sign-off's cell ceilings as required figures.
+     - The README names them as ceilings, apart from the required figures.
+     - --

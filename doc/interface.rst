@@ -126,6 +126,17 @@ reset to ``RENAME_CREDITS`` (32). Eight micro-ops a cycle are sustained when
 rename returns the credits of each row no later than the cycle after the one in
 which it took the row.
 
+From release 4.0 the queue is the head row alone (``QUEUE_DEPTH`` 8). A row
+that the credits in hand do not cover waits in S2, so when rename stops
+returning credits the band stops one row earlier than release 3.1's, whose
+queue held a second row (``QUEUE_DEPTH`` 16), and ``win_ready`` falls to 0x00
+one cycle sooner. The ports, the credit protocol, the 32 credits, the
+latency without contention and the sustained eight micro-ops a cycle are
+unchanged. In the bench's ``credits`` run (5,318 cycles with rename held for
+long stretches) the decoder took 6,400 windows at depth 8 against 6,408 at
+depth 16, and in its ``random`` run, whose rename stalls at random, 2.29
+windows a cycle against 2.43 (run 40).
+
 The slot fields follow.
 
 =================  ====  =========================================================

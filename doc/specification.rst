@@ -122,8 +122,10 @@ slot k's pins. A row is loaded into the head row only when the credits in hand
 cover it, so every row shown on ``uop_*`` is taken in the cycle in which it is
 shown, and the head row loads zeros in every cycle in which no row moves in.
 A row that the credits do not yet cover waits in the waiting row, or in S2 at
-depth 8. ``QUEUE_DEPTH`` is set from the first synthesis to 8 or 16 (section
-13).
+depth 8. ``QUEUE_DEPTH`` is 8 from release 4.0, and was 16 up to release 3.1
+(section 13). At depth 8 a row that waits for credits holds S2, so the band
+stops one row earlier under a stalled rename and ``win_ready`` falls one cycle
+sooner. Throughput and latency without contention are the same at both depths.
 
 The credits in hand start at ``RENAME_CREDITS`` = 32. Each cycle they lose the
 valid slots of the row loaded into the head row and gain the credits that
@@ -464,7 +466,9 @@ fields are zero, and its ``uop_offset`` is 0. When fold is set, ``disp`` becomes
 ``o_out``. After the group, ``R`` takes the last ``o_out``.
 
 The recurrence must close in one cycle across eight lanes. S0 registers every
-offset-free segment sum of the deltas. S1 adds ``R`` to the sums that start at
+offset-free segment sum of the deltas, each as one 8-bit word (from release
+4.0; release 3.1 left the sums of three lanes and more in carry-save form,
+with 147 more registers, for S1 to end). S1 adds ``R`` to the sums that start at
 the group's first lane, finds the lanes that overflow or reset the offset by
 parallel prefix, and registers each lane's ``o_in``, ``o_out`` and sync bit.
 ``R`` sits at the middle of the band.
@@ -593,13 +597,15 @@ The power-up order is:
 The outline is a rectangle of about 3.5 to 1. The eight tiles stand in one row,
 lane 0 at the west, all in the same orientation (R0). The band lies along the
 south edge and a strip of a few rows along the north edge holds the window port
-buffers and the ``win_ready`` registers. The channels between tiles are 3 um
-wide, hold no cells and carry the domain boundary. The VDD_SW grid region
-covers lanes four to seven.
+buffers and the ``win_ready`` registers, and is a placement region of its
+own that the band's cells cannot enter. The channels between tiles are
+1.458 um wide, hold no cells and carry the domain boundary. The VDD_SW grid
+region covers lanes four to seven.
 
 Windows enter on the north edge above their own lane. Slot k's pins leave the
 south edge under tile k, and ``crd_*``, ``clk`` and ``rst_n`` enter at the
-middle of the south edge. The register port, its clock and reset, the test and
+middle of the south edge, within the width of the channel between lanes three
+and four, as ``win_flush`` and its offset do on the north edge. The register port, its clock and reset, the test and
 scan ports use the west edge. The band is laid out by lane: the clamps, the
 stack engine slices, crossbar slot k and queue column k sit under tile k, and
 the running offset sits at the middle.
@@ -607,15 +613,17 @@ the running offset sits at the middle.
 C4 bumps at 50 um pitch with 16 um pads stand in two rows of five. VSS
 carries the current of both domains, so it takes both ends and the middle of
 the row over the band and the upper bump that straddles the switched region's
-west edge. VDD_SW takes only the two upper bumps over the east half. The bump
-map follows, in x and y of the bump centres (run 13).
+west edge. VDD_SW takes only the two upper bumps over the east half. The
+bumps stand on a 50 um grid centred on the die, so they move with the
+outline. The bump map of release 4.0 follows, in x and y of the bump centres
+(run 41; release 3.1's stood at x = 23 to 223 um and y = 10.2 and 60.2 um).
 
-======  ========  =======  ========  =======  ========
-y (um)  x = 23    x = 73   x = 123   x = 173  x = 223
-======  ========  =======  ========  =======  ========
-60.2    VDD       VDD      VSS       VDD_SW   VDD_SW
-10.2    VSS       VDD      VSS       VDD      VSS
-======  ========  =======  ========  =======  ========
+======  ========  ========  =========  =========  =========
+y (um)  x = 17.3  x = 67.3  x = 117.3  x = 167.3  x = 217.3
+======  ========  ========  =========  =========  =========
+58.9    VDD       VDD       VSS        VDD_SW     VDD_SW
+8.9     VSS       VDD       VSS        VDD        VSS
+======  ========  ========  =========  =========  =========
 
 M8 and M9 carry 1.8 um straps at 11.2 um pitch in the order VDD, VSS, VDD_SW
 and VSS, cut back to the switched region for VDD_SW, and M1 to M7 carry the
@@ -627,30 +635,51 @@ The sizes were derived from the measured cell areas at 60% utilization in
 each tile and 52% in the band. The plan estimated 20,000 cells for a tile, but
 the tile's complete function synthesizes to about 4,200 cells and 586 um2, a
 quarter of the estimate, while the band (about 17,200 cells at
-``QUEUE_DEPTH`` 16) is close to its 18,000. The tile was therefore reshaped so
-that the outline keeps its 3.5 to 1, and the sizes below replace the plan's
-first estimate (42 x 80 um tiles on a die of about 360 x 100 um). The outline
-was fixed at RTL freeze, when the specification's limits took it as goals on
-die area (at most 1,140 um2 for the tile and 17,400 um2 for the top). The
-floorplan scripts hold these sizes as fixed figures and report the
-utilization that results, so a later netlist changes the utilization and
-never the outline.
+``QUEUE_DEPTH`` 16) was close to its 18,000. The tile was therefore reshaped so
+that the outline keeps its 3.5 to 1, and its outline has stood since the RTL
+freeze of release 1.0. The specification's limits take the first outline as
+goals on die area (at most 1,140 um2 for the tile and 17,400 um2 for the top),
+and the sign-off configurations of release 4.0 add the goal of at most
+16,000 um2 for the top. The floorplan scripts hold the sizes as fixed figures
+and report the utilization that results, so a later netlist changes the
+utilization and never the outline.
+
+Release 4.0 derives the top's outline anew from its smaller band (run 40).
+The tile's netlist is unchanged, so the tile keeps its outline. The tile row
+sets the die's width, and the band's rows, the halos, the strip and the
+margins set its height, so the outline shrinks only where both the band and
+the row shrink. The band's cells fell from 3,245.8 to 2,756.2 um2 (queue depth
+8 and the stack engine's spans resolved in S0). The channels narrow to the
+smallest tile step that is a multiple of the site and the M5 pitch (0.432 um),
+leaves a channel of at least 1 um for the domain boundary, and still lets a
+band at 52 +- 1 % give an outline of 3.45 to 3.55 to 1: 68 of those steps,
+or 544 sites. The step of 67 (a channel of 1.026 um) gives 3.39 to 1 at 86
+band rows. At the step of 544 sites, 84 band rows hold the band at 52.6 %
+with its spares, and 85 rows would give 3.448 to 1. The architecture's
+channels of 3 um were a plan figure. A channel holds no cells, the top's
+signals cross the tiles on M6 and M7, and the switched grid ends at the
+middle of the channel between lanes three and four, so a narrower channel
+costs the top routing room on M2 to M5 between the band and the strip and
+nothing else.
 
 The floorplan's sizes are given in the following table.
 
 ==============  ==========================  ==========================================
-Region          Size (um)                   Derivation at freeze
+Region          Size (um)                   Derivation
 ==============  ==========================  ==========================================
 tile die        27.918 x 40.770             core of 497 sites by 147 rows, 638.6 um2
-                                            of cells with scan flops at 60%, aspect
-                                            chosen for the top's 3.5 to 1
-channel         3.19                        tile step of 576 sites (31.104 um), a
-                                            multiple of the site and the M5 pitch
-north strip     245.808 x 1.08 (4 rows)     the window port buffers and ``win_ready``
+                                            of cells with scan flops at 60% at
+                                            release 1.0's freeze; release 4.0's
+                                            647.6 um2 with spares stand at 60.8%
+channel         1.458                       tile step of 544 sites (29.376 um), 68
+                                            times the site and M5 pitch's 0.432 um
+north strip     233.550 x 1.08 (4 rows)     the window port buffers and ``win_ready``
                                             at 50%, four rows at least
-band            245.808 x 25.38 (94 rows)   3,239 um2 of band cells and port buffers
-                                            at 52%
-die             246.888 x 70.470            3.50 to 1, 17,398 um2
+band            233.550 x 22.68 (84 rows)   2,756.2 um2 of band cells and port
+                                            buffers and 31.6 um2 of spares at 52.6%
+halos           233.550 x 1.08, twice       below and above the tile row
+die             234.630 x 67.770            3.46 to 1, 15,901 um2 (release 3.1:
+                                            246.888 x 70.470 um, 17,398 um2)
 ==============  ==========================  ==========================================
 
 Utilization is taken at the floorplan, once the scan flip-flops are in, over
@@ -889,9 +918,8 @@ faster grade, and fetch and rename still allow eight. The interface is the
 same at both grades.
 
 Power and IR drop are taken at each grade from the bench's activity at that
-grade's period; the IR check of section 16 holds at 1.25 times the bench's
-power at 1.0 GHz, the higher of the two, on each rail and within each level's
-share.
+grade's period, and the IR check of section 16 runs at each grade, the
+1.0 GHz grade's power being the higher of the two.
 
 Which checks bind at which grade:
 
@@ -907,9 +935,9 @@ Which checks bind at which grade:
 * power and IR drop are higher at 1.0 GHz and are checked at each grade.
 
 The IR shares of section 16 (top 2.0 %, tile 0.4 %, 2.4 % in all) are at the
-bench's power. The combined check holds 1.25 times the bench's power at each
-grade to 3 % on each rail (1.25 times 2.4 %), and each level to 1.25 times
-its own share.
+bench's power: each level's worst drop on each rail stays within its share
+there. At 1.25 times the bench's power the two levels' drops on each rail,
+added, stay within 3 % (1.25 times 2.4 %), which is the same rule scaled.
 
 The timing plan that took the layout to 1.0 GHz stands in the run records
 (run 32).
@@ -1005,7 +1033,8 @@ band, clamp  4       a lone clamp under each unloaded output of lanes    3
 
 The tile's two columns leave at most 6.7 um across and the three rows 6.6 um
 along, so a whole group lies within about 14.5 um of every tile cell. The
-band's two rows are staggered by half a tile step (15.6 um). A band cell
+band's two rows are staggered by half a tile step (14.69 um from release
+4.0, 15.55 um before). A band cell
 far from one row is near the other, and the worst case, on the south edge
 under a north group, lies about 23 um from a south group. The band's groups
 stand where its units are: the register port at the west end
@@ -1015,13 +1044,15 @@ north. The groups under lanes four to seven (``spare_n4`` to ``spare_n7``)
 stand on VDD, in the always-on rows of the clamps.
 
 The spare area is 10.93 um2 in each tile (6 groups, 1.7% of the tile's
-632.8 um2 of cells) and 43.49 um2 in the top, of which 32.55 um2 in the
-band (1.0% of its 3,266 um2, the lone clamps and their ties included) and
-10.94 um2 in the strip. The tile needs
-six groups for its distance, above the 1% that the band holds. Spares count
-in utilization at the floorplan, where the tile stands at 60.4% and the
-band at 52.9%, within one point of 60% and 52% (section 13), and the strip
-at 39.8%.
+636.7 um2 of cells) and 43.49 um2 in the top, of which 32.55 um2 in the
+band's groups and lone clamps with their ties, and 10.94 um2 in the strip's
+groups. The floorplan's utilization counts the spares by the rows that they
+stand in and leaves their tie cells aside, as it leaves taps aside: 31.6 um2
+in the band (1.1 % of its 2,756.2 um2 of cells) and 10.7 um2 in the strip. The
+tile needs six groups for its distance, above the 1% that the band holds.
+In release 4.0 the tile stands at 60.8% and the band at 52.6% at the
+floorplan, within one point of 60% and 52% (section 13), and the strip at
+41.9%.
 
 17.3 Hook-up and supply
 -----------------------

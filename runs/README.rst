@@ -24,8 +24,12 @@ builds, run 33 its ``make signoff`` from a clean checkout at both grades and
 run 34 its hand-off and release runs. Release 3.1 cuts the 1.0 GHz grade's
 power: run 35 splits release 3.0's power, run 36 is the power plan with its
 trial layouts, run 37 release 3.1's ``make signoff`` from a clean checkout
-and run 38 its hand-off, narrow-mode power and release runs.
-``runs/signoff.csv`` now holds run 37's figures of the four configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
+and run 38 its hand-off, narrow-mode power and release runs. Release 4.0
+lays the same decoder out in an outline 8.6 % smaller: run 39 splits release
+3.1's area, run 40 is the area plan with its trial layouts, run 41 release
+4.0's ``make signoff`` from a clean checkout and run 42 its hand-off and
+release runs. ``runs/signoff.csv`` now holds run 41's figures of the four
+configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
 the grade that binds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
@@ -135,6 +139,15 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 (dec_lane_1ghz)
 37    both      clean make signoff of       34.2      0         6.4        0         0      3762.5
                 release 3.1, PASS
+                (dec_top_1ghz)
+39    both      area split of release 3.1   --        --        --         --        --     --
+40    dec_top   area plan, trial 1          15.2      0         7.3        0         0      3426.3
+40    dec_top   area plan, trial 2          -0.1      -0.1      3.6        0         0      3202.1
+41    both      clean make signoff of       33.6      0         10.4       0         0      709.1
+                release 4.0, PASS
+                (dec_lane_1ghz)
+41    both      clean make signoff of       6.3       0         3.9        0         0      3203.3
+                release 4.0, PASS
                 (dec_top_1ghz)
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
