@@ -11,10 +11,20 @@ tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
 function in the specification. Each figure below names the run that gave it,
-which is run 37 of the run table for a sign-off figure and the hand-off of
-release 3.1 (run 38) for a figure of the handed-off views. Where a figure
+which is run 41 of the run table for a sign-off figure and the hand-off of
+release 4.0 (run 42) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
+
+Release 4.0 is a new revision of the macro for the chip's floorplan, not a
+drop-in: the same decoder in an outline 8.6 % smaller, 234.630 x 67.770 um
+(15,901 um2) against release 3.1's 246.888 x 70.470 um. The function, the
+port list, the pin sides and lane order, the supplies and domains, the
+clamps, the spare groups, the latency of 7 cycles and the sustained
+throughput stay. What changes for the integrator is given in section 14:
+the outline, the pin positions, the bump map, the power and the
+back-pressure at ``win_ready``. Every sign-off, power and model figure below
+was measured on release 4.0 (runs 41 and 42) unless it names another run.
 
 Release 3.1 is a drop-in replacement for release 3.0 that draws less power:
 the same pins at the same positions, outline, supplies, domains, clamps,
@@ -54,13 +64,15 @@ the RTL, and both now carry spare cells for later changes in metal
 layout inside the outline, the netlists and the timing models are new, so
 every sign-off and model figure below was measured again.
 
-The macro is a rectangle of 246.888 x 70.470 um (17,398 um2), LEF class
-BLOCK, with its origin at the lower left corner (runs 16 and 28). It is laid
+The macro is a rectangle of 234.630 x 67.770 um (15,901 um2), LEF class
+BLOCK, with its origin at the lower left corner (run 41; releases 1.0 to 3.1
+were 246.888 x 70.470 um). It is laid
 out for orientation R0, with the instruction windows entering at the north
 edge, the micro-ops leaving at the south edge and lane 0 at the west end
 beside the register port. The outline is a whole number of ASAP7 placement
 sites (0.054 um) wide and of rows (0.270 um) high. The tile is a rectangle
-of 27.918 x 40.770 um (1,138 um2), also of class BLOCK (runs 16 and 28).
+of 27.918 x 40.770 um (1,138 um2), also of class BLOCK, unchanged since
+release 1.0 (runs 16, 28 and 41).
 
 2 Hand-off files
 ================
@@ -122,22 +134,30 @@ that reference resolved at SS to one register clock pin
 ======
 
 The signal pins lie on the outline, on M5 along the north and south edges
-and on M4 along the west edge, as the following table gives (hand-off of
-release 1.0). The east edge has no pin. Positions are pin centres along the
-edge, from the origin.
+and on M4 along the west edge, as the following table gives (run 41). The
+east edge has no pin. Positions are pin centres along the edge, from the
+origin.
 
 =========================================  =====  =====  ================  ===================
 Ports                                      Edge   Layer  Span (um)         Placement
 =========================================  =====  =====  ================  ===================
-``win_valid``, ``win_bytes``,              north  M5     x 0.6 to 246.1    over lane k
+``win_valid``, ``win_bytes``,              north  M5     x 0.6 to 234.0    over lane k
 ``win_start``, ``win_end``, ``win_ready``
-``win_flush``, ``win_flush_offset``        north  M5     x 122.5 to 124.2  middle
-``uop_valid``, ``uop_kind``,               south  M5     x 0.7 to 246.1    under slot k's tile
+``win_flush``, ``win_flush_offset``        north  M5     x 116.7 to 117.9  middle channel
+``uop_valid``, ``uop_kind``,               south  M5     x 0.7 to 234.0    under slot k's tile
 ``uop_data``, ``uop_offset``
-``clk``, ``rst_n``, ``crd_return``         south  M5     x 122.5 to 124.2  middle
-``rp_*``                                   west   M4     y 0.7 to 20.1
-``test_mode``, ``scan_*``                  west   M4     y 20.4 to 25.8
+``clk``, ``rst_n``, ``crd_return``         south  M5     x 116.7 to 117.9  middle channel
+``rp_*``                                   west   M4     y 0.7 to 18.0
+``test_mode``, ``scan_*``                  west   M4     y 18.3 to 23.1
 =========================================  =====  =====  ================  ===================
+
+Each lane's 162 window pins and 108 micro-op pins stand over its own tile at
+the tile's width, as in every release, so their pitch is unchanged: the
+north edge holds 1,305 pins at 0.144 um apart or more (three M5 tracks), and
+the south edge 870 at 0.240 um or more. The lanes moved west with the
+narrower channels: lane k's pins lie between x = 0.54 + 29.376 k and
+28.458 + 29.376 k um, against 0.54 + 31.104 k and 28.458 + 31.104 k um in
+release 3.1.
 
 The abstract blocks M1 to M7 over the whole outline, pins included, so the
 level above reaches each pin on its own layer from outside the macro. A
@@ -152,22 +172,25 @@ The macro has three supplies: ``VDD`` for the band and lanes zero to three,
 0.7 V nominal and need no level shifter. Each is one pin of the abstract,
 made of its straps of the M8 and M9 mesh, 1.8 um wide at 11.2 um pitch in
 the order VDD, VSS, VDD_SW, VSS. ``VDD`` also has a 0.48 um strap on M8 along
-the north strip (y 69.20 to 69.68 um), which joins the strip's always-on cells
-to the mesh over the switched half. The straps of each supply are given in the
-following table (run 16).
+the north strip (y 66.50 to 66.98 um; release 3.1: 69.20 to 69.68 um), which
+joins the strip's always-on cells to the mesh over the switched half. The
+straps of each supply are given in the following table (run 41).
 
 ==========  ==================  ==========================  ==============================
 Supply      Straps (M9 and M8)  Narrow straps (M8)          Extent
 ==========  ==================  ==========================  ==============================
-``VDD``     22 and 6            one, x 0.8 to 239.3 um      whole outline
-``VDD_SW``  11 and 6            none                        east half, x 123.4 to 243.4 um
-``VSS``     44 and 12           none                        whole outline
+``VDD``     21 and 6            one, x 0.8 to 226.8 um      whole outline
+``VDD_SW``  11 and 5            none                        east half, x 117.3 to 232.2 um
+``VSS``     41 and 11           none                        whole outline
 ==========  ==================  ==========================  ==============================
 
-The C4 bumps at 50 um pitch land on the M9 straps of their own supply. The
-bump map is given in the specification, section 13. The macro's static drop
-was computed with each bump an ideal source on the M9 straps under its pad
-(run 16).
+The C4 bumps at 50 um pitch land on the M9 straps of their own supply, on a
+grid centred on the die, so they moved with the outline: from x = 23 to 223
+um and y = 10.2 and 60.2 um in release 3.1 to x = 17.3 to 217.3 um and
+y = 8.9 and 58.9 um. The bump map is given in the specification, section 13.
+The pads stand 0.885 um inside the north and south edges. The macro's static
+drop was computed with each bump an ideal source on the M9 straps under its
+pad (run 41).
 
 5 VDD_SW and the package power controller
 =========================================
@@ -186,20 +209,20 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The top's sign-off runs give 27.15 mW for the sustained eight-wide workload
-at TT at 1.0 GHz and 25.08 mW at 900 MHz, against 30.12 and 27.79 mW for
-release 3.0. Of this, 14.49 and 13.38 mW are macro power, since each tile
+The top's sign-off runs give 26.66 mW for the sustained eight-wide workload
+at TT at 1.0 GHz and 24.61 mW at 900 MHz, against 27.15 and 25.08 mW for
+release 3.1. Of this, 14.49 and 13.38 mW are macro power, since each tile
 counts with the 1.811 and 1.673 mW of the tile's own runs, and the band
-takes 12.66 and 11.69 mW (run 37). The following table splits the power by
-supply at each grade, with the current at 0.7 V (run 37). In narrow mode,
-with VDD_SW off, the bench's narrow run draws 4.86 mW at 1.0 GHz and
+takes 12.17 and 11.23 mW (run 41). The following table splits the power by
+supply at each grade, with the current at 0.7 V (run 41). In narrow mode,
+with VDD_SW off, release 3.1's bench narrow run drew 4.86 mW at 1.0 GHz and
 4.52 mW at 900 MHz from VDD (run 38), averaged over its power-down
-sequence.
+sequence; release 4.0 was not measured in narrow mode.
 
 ==========  =====================  ===================  ===================
 Supply      Load                   1.0 GHz, mW (mA)     900 MHz, mW (mA)
 ==========  =====================  ===================  ===================
-``VDD``     band and lanes 0 to 3  19.9 (28.4)          18.4 (26.3)
+``VDD``     band and lanes 0 to 3  19.4 (27.7)          17.9 (25.6)
 ``VDD_SW``  lanes 4 to 7           7.2 (10.3)           6.7 (9.6)
 ==========  =====================  ===================  ===================
 
@@ -224,21 +247,21 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 ``rp_clk`` (100 MHz) at the west edge. They are asynchronous to each other.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
 the clock pin to the registers as the table below gives. The figures are the
-models' clock tree paths at a 20 ps input edge, rising (run 38, ``func``
+models' clock tree paths at a 20 ps input edge, rising (run 42, ``func``
 models). They hold at both grades.
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     220.0 to 276.7 ps  163.8 to 205.1 ps  131.1 to 163.8 ps
-``rp_clk``  48.4 to 53.3 ps    37.5 to 41.4 ps    30.9 to 34.2 ps
+``clk``     268.4 to 313.8 ps  198.3 to 232.6 ps  158.2 to 186.5 ps
+``rp_clk``  47.7 to 52.2 ps    36.6 to 40.2 ps    30.0 to 33.0 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
 and large positive hold times at most core inputs (section 8). Sign-off gives
-the mean clock arrival at the port registers in ``func`` mode as 254.3 ps for
-``clk`` at SS and 147.2 ps at FF (run 37), against 277.6 and 160.6 ps in
-release 3.0. A chip that balances its clock to the macro's pin sees the port
+the mean clock arrival at the port registers in ``func`` mode as 304.7 ps for
+``clk`` at SS and 176.3 ps at FF (run 41), against 254.3 and 147.2 ps in
+release 3.1, whose tree had two buffer levels fewer (run 41, section 4). A chip that balances its clock to the macro's pin sees the port
 registers that much later than its own.
 
 8 Timing models and port budgets
@@ -267,19 +290,22 @@ macro's own share is what the period leaves: 581 and 531 ps at 900 MHz, 470
 and 420 ps at 1.0 GHz. The hand-off's SDC files give each mode at each
 grade. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (run 38, ``func`` models as timed in the model check of
+edge and a 10 fF load (run 42, ``func`` models as timed in the model check of
 section 10, worst port of each group). They do not depend on the grade; the
-grade sets only the period against which the level above meets them. The
-setup time of ``win_*`` at SS rose from 31.9 ps in release 3.0 to 150.0 ps,
-since the window's start and end marks now also reach the clock gates of the
-tile's input register (specification, sections 2 and 14.1); the budget of
-500 ps is met at both grades.
+grade sets only the period against which the level above meets them.
+Release 4.0's clock tree puts the port registers later behind the clock pin
+than release 3.1's (run 41, section 4), so each input's setup time at the
+pin is smaller and its hold time larger, and each output leaves later, by 23
+to 55 ps: ``win_*`` setup at SS fell from 150.0 to 126.2 ps and hold rose from
+147.4 to 202.1 ps, ``win_ready`` leaves at 550.1 ps against 507.3 ps. The
+port budgets, counted from the mean arrival at the port registers, are met
+at both grades as before.
 
 ==============  ======================  ============================  =====================  ============================
 Inputs          Setup, SS (ps)          Hold, SS (ps)                 Setup, FF (ps)         Hold, FF (ps)
 ==============  ======================  ============================  =====================  ============================
-``win_*``       150.0 (win_start[122])  147.4 (win_flush_offset[1])   57.9 (win_start[16])   99.5 (win_flush_offset[2])
-``crd_return``  -31.4 (crd_return[1])   126.0 (crd_return[2])         -36.5 (crd_return[1])  76.6 (crd_return[2])
+``win_*``       126.2 (win_start[64])   202.1 (win_flush_offset[7])   37.1 (win_start[64])   129.1 (win_flush_offset[7])
+``crd_return``  -103.7 (crd_return[2])  185.5 (crd_return[0])         -75.1 (crd_return[2])  115.5 (crd_return[0])
 ==============  ======================  ============================  =====================  ============================
 
 The outputs leave as the following table gives.
@@ -287,8 +313,8 @@ The outputs leave as the following table gives.
 ==============  ===============================  =================================
 Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
 ==============  ===============================  =================================
-``uop_*``       516.0 (uop_valid[3])             205.3 (uop_data[543])
-``win_ready``   507.3 (win_ready[5])             227.4 (win_ready[0])
+``uop_*``       539.6 (uop_valid[6])             228.5 (uop_data[62])
+``win_ready``   550.1 (win_ready[2])             258.6 (win_ready[0])
 ==============  ===============================  =================================
 
 9 IR drop
@@ -298,12 +324,12 @@ The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
 (specification, section 16). The workload's power is higher at 1.0 GHz (the
-top 27.15 mW and the tile 1.81 mW at TT, against 25.08 and 1.67 mW at
+top 26.66 mW and the tile 1.81 mW at TT, against 24.61 and 1.67 mW at
 900 MHz), and so is the drop. At the workload's power the top's worst drop
-was 1.21% and the tile's 0.21% at 1.0 GHz (run 37). The drops of the two
+was 1.42% and the tile's 0.21% at 1.0 GHz (run 41). The drops of the two
 levels add, so each rail's worst drop in the tile and in the top was summed
 and scaled to 1.25 times the power, from ideal bumps. The results at the
-1.0 GHz grade, which binds, are given in the following table (run 37), as
+1.0 GHz grade, which binds, are given in the following table (run 41), as
 drops at the workload's power and as the total at 1.25 times that power,
 against 0.7 V.
 
@@ -311,14 +337,18 @@ against 0.7 V.
 Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
                                  (%)                   above (%)
 ==========  =========  ========  ====================  =====================
-``VDD``     1.47       8.48      1.778                 1.22
-``VDD_SW``  1.47       8.41      1.764                 1.24
-``VSS``     1.40       7.43      1.578                 1.42
+``VDD``     1.47       9.94      2.039                 0.96
+``VDD_SW``  1.47       9.92      2.034                 0.97
+``VSS``     1.40       7.46      1.583                 1.42
 ==========  =========  ========  ====================  =====================
 
 The level above may add at most the figure in the last column ahead of the
 bumps, at 1.25 times the 1.0 GHz workload's power, if the 3% is to hold at
-the cells. At 900 MHz the totals are 1.636, 1.623 and 1.450 %.
+the cells. At 900 MHz the totals are 1.878, 1.872 and 1.455 %. The smaller
+die leaves the level above less than release 3.1 did (1.22, 1.24 and
+1.42 %): the same ten bumps stand over it, and their pads meet fewer M9
+straps of their own net, with 15 feed points for VDD and 4 for VDD_SW
+against release 3.1's 21 and 9.
 
 10 Isolation and hand-off checks
 ================================
@@ -328,7 +358,7 @@ on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
 isolation strategy ``iso_east`` and the final netlist agree. The check gave
-the following line (run 38)::
+the following line (run 42)::
 
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
 
@@ -336,15 +366,16 @@ The four unread outputs are the spare side-band bit (``out_side[14]``) of
 each switched tile, each with a spare clamp under it (section 12). The
 power-down simulation of the final netlists shows that no unknown from the
 switched tiles reaches an always-on register or output, at each grade's
-period (run 37).
+period (run 41).
 
 Each ``dec_top`` model at SS, TT and FF is timed against flat timing of the
 routed netlists with the parasitics of its corner, on every port's setup,
 hold and clock-to-output arcs, and may differ by at most 4 ps
 (specification, section 16.1). Before that check, each model's setup and
 hold tables that read more than 1 ps below flat timing are raised to it. In
-release 3.1 that raised the setup of ``scan_iso`` in shift mode by 6.0 ps at
-SS and 4.4 ps at TT; no other arc read more than 1 ps below flat timing. The
+release 4.0 no arc read more than 1 ps below flat timing, so none was
+raised; in release 3.1 that raised the setup of ``scan_iso`` in shift mode by
+6.0 ps at SS and 4.4 ps at TT. The
 models are written and checked with the 900 MHz constraints; a model holds
 no period, so the same models serve the 1.0 GHz grade. Both sides of the
 check, and the model writer, time with the layout tool's joint-input term
@@ -353,23 +384,23 @@ off, as flat timing does.
 Release 3.0 was first handed off with TT models that were neither raised nor
 checked. Its ``dec_top_shift_tt.lib`` read the setup of ``scan_iso`` 6.8 ps
 below flat timing (488.2 against 495.0 ps), beyond the 4 ps, and should not
-be used; release 3.1's models replace it (run 38, section 2). The results of the check of
-release 3.1's hand-off are given in the following table, as the largest
-difference, model less flat, of each kind of arc (run 38).
+be used; release 3.1's models replaced it (run 38, section 2). The results of the check of
+release 4.0's hand-off are given in the following table, as the largest
+difference, model less flat, of each kind of arc (run 42).
 
-======  ======  =====  ====================  ========================  ====================  ====================
-Mode    Corner  Ports  Setup                 Hold                      Latest output         Earliest output
-======  ======  =====  ====================  ========================  ====================  ====================
-func    SS      2262   +0.7 (rp_addr[3])     -0.0 (win_bytes[515])     +0.7 (scan_out[6])    -0.4 (uop_data[310])
-func    TT      2262   +0.5 (rp_addr[3])     -0.0 (win_start[28])      +0.5 (scan_out[6])    -0.3 (scan_out[7])
-func    FF      2262   +0.4 (rp_addr[3])     +0.0 (rp_addr[1])         +0.5 (scan_out[6])    -0.2 (uop_data[310])
-narrow  SS      2257   +0.8 (rp_addr[3])     -0.1 (scan_in[7])         +0.6 (uop_data[308])  -0.6 (uop_data[637])
-narrow  TT      2257   +0.5 (rp_addr[3])     -0.1 (crd_return[1])      +0.5 (uop_data[300])  -0.5 (uop_data[637])
-narrow  FF      2257   +0.4 (rp_addr[3])     -0.1 (crd_return[1])      +0.4 (scan_out[2])    -0.4 (uop_data[639])
-shift   SS      2268   +0.7 (rp_addr[3])     +0.6 (scan_iso)           +0.7 (scan_out[6])    -0.7 (scan_out[7])
-shift   TT      2268   +0.5 (rp_addr[3])     +0.3 (scan_iso)           +0.6 (scan_out[6])    -0.3 (uop_data[412])
-shift   FF      2268   +0.4 (rp_addr[3])     +0.2 (scan_iso)           +0.5 (scan_out[6])    -0.2 (uop_data[310])
-======  ======  =====  ====================  ========================  ====================  ====================
+======  ======  =====  ====================  ==========================  ====================  =====================
+Mode    Corner  Ports  Setup                 Hold                        Latest output         Earliest output
+======  ======  =====  ====================  ==========================  ====================  =====================
+func    SS      2262   +0.5 (rp_addr[2])     -0.0 (win_bytes[457])       +0.6 (uop_valid[6])   -0.4 (win_ready[3])
+func    TT      2262   -0.5 (scan_in[5])     -0.0 (win_bytes[590])       +0.6 (scan_out[7])    -0.5 (win_ready[0])
+func    FF      2262   -0.5 (scan_in[5])     +0.0 (win_end[95])          +0.6 (scan_out[7])    -0.4 (scan_out[3])
+narrow  SS      2258   +0.5 (rp_addr[2])     -0.2 (scan_in[7])           +0.6 (scan_out[2])    -0.7 (uop_data[629])
+narrow  TT      2258   +0.4 (rp_addr[2])     -0.1 (scan_in[2])           +0.7 (uop_valid[4])   -0.8 (uop_data[84])
+narrow  FF      2258   +0.4 (rp_addr[2])     +0.1 (win_flush_offset[1])  +0.4 (scan_out[2])    -0.7 (uop_data[84])
+shift   SS      2268   +0.5 (rp_addr[2])     +0.1 (scan_iso)             +0.7 (scan_out[7])    -0.4 (win_ready[3])
+shift   TT      2268   -0.5 (scan_in[5])     +0.2 (scan_iso)             +0.7 (scan_out[7])    -0.5 (win_ready[0])
+shift   FF      2268   -0.5 (scan_in[5])     +0.2 (scan_iso)             +0.6 (scan_out[6])    -0.4 (scan_out[3])
+======  ======  =====  ====================  ==========================  ====================  =====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
 timed in OpenSTA and that of the other modes in the layout tool.
@@ -433,60 +464,63 @@ output to its loads, and names the spares that it used to the spare check.
 A spare clamp put to use must also be added to the clamp list. The rules for
 such a change are given in the specification, section 17.3.
 
-In release 3.1 every spare is free: the layout was made anew, with the
-same spare groups at the same places. Every logic cell lies within 15 um of
-a whole group in the tile and within 25 um in the top (spare check of run
-37).
+In release 4.0 every spare is free: the tile is release 3.1's, and the
+top was laid out anew with the same spare groups at the places that the
+smaller outline gives them. Every logic cell lies within 15 um of a whole
+group in the tile (14.26 um at most) and within 25 um in the top (22.06 um
+at most) (spare check of run 41).
 
 13 Sign-off status
 ==================
 
-Release 3.1 was signed off at both grades in one ``make signoff`` from a
-clean checkout (run 37), as the following table gives. Each configuration
+Release 4.0 was signed off at both grades in one ``make signoff`` from a
+clean checkout (run 41), as the following table gives. Each configuration
 was signed off in func, narrow and shift, at SS and FF for timing, with its
 extracted parasitics, and the own checks ran once at each grade.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 37
+``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 41
                                      setup +142.1 ps
-``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 37
-                                     setup +145.2 ps
-``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 37
+``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 41
+                                     setup +117.3 ps
+``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 41
                                      setup +33.6 ps
-``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 37
-                                     setup +34.2 ps
-power at TT, top                     27.15 mW at 1.0 GHz, 25.08 mW    run 37
+``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 41
+                                     setup +6.3 ps
+die area, top and tile               15,901 um2 (goal 16,000 um2),    run 41
+                                     1,138.2 um2 (goal 1,138.3 um2)
+power at TT, top                     26.66 mW at 1.0 GHz, 24.61 mW    run 41
                                      at 900 MHz, goal 27.79 mW
-power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 37
+power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 41
                                      900 MHz, goal 1.916 mW
-hold, both levels                    tile +10.4 ps, top +6.4 ps       run 37
-release bars, faults planted         SIGNOFF PASS on all four         run 38
+hold, both levels                    tile +10.4 ps, top +3.9 ps       run 41
+release bars, faults planted         SIGNOFF PASS on all four         run 42
                                      configurations
-scan shift, nine chains and tile     pass                             run 37
-four-state reset, both orders        pass                             run 37
-power-down and test capture          pass at each grade's period      run 37
-flat timing, every mode, SS and FF   setup +144.4 ps at 900 MHz,      run 37
-                                     +33.4 ps at 1.0 GHz; hold
-                                     +7.6 ps
-tile and band clock arrival, flat    25.2 ps at SS, 20.0 ps at FF,    run 37
+scan shift, nine chains and tile     pass                             run 41
+four-state reset, both orders        pass                             run 41
+power-down and test capture          pass at each grade's period      run 41
+flat timing, every mode, SS and FF   setup +111.3 ps at 900 MHz,      run 41
+                                     +0.3 ps at 1.0 GHz; hold
+                                     +5.1 ps
+tile and band clock arrival, flat    28.7 ps at SS, 20.5 ps at FF,    run 41
                                      limit 30 ps
-tile views against flat timing       no view optimistic on hold at    run 37
+tile views against flat timing       no view optimistic on hold at    run 41
                                      SS, TT and FF
-combined IR drop at 1.25 times       1.78 % worst rail at 1.0 GHz,    run 37
-                                     1.64 % at 900 MHz, limit 3 %
-SLVT share of cells                  tile 1.9 %, top 15.6 %,          run 37
+combined IR drop at 1.25 times       2.04 % worst rail at 1.0 GHz,    run 41
+                                     1.88 % at 900 MHz, limit 3 %
+SLVT share of cells                  tile 1.9 %, top 15.1 %,          run 41
                                      limit 25 %
-spare cells, hook-up and reach       pass, none in use                run 37
-timing models against flat timing    0.8 ps worst at SS, TT and FF,   run 38
+spare cells, hook-up and reach       pass, none in use                run 41
+timing models against flat timing    0.8 ps worst at SS, TT and FF,   run 42
                                      limit 4 ps
-clamp list                           452 clamps, agrees with UPF      run 38
+clamp list                           452 clamps, agrees with UPF      run 42
 ===================================  ===============================  ==========
 
-Release 3.0 (runs 33 and 34) was signed off at both grades, and release
-2.1 (runs 30 and 31) and release 2.0 (runs 28 and 29) at 900 MHz, each on
-its own commit.
+Release 3.1 (runs 37 and 38) and release 3.0 (runs 33 and 34) were signed
+off at both grades, and release 2.1 (runs 30 and 31) and release 2.0 (runs
+28 and 29) at 900 MHz, each on its own commit.
 
 The following were not signed off. Sign-off's DRC of the top ran on 40 of
 its 200 windows. The IR drop is static, without glitch power. Behaviour with
@@ -494,3 +528,43 @@ VDD_SW switching is judged by the power-down simulation with the switched
 tiles unknown, not by a simulation of the supply itself. The project's own
 equivalence check gets no answer on the top's final netlist, whose clock
 gates were copied by column; sign-off's equiv and rtl checks prove it.
+
+14 Changes in release 4.0
+=========================
+
+Release 4.0 replaces release 3.1 in a new revision of the chip's floorplan.
+The macro's place in each core must be drawn again, since its outline, its
+pins and its bumps move. The following table lists what changes.
+
+=====================  ==================================  ==================================
+Item                   Release 3.1                         Release 4.0
+=====================  ==================================  ==================================
+outline                246.888 x 70.470 um, 17,398 um2     234.630 x 67.770 um, 15,901 um2
+lane k's pins, north   x 0.54 + 31.104 k to 28.458 +       x 0.54 + 29.376 k to 28.458 +
+and south              31.104 k um, M5                     29.376 k um, M5, same order and
+                                                           pitch
+shared core pins       x 122.5 to 124.2 um                 within the middle channel,
+                                                           x 116.7 to 117.9 um
+west edge pins         y 0.7 to 25.8 um, M4                y 0.7 to 23.1 um, M4, same order
+north edge's y         70.470 um                           67.770 um
+bumps                  x 23 to 223 um, y 10.2 and 60.2     x 17.3 to 217.3 um, y 8.9 and
+                       um                                  58.9 um, the same nets in the same
+                                                           places of the grid
+VDD strap on the       y 69.20 to 69.68 um                 y 66.50 to 66.98 um
+strip
+power at TT, 1.0 GHz   27.15 mW (VDD 19.9, VDD_SW 7.2)     26.66 mW (VDD 19.4, VDD_SW 7.2)
+IR left for the level  1.22 % on VDD, 1.24 % on VDD_SW     0.96 % on VDD, 0.97 % on VDD_SW
+above
+``win_ready`` under a  falls one cycle after the band      falls one cycle sooner: the band
+stalled rename         stops, with a waiting row in the    stops when S2 holds a row that
+                       queue                               the credits do not cover
+=====================  ==================================  ==================================
+
+``crd_return``, the 32 credits, the credit protocol, the port budgets, the
+supplies and domains, the clamps, the control registers and every port's
+name and width are unchanged. So are the latency without contention and
+the sustained throughput. Under back-pressure from rename the decoder takes
+fewer windows a cycle than release 3.1: in the bench's ``random`` run, where
+rename stalls at random, 2.29 against 2.43 windows a cycle (interface,
+section 4). Fetch needs no change, since it already takes ``win_ready`` as
+it comes. The hand-off's files replace release 3.1's as a set.
