@@ -215,9 +215,9 @@ release 3.1. Of this, 14.49 and 13.38 mW are macro power, since each tile
 counts with the 1.811 and 1.673 mW of the tile's own runs, and the band
 takes 12.17 and 11.23 mW (run 41). The following table splits the power by
 supply at each grade, with the current at 0.7 V (run 41). In narrow mode,
-with VDD_SW off, release 3.1's bench narrow run drew 4.86 mW at 1.0 GHz and
-4.52 mW at 900 MHz from VDD (run 38), averaged over its power-down
-sequence; release 4.0 was not measured in narrow mode.
+with VDD_SW off, the bench's narrow run draws 4.95 mW at 1.0 GHz and
+4.60 mW at 900 MHz from VDD (run 42), averaged over its power-down
+sequence, against 4.86 and 4.52 mW for release 3.1.
 
 ==========  =====================  ===================  ===================
 Supply      Load                   1.0 GHz, mW (mA)     900 MHz, mW (mA)

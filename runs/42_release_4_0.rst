@@ -50,7 +50,27 @@ Every planted fault was caught: five in the tile and twelve in the top at
 that order, which is ``make signoff``'s, so that each top counted its own
 grade's tile.
 
-3 Mutants
+3 Narrow-mode power
+===================
+
+The bench's ``narrow`` run gave the narrow-mode power with ``-D
+power_test=narrow`` (sign-off's power part alone, each into a folder of its
+own, after the release runs). The top's figure is formed as in run 38: the
+band's narrow figure plus four tiles at the tile's narrow figure; lanes 4 to
+7 are off.
+
+=========  ====================  ====================  ======================
+Grade      Tile, 3.1 and 4.0     Band, 3.1 and 4.0     Top VDD, 3.1 and 4.0
+=========  ====================  ====================  ======================
+900 MHz    0.481, 0.480 mW       2.595, 2.677 mW       4.52, 4.60 mW
+1.0 GHz    0.515, 0.515 mW       2.797, 2.894 mW       4.86, 4.95 mW
+=========  ====================  ====================  ======================
+
+The band draws 3 % more in narrow mode than release 3.1's, while it draws
+4 % less on the sustained workload; the narrow runs were not split by unit,
+so the cause is not known.
+
+4 Mutants
 =========
 
 Sign-off's mutant draws at run 41 caught every mutant but those listed
@@ -68,7 +88,7 @@ release 3.1's survivors, each of which only opens a clock gate more often
   design, so no test can catch it; at depth 16 the waiting row's terms made
   it visible.
 
-4 CI
+5 CI
 ====
 
 ``.ci/run`` in a fresh clone with an empty home folder passed 6 of 6 steps
