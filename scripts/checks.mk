@@ -348,3 +348,83 @@ area-split:
 	  cat $(AREA_OUT)/$$level.rst; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Abstract against an earlier release
+# ----------------------------------------------------------------------------
+
+# A drop-in release keeps the earlier release's abstract: both hand-off LEFs,
+# the top's DEF pins and the bump map. ABSTRACT_OLD names a folder that holds
+# the earlier release's dec_top.lef and dec_lane.lef from its hand-off,
+# dec_top.def (its final top DEF, or the same file as 6_final.def) and
+# dec_top_power.toml. abstract-reference writes such a folder from BUILD and
+# ABSTRACT_POWER, which must be the power configuration of the release that
+# BUILD was made from.
+ABSTRACT_POWER ?= signoff/dec_top_power.toml
+ABSTRACT_DEF    = $(or $(wildcard $(ABSTRACT_OLD)/dec_top.def),$(wildcard $(ABSTRACT_OLD)/6_final.def),$(ABSTRACT_OLD)/dec_top.def)
+
+.PHONY: abstract-compare abstract-reference
+
+abstract-compare:
+	@$(if $(ABSTRACT_OLD),,echo "$@: ABSTRACT_OLD must name the earlier release's folder"; exit 2)
+	@python3 scripts/abstract_compare.py \
+	  --lef $(ABSTRACT_OLD)/dec_top.lef $(BUILD)/handoff/dec_top.lef \
+	  --lef $(ABSTRACT_OLD)/dec_lane.lef $(BUILD)/handoff/dec_lane.lef \
+	  --def $(ABSTRACT_DEF) $(BUILD)/dec_top/6_final.def \
+	  --bumps $(ABSTRACT_OLD)/dec_top_power.toml signoff/dec_top_power.toml
+
+abstract-reference:
+	@$(if $(ABSTRACT_OLD),,echo "$@: ABSTRACT_OLD must name the folder to write"; exit 2)
+	@mkdir -p $(ABSTRACT_OLD)
+	cp $(BUILD)/handoff/dec_top.lef $(BUILD)/handoff/dec_lane.lef $(ABSTRACT_OLD)/
+	cp $(BUILD)/dec_top/6_final.def $(ABSTRACT_OLD)/dec_top.def
+	cp $(ABSTRACT_POWER) $(ABSTRACT_OLD)/dec_top_power.toml
+
+# ----------------------------------------------------------------------------
+# Clock trees of the top by level
+# ----------------------------------------------------------------------------
+
+# The top's clk and rp_clk trees by level, their leaf nets, the clock gates
+# and their copies by tile column, the trunk's layers and rule, and the
+# insertion delay at SS and FF on sign-off's parasitics with the tile's view
+# of each corner (scripts/clock_levels.tcl), into $(CHECKS_DIR)/clock_levels.txt.
+# It reads the routed top of BUILD and the grade's sign-off run, or KEPT=1.
+CLOCK_LEVELS_DB ?= $(BUILD)/dec_top/6_final.odb
+
+.PHONY: clock-levels path-shares
+
+clock-levels:
+	@mkdir -p $(CHECKS_DIR)
+	@CLOCK_LEVELS_DB=$(CLOCK_LEVELS_DB) CLOCK_LEVELS_SDC=constraints/$(GRADE)/dec_top_func.sdc \
+	  CLOCK_LEVELS_SPEF_SS=$(FLAT_TOP_PARASITICS)/SS.spef CLOCK_LEVELS_SPEF_FF=$(FLAT_TOP_PARASITICS)/FF.spef \
+	  CLOCK_LEVELS_VIEW_SS=$(BUILD)/dec_lane/dec_lane_ss.lib CLOCK_LEVELS_VIEW_FF=$(BUILD)/dec_lane/dec_lane_ff.lib \
+	  CLOCK_LEVELS_OUT=$(CHECKS_DIR)/clock_levels.txt \
+	  $(LAYOUT_RUN) scripts/clock_levels.tcl > $(CHECKS_DIR)/clock_levels.log 2>&1 || \
+	  { grep -h '^FAIL' $(CHECKS_DIR)/clock_levels.log || tail -5 $(CHECKS_DIR)/clock_levels.log; exit 1; }
+	@cat $(CHECKS_DIR)/clock_levels.txt
+
+# ----------------------------------------------------------------------------
+# Worst paths by class with their skew, wire and cell shares
+# ----------------------------------------------------------------------------
+
+# The SHARES_COUNT worst setup paths at SS and hold paths at FF of each mode,
+# one per endpoint, at the top with the tiles' views and flat
+# (scripts/path_shares.tcl), by class with their clock arrivals, wire and cell
+# delay, and a summary by class over the modes, into $(CHECKS_DIR)/shares.
+SHARES_COUNT ?= 20
+
+path-shares: $(call flat_views,SS FF)
+	@rm -rf $(CHECKS_DIR)/shares && mkdir -p $(CHECKS_DIR)/shares
+	@status=0; \
+	for level in top flat; do for mode in $(FLAT_MODES); do for corner in SS FF; do \
+	  case $$level in top) view="FLAT_TILE_VIEW=$(BUILD)/dec_lane/dec_lane_$$(echo $$corner | tr A-Z a-z).lib";; *) view="";; esac; \
+	  run=$(CHECKS_DIR)/shares/$${level}_$${mode}_$$corner; \
+	  env $(call flat_env,$$mode,$$corner) $$view SHARES_LEVEL=$$level SHARES_COUNT=$(SHARES_COUNT) SHARES_PREFIX=$$run \
+	    $(FLAT_TIMER) scripts/path_shares.tcl > $$run.log 2>&1 || \
+	    { grep -h '^FAIL' $$run.log || echo "FAIL path-shares $$level $$mode $$corner: see $$run.log"; status=1; continue; }; \
+	  cat $$run.txt; \
+	done; done; done; \
+	SHARES_SUMMARY="$$(ls $(CHECKS_DIR)/shares/*.tsv)" SHARES_OUT=$(CHECKS_DIR)/shares/summary.txt \
+	  tclsh scripts/path_shares.tcl || status=1; \
+	cat $(CHECKS_DIR)/shares/summary.txt; \
+	exit $$status
