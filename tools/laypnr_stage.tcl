@@ -57,3 +57,59 @@ proc limit_clock_routes {stretch} {
   }
   puts "clock routes: $count clock nets limited to $stretch times their half perimeter"
 }
+
+# Nets of the worst path to each of the ports that a block lists in
+# upper_layer_ports, where longer than upper_layer_length, route on
+# upper_layers; buffers that repair adds take the rule over.
+proc route_port_paths {ports length layers} {
+  set nets [dict create]
+  foreach port [get_ports $ports] {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set nets [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box ""
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [$pin xMin])}] [expr {min($y1, [$pin yMin])}] [expr {max($x2, [$pin xMax])}] [expr {max($y2, [$pin yMax])}]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach rect [$pin getBoxes] {
+          lassign $box x1 y1 x2 y2
+          set box [list [expr {min($x1, [$rect xMin])}] [expr {min($y1, [$rect yMin])}] [expr {max($x2, [$rect xMax])}] [expr {max($y2, [$rect yMax])}]]
+        }
+      }
+    }
+    if {$box eq ""} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    if {[ord::dbu_to_microns [expr {($x2 - $x1) + ($y2 - $y1)}]] < $length} {
+      continue
+    }
+    set_net_routing -layers $layers [get_nets $name]
+    incr count
+  }
+  puts "port paths: $count nets of $length um or more on $layers"
+}
