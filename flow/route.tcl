@@ -20,6 +20,11 @@ if {[info procs limit_clock_routes] ne ""} {
   limit_clock_routes $clock_route_stretch
 }
 
+# Long nets of the block's listed port paths on upper metal
+if {[info exists upper_layer_ports] && [info procs route_port_paths] ne ""} {
+  route_port_paths $upper_layer_ports $upper_layer_length $upper_layers
+}
+
 # ----------------------------------------------------------------------------
 # Global route, repair on its wires, and the route again
 # ----------------------------------------------------------------------------

@@ -140,6 +140,64 @@ clock_tree_synthesis -max_skew $clock_skew -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
+# Isolation bit
+# ----------------------------------------------------------------------------
+
+# The ISO bit of CTRL launches the clamps of the switched lanes, whose
+# outputs cross the band twice on the way to scan_out. Balanced with the
+# band, it was clocked 58.6 ps after the reference register of the ports'
+# budgets (run 43). Its clock pin moves up the tree to the highest net whose
+# arrival at SS stays within iso_clock_lead of the registers' mean arrival,
+# which keeps it inside sign-off's limit of 50 ps for registers on port
+# paths with room for the routes to come. Only register writes from the
+# register port, with some 125 ps to spare, end at it.
+set iso_clock_lead 35.0
+
+proc raise_clock_pin {inst lead} {
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      set time [clock_arrival $pin slow]
+      if {$time ne ""} {
+        lappend sinks $time
+      }
+    }
+  }
+  set mean [expr {[::tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set best $net
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set time [clock_arrival [get_pins [$driver getName]/A] slow]
+    if {$time eq "" || $time < $mean - $lead} {
+      break
+    }
+    set best $net
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "clock pin of %s on %s, %.1f ps at SS against a mean of %.1f ps" [$inst getName] [$best getName] \
+    [clock_arrival [get_pins [$inst getName]/CLK] slow] $mean]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_reg_port.ctrl_iso*} [$inst getName]]} {
+    raise_clock_pin $inst $iso_clock_lead
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 

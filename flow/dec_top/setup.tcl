@@ -55,6 +55,13 @@ set route_hold_repair 0
 set route_adjustment  0.25
 set slew_margin       20
 
+# The worst paths to scan_out[4] to [7] run from the ISO bit through the
+# switched lanes' clamps and back across the band, with a quarter of their
+# delay in wire (run 43). Their nets of 30 um or more route on M6 and M7.
+set upper_layer_ports  {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set upper_layer_length 30
+set upper_layers       M6-M7
+
 # Clock nets route first, each within this many times its pins' half
 # perimeter where the layout tool takes such a limit, so that the routed
 # leaves keep the tree builder's estimate (run 36).
