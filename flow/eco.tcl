@@ -113,7 +113,11 @@ if {$setup_miss || $hold_miss || $limit_miss || [file exists $own_edits]} {
     repair_timing -setup
   }
   if {$hold_miss} {
-    repair_hold $final_hold_margin
+    if {[info exists final_hold_setup_margin]} {
+      repair_hold $final_hold_margin -setup_margin $final_hold_setup_margin
+    } else {
+      repair_hold $final_hold_margin
+    }
   }
   legalize
 

@@ -60,8 +60,8 @@ proc limit_misses {} {
 }
 
 # The layout tool's own hold options, if its stage hook sets any
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin {*}[expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+  repair_timing -hold -hold_margin $margin {*}$args {*}[expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
   set_dont_use $::hold_cells
 }

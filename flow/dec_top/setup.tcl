@@ -41,10 +41,13 @@ set clamp_rows        3
 
 # Clock tree, repair and routing. The detailed route took up to 3.6 ps of
 # hold off the paths that repair on the global routes had left at 8 ps, so
-# that repair keeps 10 ps in hand, and at least 7.5 ps stay after the route.
-set clock_skew        15
-set hold_margin       10
-set final_hold_margin 7.5
+# that repair keeps 10 ps in hand. The ECO stage pads hold to 9 ps, which
+# leaves sign-off at +6.8 ps, and keeps 20 ps of setup while it does: left
+# free, it took the window ports' setup down to the flow's 0 ps (run 44).
+set clock_skew              15
+set hold_margin             10
+set final_hold_margin       9.0
+set final_hold_setup_margin 20
 
 # Hold is not repaired on the global routes: their parasitics put the band's
 # registers' clock about 20 ps later, against the tiles, than extraction after
