@@ -34,6 +34,11 @@ max    = 1.916
 figure = "die_area_um2"
 max    = 1138.3
 
+# Release 4.1's hold margin at FF and SS at both grades
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

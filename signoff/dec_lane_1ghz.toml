@@ -53,6 +53,16 @@ max    = 1.916
 figure = "die_area_um2"
 max    = 1138.3
 
+# Release 4.1's margin at this grade: setup at SS at least +30 ps
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.030
+
+# Release 4.1's hold margin at FF and SS at both grades
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
 # ----------------------------------------------------------------------------
 # Port budgets, from the top's at the 1.0 GHz grade
 # ----------------------------------------------------------------------------

@@ -35,6 +35,11 @@ max    = 27.79
 figure = "die_area_um2"
 max    = 16000
 
+# Release 4.1's hold margin at FF and SS at both grades
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

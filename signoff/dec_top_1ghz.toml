@@ -53,6 +53,16 @@ max    = 27.79
 figure = "die_area_um2"
 max    = 16000
 
+# Release 4.1's margin at this grade: setup at SS at least +30 ps
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.030
+
+# Release 4.1's hold margin at FF and SS at both grades
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
 # ----------------------------------------------------------------------------
 # Hardened lane tile
 # ----------------------------------------------------------------------------
