@@ -246,7 +246,7 @@ ci-function:
 # The continuous integration run: the bench, the tile through global
 # placement with the run's own checks, its equivalence with the RTL, the
 # floorplan and scan targets, and the early checks of both levels.
-CI_STEPS := ci-function $(BUILD)/dec_lane/3_1_global.checked equivalence check-floorplan early early-top-synth
+CI_STEPS := ci-function $(BUILD)/dec_lane/3_1_global.checked equivalence check-floorplan early early-top-synth abstract-test
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them.

@@ -4,12 +4,12 @@
 # ============================================================================
 
 # ABSTRACT_OLD names a reference folder as make abstract-reference writes it,
-# release 4.0's by default in build/abstract_reference. The faulted copies
-# are written from it into a temporary folder and removed afterwards.
+# release 4.0's committed one by default. The faulted copies are written from
+# it into a temporary folder and removed afterwards.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-reference=${ABSTRACT_OLD:-$root/build/abstract_reference}
+reference=${ABSTRACT_OLD:-$root/releases/4.0}
 compare="python3 $root/scripts/abstract_compare.py"
 
 # Reference files
@@ -18,7 +18,7 @@ top_def=$reference/dec_top.def
 for file in "$reference/dec_top.lef" "$reference/dec_lane.lef" "$top_def" "$reference/dec_top_power.toml"; do
   if [ ! -s "$file" ]; then
     echo "ABSTRACT TEST FAIL: $file does not exist. Write the reference first:"
-    echo "  make abstract-reference BUILD=<release 4.0 build> ABSTRACT_OLD=$reference"
+    echo "  make abstract-reference BUILD=<release build> ABSTRACT_OLD=$reference"
     exit 1
   fi
 done
