@@ -119,6 +119,11 @@ if {$setup_miss || $hold_miss || $limit_miss || [file exists $own_edits]} {
       repair_hold $final_hold_margin
     }
   }
+
+  # The block's own edits that follow hold repair
+  if {[info procs after_hold_repair] ne ""} {
+    after_hold_repair
+  }
   legalize
 
   # --------------------------------------------------------------------------

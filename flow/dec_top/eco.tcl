@@ -261,7 +261,75 @@ proc clear_tile_band_metal {} {
   puts "tile bands: $closed pieces of tile metal closed, $routed top nets to route again"
 }
 
+# ----------------------------------------------------------------------------
+# Window inputs under the setup target
+# ----------------------------------------------------------------------------
+
+# Each window port drives its tile pin through one cell, which hold repair
+# sizes for FF alone. After that repair the worst window ends at SS
+# (win_start[0] of lanes 1 and 4 to 6) kept 8 to 13 ps of hold at FF in
+# sign-off, more than they need (run 44). A window port whose end has less
+# than window_setup_target of setup gets, from buffers and delay cells in
+# every flavour, the cell with the most setup that keeps the final hold
+# margin, both as the flow reads them here.
+set window_setup_target 34.0
+set window_cells {}
+foreach base {BUFx2 BUFx3 BUFx4 BUFx4f HB1xp67 HB2xp67} {
+  foreach flavour {SL L R} {
+    lappend window_cells ${base}_ASAP7_75t_$flavour
+  }
+}
+
+proc size_window_inputs {} {
+  unset_dont_use $::hold_cells
+  set changed 0
+  foreach port [get_ports {win_valid[*] win_bytes[*] win_start[*] win_end[*] win_flush win_flush_offset[*]}] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $loads]
+    set master [get_property $inst ref_name]
+    if {[lsearch -exact $::window_cells $master] < 0} {
+      continue
+    }
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set setup_before [get_property $output slack_max]
+    set hold_before  [get_property $output slack_min]
+    if {$setup_before >= $::window_setup_target} {
+      continue
+    }
+    set best $master
+    set best_setup $setup_before
+    set best_hold $hold_before
+    foreach cell $::window_cells {
+      replace_cell $inst $cell
+      set setup [get_property $output slack_max]
+      set hold  [get_property $output slack_min]
+      if {$hold >= $::final_hold_margin && $setup > $best_setup} {
+        set best $cell
+        set best_setup $setup
+        set best_hold $hold
+      }
+    }
+    replace_cell $inst $best
+    if {$best ne $master} {
+      incr changed
+    }
+    puts [format "window input %s: %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $port] \
+      $master $best $setup_before $best_setup $hold_before $best_hold]
+  }
+  set_dont_use $::hold_cells
+  puts "window inputs: $changed cells changed"
+}
+
 set band_nets {}
 clear_tile_band_metal
 rejoin_late_registers
 balance_tile_clocks
+
+# The window inputs follow hold repair, which flow/eco.tcl runs after these
+# edits.
+proc after_hold_repair {} {
+  size_window_inputs
+}
