@@ -28,8 +28,12 @@ and run 38 its hand-off, narrow-mode power and release runs. Release 4.0
 lays the same decoder out in an outline 8.6 % smaller: run 39 splits release
 3.1's area, run 40 is the area plan with its trial layouts, run 41 release
 4.0's ``make signoff`` from a clean checkout and run 42 its hand-off and
-release runs. ``runs/signoff.csv`` now holds run 41's figures of the four
-configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
+release runs. Release 4.1 brings the 1.0 GHz grade's margins back on
+release 4.0's outline, as a drop-in: run 43 traces release 4.0's clock tree
+and worst paths against release 3.1's, run 44 is the margin plan with its
+trial layouts, run 45 release 4.1's ``make signoff`` from a clean checkout
+and run 46 its hand-off and release runs. ``runs/signoff.csv`` now holds
+run 45's figures of the four configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
 the grade that binds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
@@ -149,6 +153,10 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
 41    both      clean make signoff of       6.3       0         3.9        0         0      3203.3
                 release 4.0, PASS
                 (dec_top_1ghz)
+43    both      clock tree and worst        --        --        --         --        --     --
+                paths, 3.1 and 4.0
+44    dec_top   margin plan, trial V2       24.9      0         6.8        0         0      3274.4
+44    dec_top   margin plan, trial W5       35.1      0         6.3        0         0      3275.2
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
