@@ -35,33 +35,33 @@ dec_top,bench_cycles,4094
 dec_top,bench_latency_cycles,7
 dec_top,bench_narrow_ipc,4
 dec_top,bench_wide_ipc,8
-dec_top,cell_area_um2,3203.33
+dec_top,cell_area_um2,3276.36
 dec_top,core_area_um2,15575.4
 dec_top,die_area_um2,15900.9
 dec_top,excepted_endpoints,840
 dec_top,exceptions,18
-dec_top,hold_slack_ns,0.003868
+dec_top,hold_slack_ns,0.006339
 dec_top,max_delays_ns,1.111
 dec_top,period_ns,1.111
-dec_top,power_mw,24.6139
-dec_top,setup_slack_ns,0.117255
+dec_top,power_mw,24.9137
+dec_top,setup_slack_ns,0.146105
 dec_top,synth_cells,15991
 dec_top,timed_endpoints,30405
-dec_top,wire_length_um,319991
+dec_top,wire_length_um,327914
 dec_top_1ghz,bench_cycles,4094
 dec_top_1ghz,bench_latency_cycles,7
 dec_top_1ghz,bench_narrow_ipc,4
 dec_top_1ghz,bench_wide_ipc,8
-dec_top_1ghz,cell_area_um2,3203.33
+dec_top_1ghz,cell_area_um2,3276.36
 dec_top_1ghz,core_area_um2,15575.4
 dec_top_1ghz,die_area_um2,15900.9
 dec_top_1ghz,excepted_endpoints,840
 dec_top_1ghz,exceptions,18
-dec_top_1ghz,hold_slack_ns,0.003868
+dec_top_1ghz,hold_slack_ns,0.006339
 dec_top_1ghz,max_delays_ns,1
 dec_top_1ghz,period_ns,1
-dec_top_1ghz,power_mw,26.6555
-dec_top_1ghz,setup_slack_ns,0.006255
+dec_top_1ghz,power_mw,26.9775
+dec_top_1ghz,setup_slack_ns,0.035105
 dec_top_1ghz,synth_cells,15991
 dec_top_1ghz,timed_endpoints,30405
-dec_top_1ghz,wire_length_um,319991
+dec_top_1ghz,wire_length_um,327914
