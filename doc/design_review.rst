@@ -669,3 +669,83 @@ R4-2). Figures are run 41's unless another run is named.
      - The README's targets table listed sign-off's cell ceilings as required figures.
      - The README names them as ceilings, apart from the required figures.
      - --
+
+10 Review of the margin plan
+============================
+
+Release 4.1's margin plan (run 44, before its trials W1 to W6) was reviewed
+by one reviewer who had only the requirements, the specification and the
+plan, and who read no RTL, bench, constraints or layout. The findings are
+listed in the following table with their fixes and the check or run that
+covers them, beside finding R4-1, whose third attempt release 4.1 makes.
+Figures are run 45's unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R41-1
+     - high
+     - The plan expected the top's setup at 1.0 GHz to stay under +30 ps in sign-off and further under in flat timing (trial V2: +24.9 ps in sign-off), so two targets would be missed.
+     - The window ends' worst setup and worst hold lie on different paths (run 44, section 1). After hold repair, each window port under 34 ps of setup takes the cell with the most setup that keeps 9 ps of hold (40 ports). Setup at SS at 1.0 GHz reads +35.1 ps in sign-off and +34.3 ps in flat timing, hold +6.3 and +9.0 ps.
+     - Sign-off timing at both grades, ``make flat-timing`` at both grades
+   * - R41-2
+     - high
+     - R4-1's 25 ps had been set aside for the specification's 30 ps, with no FF figure and no word on which view's corner the tree is balanced against.
+     - The tree builder balances the tiles from their SS view, and the ECO's tile balance reads the SS and FF views in their own scenes. Tile and band registers on one path arrive within 24.6 ps at SS and 17.6 ps at FF, so R4-1 is met, though no change aimed at it: the latest register on lane 0's paths is the stack engine's ``s0_span[15]`` in both releases, and it arrives 7.7 ps earlier (315.9 against 323.6 ps), as its leaf came out of the clock stage, whose later repair and legalization changed once the ISO bit moved. With 0.4 ps in hand, the README lists it as met by this layout and not held by a rule.
+     - ``make check-arrival`` at both grades
+   * - R41-3
+     - high
+     - The ECO's hold repair kept only 20 ps of setup, and the ends that it left short of its 9 ps were not reported.
+     - The window ports' cells are chosen after hold repair (R41-1), so the 20 ps floor no longer sets the top's setup. The ECO log lists each resized port with its setup and hold before and after, and sign-off names the worst hold end: ``win_start[79]`` into lane 4 at +6.3 ps in narrow at FF.
+     - The ECO stage's log; sign-off hold at FF and SS in every mode
+   * - R41-4
+     - high
+     - The tile-to-band class stood at +10.4 ps with no fix, and the tile's own figures were missing.
+     - The class's +10.4 ps was the flat timer's reading of release 4.0 at the top (run 43). In release 4.1 every class is at or above the top's +35.1 ps in sign-off, and ``make path-shares`` no longer finds tile-to-band or band-internal paths among each mode's 20 worst (run 45, section 2). The tile is release 4.0's, rebuilt to the same database: +33.6 ps of setup at 1.0 GHz and +10.4 ps of hold in its own sign-off, and flat timing reads +35.0 ps of setup and +11.9 ps of hold on the paths through its pins.
+     - Sign-off of ``dec_lane_1ghz``; ``make path-shares``
+   * - R41-5
+     - medium
+     - The plan's setup and hold sum is not conserved: each ps of hold padding costs 1.88 ps of setup, so the test is S + 1.88 H of at least 41.3 ps, and a 50 ps shallower tree returns about 4 ps, not 15 to 25.
+     - Accepted. The plan's section 1 now uses that measure and the trunk's estimate. Timed per end with sign-off's own parasitics, every window end of trial V2 reached 44.9 ps or more, which showed that the binding ends had hold to spare.
+     - Run 44, sections 1 and 5
+   * - R41-6
+     - medium
+     - The ISO bit's move was checked only at the clock stage and at SS; its paths were half listed, and the 125 ps figure named no grade.
+     - Sign-off's clock check reads the routed ISO bit 26.5 ps before the port registers' mean at SS, 18.7 ps at TT and 14.8 ps at FF (limit 50 ps), where release 4.0's was 11.6 ps after it at SS. At 1.0 GHz in func the worst paths from it are +70.9 ps of setup at SS (into the stack engine's ``s0_span``) and +74.0 ps to ``scan_out[7]``, and +40.5 ps of hold at FF (into lane 5's micro-op delay). Paths into it are +246.6 ps of setup and +50.7 ps of hold; the register port's write crosses by the one-period bound, which ignores clock latency.
+     - Sign-off's ``clocks`` and ``slack`` checks at both grades
+   * - R41-7
+     - medium
+     - The query for the ISO bit's new clock net could land on a gated net, and an ISO write in the power-down order would then be lost.
+     - The query climbs only through buffers and stops at the first other driver, so the pin stays on the ungated branch that the tree builder gave it.
+     - The ISO bit's clock traced on the final database, eight buffers and no gate from ``clk`` (run 45); ``make check-power-down`` on the final netlists at both grades
+   * - R41-8
+     - medium
+     - The trials did not start from release 4.0, and nothing checked that release 4.1 is a drop-in.
+     - Release 4.0 was rebuilt from its commit and gave run 41's figures again (run 44). ``make abstract-compare`` holds both LEF views, the top's DEF pins and the bump map to release 4.0's, committed in ``releases/4.0`` (ABSTRACT SAME, run 46), and ``make abstract-test`` fails on a moved pin. Insertion delay against release 3.1 is in the README and the integration notes.
+     - ``make abstract-compare`` (run 46), ``make abstract-test`` in CI
+   * - R41-9
+     - medium
+     - The plan named no check for power, IR, SLVT, spares or LVS, no current density for the nine nets on M6 and M7, and nothing kept hold cells off the switched lanes' outputs.
+     - ``make signoff`` checks power and IR at both grades, the SLVT share, the spares' reach, DRC and LVS (run 45, with the table of releases 4.0 and 4.1). The kit's LEF gives no current density limit, so none is checked. The clamp check holds every output of lanes 4 to 7 at one clamp.
+     - ``make signoff``; ``make check-clamps``
+   * - R41-10
+     - low
+     - The plan's hold repair named no mode, so shift and narrow were not covered.
+     - The flow repairs hold with func's constraints alone. Sign-off checks hold in all three modes, and the worst ends are the same window ends in each: +6.3 ps in narrow and +6.6 ps in func and shift at FF, +26.3 ps at SS. The project's ``check-scan`` shifts every chain of the final netlists, and ``check-power-down`` runs the power-down order on them.
+     - Sign-off's ``slack`` check; ``make netlist-checks`` at both grades
+   * - R41-11
+     - low
+     - The plan did not say which tree release 4.1 builds, and the specification's trunk description was not updated.
+     - The plan names the tree builder's own tree with release 4.0's settings, and the specification's section 14 now describes release 4.1's ISO bit and window inputs.
+     - --
+   * - R4-1
+     - finding
+     - Release 4.0 reached 28.7 ps of tile and band arrival at SS against the 25 ps asked (third attempt).
+     - Met at 24.6 ps at SS and 17.6 ps at FF, without a hold cell (R41-2).
+     - ``make check-arrival`` at both grades

@@ -733,6 +733,20 @@ sign-off parasitics (``make check-arrival``, which fails above 30 ps), in
 func over every tile and in narrow over lanes zero to three. Release 1.0's
 layout gave 38.1 and 24.1 ps by the same check.
 
+The tree is the tree builder's own under these rules, balanced against the
+tiles' SS views: in release 4.0 and 4.1 it has nine buffer levels to the
+band's registers and five to the tiles' clock pins (runs 43 and 45). From release
+4.1 the ISO bit of ``CTRL`` is clocked ahead of the band. Its paths to
+``scan_out[4]`` to ``[7]`` cross the band twice through the clamps of lanes
+four to seven, so after the tree is built its clock pin moves up the tree,
+through buffers alone, to the highest net that reaches it no more than
+35 ps before the registers' mean arrival at SS, within sign-off's 50 ps for
+registers on port paths. The worst paths to those ports route their nets of
+30 um or more on M6 and M7. After the ECO stage's hold repair, each window
+port whose path to its tile has less than 34 ps of setup takes the buffer or
+delay cell with the most setup that keeps 9 ps of hold, since hold repair
+chooses that cell for FF alone.
+
 14.1 Clock gating
 -----------------
 
