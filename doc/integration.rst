@@ -11,10 +11,20 @@ tile ``dec_lane`` in one row over a band of shared logic. The tile is
 delivered with its own views, since the macro's GDS and netlists refer to it.
 The ports and registers are specified in the interface document, and the
 function in the specification. Each figure below names the run that gave it,
-which is run 41 of the run table for a sign-off figure and the hand-off of
-release 4.0 (run 42) for a figure of the handed-off views. Where a figure
+which is run 45 of the run table for a sign-off figure and the hand-off of
+release 4.1 (run 46) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
+
+Release 4.1 is a drop-in replacement for release 4.0 that brings the
+1.0 GHz grade's timing margins back. Its outline, pin positions, bump map
+and LEF views equal release 4.0's (``make abstract-compare``, run 46), and
+so do the port list, the function, the netlist, the supplies and domains,
+the clamps, the spares, the latency and the throughput. Only the top's clock
+tree, routes and ECO stage changed. What changes for the integrator is the
+insertion delay, the timing at the ports in each model and the power, given
+in section 15. Every sign-off, power and model figure below was measured on
+release 4.1 (runs 45 and 46) unless it names another run.
 
 Release 4.0 is a new revision of the macro for the chip's floorplan, not a
 drop-in: the same decoder in an outline 8.6 % smaller, 234.630 x 67.770 um
@@ -23,8 +33,7 @@ port list, the pin sides and lane order, the supplies and domains, the
 clamps, the spare groups, the latency of 7 cycles and the sustained
 throughput stay. What changes for the integrator is given in section 14:
 the outline, the pin positions, the bump map, the power and the
-back-pressure at ``win_ready``. Every sign-off, power and model figure below
-was measured on release 4.0 (runs 41 and 42) unless it names another run.
+back-pressure at ``win_ready``.
 
 Release 3.1 is a drop-in replacement for release 3.0 that draws less power:
 the same pins at the same positions, outline, supplies, domains, clamps,
@@ -209,20 +218,20 @@ clamp (section 10), and the macro decodes four instructions a cycle. The
 clamp enable is a control register bit that resets to isolation on, so
 VDD_SW may be off at power-on once the core reset has acted.
 
-The top's sign-off runs give 26.66 mW for the sustained eight-wide workload
-at TT at 1.0 GHz and 24.61 mW at 900 MHz, against 27.15 and 25.08 mW for
-release 3.1. Of this, 14.49 and 13.38 mW are macro power, since each tile
+The top's sign-off runs give 26.98 mW for the sustained eight-wide workload
+at TT at 1.0 GHz and 24.91 mW at 900 MHz, against 26.66 and 24.61 mW for
+release 4.0. Of this, 14.49 and 13.38 mW are macro power, since each tile
 counts with the 1.811 and 1.673 mW of the tile's own runs, and the band
-takes 12.17 and 11.23 mW (run 41). The following table splits the power by
-supply at each grade, with the current at 0.7 V (run 41). In narrow mode,
-with VDD_SW off, the bench's narrow run draws 4.95 mW at 1.0 GHz and
+takes 12.49 and 11.53 mW (run 45). The following table splits the power by
+supply at each grade, with the current at 0.7 V (run 45). In narrow mode,
+with VDD_SW off, release 4.0's bench narrow run drew 4.95 mW at 1.0 GHz and
 4.60 mW at 900 MHz from VDD (run 42), averaged over its power-down
-sequence, against 4.86 and 4.52 mW for release 3.1.
+sequence; release 4.1's was not measured.
 
 ==========  =====================  ===================  ===================
 Supply      Load                   1.0 GHz, mW (mA)     900 MHz, mW (mA)
 ==========  =====================  ===================  ===================
-``VDD``     band and lanes 0 to 3  19.4 (27.7)          17.9 (25.6)
+``VDD``     band and lanes 0 to 3  19.7 (28.2)          18.2 (26.0)
 ``VDD_SW``  lanes 4 to 7           7.2 (10.3)           6.7 (9.6)
 ==========  =====================  ===================  ===================
 
@@ -247,21 +256,23 @@ reset and becomes 0x0F no earlier than three cycles after ``rst_n`` rises.
 ``rp_clk`` (100 MHz) at the west edge. They are asynchronous to each other.
 In ``shift`` both run at 100 MHz. The models carry the insertion delay from
 the clock pin to the registers as the table below gives. The figures are the
-models' clock tree paths at a 20 ps input edge, rising (run 42, ``func``
+models' clock tree paths at a 20 ps input edge, rising (run 46, ``func``
 models). They hold at both grades.
 
 ==========  =================  =================  =================
 Clock       SS, early to late  TT, early to late  FF, early to late
 ==========  =================  =================  =================
-``clk``     268.4 to 313.8 ps  198.3 to 232.6 ps  158.2 to 186.5 ps
-``rp_clk``  47.7 to 52.2 ps    36.6 to 40.2 ps    30.0 to 33.0 ps
+``clk``     253.3 to 311.9 ps  188.9 to 228.8 ps  151.8 to 184.2 ps
+``rp_clk``  48.2 to 52.8 ps    37.1 to 40.8 ps    30.5 to 33.7 ps
 ==========  =================  =================  =================
 
 The insertion delay of ``clk`` is the reason for the models' negative setup
 and large positive hold times at most core inputs (section 8). Sign-off gives
-the mean clock arrival at the port registers in ``func`` mode as 304.7 ps for
-``clk`` at SS and 176.3 ps at FF (run 41), against 254.3 and 147.2 ps in
-release 3.1, whose tree had two buffer levels fewer (run 41, section 4). A chip that balances its clock to the macro's pin sees the port
+the mean clock arrival at the port registers in ``func`` mode as 300.8 ps for
+``clk`` at SS and 174.1 ps at FF (run 45), against 304.7 and 176.3 ps in
+release 4.0 and 254.3 and 147.2 ps in release 3.1, whose tree had two
+buffer levels fewer (run 43). The early end of the models' range is the
+ISO bit of ``CTRL``, which release 4.1 clocks 26.5 ps ahead of the mean. A chip that balances its clock to the macro's pin sees the port
 registers that much later than its own.
 
 8 Timing models and port budgets
@@ -290,22 +301,23 @@ macro's own share is what the period leaves: 581 and 531 ps at 900 MHz, 470
 and 420 ps at 1.0 GHz. The hand-off's SDC files give each mode at each
 grade. Seen from the clock pin, as the
 models give them, the core ports need the figures below at a 20 ps input
-edge and a 10 fF load (run 42, ``func`` models as timed in the model check of
+edge and a 10 fF load (run 46, ``func`` models as timed in the model check of
 section 10, worst port of each group). They do not depend on the grade; the
 grade sets only the period against which the level above meets them.
-Release 4.0's clock tree puts the port registers later behind the clock pin
-than release 3.1's (run 41, section 4), so each input's setup time at the
-pin is smaller and its hold time larger, and each output leaves later, by 23
-to 55 ps: ``win_*`` setup at SS fell from 150.0 to 126.2 ps and hold rose from
-147.4 to 202.1 ps, ``win_ready`` leaves at 550.1 ps against 507.3 ps. The
-port budgets, counted from the mean arrival at the port registers, are met
-at both grades as before.
+Release 4.0's clock tree put the port registers later behind the clock pin
+than release 3.1's (run 41, section 4), and release 4.1 keeps that tree.
+Release 4.1 resizes the window ports' input cells for setup and hold
+together, so ``win_*`` needs 101.3 ps of setup at the pin at SS against
+release 4.0's 126.2 ps and 192.0 ps of hold against 202.1 ps; the other
+differences against release 4.0 are given in section 15. The port budgets,
+counted from the mean arrival at the port registers, are met at both grades
+as before.
 
 ==============  ======================  ============================  =====================  ============================
 Inputs          Setup, SS (ps)          Hold, SS (ps)                 Setup, FF (ps)         Hold, FF (ps)
 ==============  ======================  ============================  =====================  ============================
-``win_*``       126.2 (win_start[64])   202.1 (win_flush_offset[7])   37.1 (win_start[64])   129.1 (win_flush_offset[7])
-``crd_return``  -103.7 (crd_return[2])  185.5 (crd_return[0])         -75.1 (crd_return[2])  115.5 (crd_return[0])
+``win_*``       101.3 (win_start[59])   192.0 (win_flush_offset[0])   29.5 (win_start[32])   122.5 (win_flush_offset[0])
+``crd_return``  -69.7 (crd_return[0])   170.8 (crd_return[2])         -47.7 (crd_return[0])  109.2 (crd_return[2])
 ==============  ======================  ============================  =====================  ============================
 
 The outputs leave as the following table gives.
@@ -313,8 +325,8 @@ The outputs leave as the following table gives.
 ==============  ===============================  =================================
 Outputs         Latest clock to output, SS (ps)  Earliest clock to output, FF (ps)
 ==============  ===============================  =================================
-``uop_*``       539.6 (uop_valid[6])             228.5 (uop_data[62])
-``win_ready``   550.1 (win_ready[2])             258.6 (win_ready[0])
+``uop_*``       554.4 (uop_valid[6])             228.7 (uop_data[62])
+``win_ready``   525.7 (win_ready[2])             260.6 (win_ready[6])
 ==============  ===============================  =================================
 
 9 IR drop
@@ -324,12 +336,12 @@ The requirements allow 3% of static drop on each rail at 1.25 times the power
 of the sustained eight-wide workload, and the macro's budget shares it as
 2.0% for the top and 0.4% for each tile at the workload's power
 (specification, section 16). The workload's power is higher at 1.0 GHz (the
-top 26.66 mW and the tile 1.81 mW at TT, against 24.61 and 1.67 mW at
+top 26.98 mW and the tile 1.81 mW at TT, against 24.91 and 1.67 mW at
 900 MHz), and so is the drop. At the workload's power the top's worst drop
-was 1.42% and the tile's 0.21% at 1.0 GHz (run 41). The drops of the two
+was 1.44% and the tile's 0.21% at 1.0 GHz (run 45). The drops of the two
 levels add, so each rail's worst drop in the tile and in the top was summed
 and scaled to 1.25 times the power, from ideal bumps. The results at the
-1.0 GHz grade, which binds, are given in the following table (run 41), as
+1.0 GHz grade, which binds, are given in the following table (run 45), as
 drops at the workload's power and as the total at 1.25 times that power,
 against 0.7 V.
 
@@ -337,16 +349,16 @@ against 0.7 V.
 Rail        Tile (mV)  Top (mV)  Total at 1.25 times   Left for the level
                                  (%)                   above (%)
 ==========  =========  ========  ====================  =====================
-``VDD``     1.47       9.94      2.039                 0.96
-``VDD_SW``  1.47       9.92      2.034                 0.97
-``VSS``     1.40       7.46      1.583                 1.42
+``VDD``     1.47       10.09     2.066                 0.93
+``VDD_SW``  1.47       9.91      2.034                 0.97
+``VSS``     1.40       7.51      1.591                 1.41
 ==========  =========  ========  ====================  =====================
 
 The level above may add at most the figure in the last column ahead of the
 bumps, at 1.25 times the 1.0 GHz workload's power, if the 3% is to hold at
-the cells. At 900 MHz the totals are 1.878, 1.872 and 1.455 %. The smaller
-die leaves the level above less than release 3.1 did (1.22, 1.24 and
-1.42 %): the same ten bumps stand over it, and their pads meet fewer M9
+the cells. At 900 MHz the totals are 1.903, 1.872 and 1.463 %. Release
+4.0 left 0.96, 0.97 and 1.42 %, and release 3.1 1.22, 1.24 and 1.42 %. The
+smaller die of release 4.0 left the level above less than release 3.1 did: the same ten bumps stand over it, and their pads meet fewer M9
 straps of their own net, with 15 feed points for VDD and 4 for VDD_SW
 against release 3.1's 21 and 9.
 
@@ -358,7 +370,7 @@ on the always-on side, which holds it at 0 while ``iso_enable`` is high.
 ``dec_top_clamps.txt`` lists each with its tile pin, cell, data input, clamp
 value and enable, and ``make handoff`` checks that the list, the UPF's
 isolation strategy ``iso_east`` and the final netlist agree. The check gave
-the following line (run 42)::
+the following line (run 46)::
 
     PASS clamps: 452 outputs of PD_EAST (u_lane4 u_lane5 u_lane6 u_lane7) at one clamp each, holding 0 with iso_enable high, and 4 unread
 
@@ -366,16 +378,17 @@ The four unread outputs are the spare side-band bit (``out_side[14]``) of
 each switched tile, each with a spare clamp under it (section 12). The
 power-down simulation of the final netlists shows that no unknown from the
 switched tiles reaches an always-on register or output, at each grade's
-period (run 41).
+period (run 45).
 
 Each ``dec_top`` model at SS, TT and FF is timed against flat timing of the
 routed netlists with the parasitics of its corner, on every port's setup,
 hold and clock-to-output arcs, and may differ by at most 4 ps
 (specification, section 16.1). Before that check, each model's setup and
 hold tables that read more than 1 ps below flat timing are raised to it. In
-release 4.0 no arc read more than 1 ps below flat timing, so none was
-raised; in release 3.1 that raised the setup of ``scan_iso`` in shift mode by
-6.0 ps at SS and 4.4 ps at TT. The
+release 4.1 that raised the setup of ``scan_iso`` in shift mode by 4.4 ps at
+SS, 11.9 ps at TT and 11.1 ps at FF (run 46); in release 4.0 no arc read more
+than 1 ps below flat timing, and in release 3.1 the same table was raised
+by 6.0 ps at SS and 4.4 ps at TT. The
 models are written and checked with the 900 MHz constraints; a model holds
 no period, so the same models serve the 1.0 GHz grade. Both sides of the
 check, and the model writer, time with the layout tool's joint-input term
@@ -385,21 +398,21 @@ Release 3.0 was first handed off with TT models that were neither raised nor
 checked. Its ``dec_top_shift_tt.lib`` read the setup of ``scan_iso`` 6.8 ps
 below flat timing (488.2 against 495.0 ps), beyond the 4 ps, and should not
 be used; release 3.1's models replaced it (run 38, section 2). The results of the check of
-release 4.0's hand-off are given in the following table, as the largest
-difference, model less flat, of each kind of arc (run 42).
+release 4.1's hand-off are given in the following table, as the largest
+difference, model less flat, of each kind of arc (run 46).
 
 ======  ======  =====  ====================  ==========================  ====================  =====================
 Mode    Corner  Ports  Setup                 Hold                        Latest output         Earliest output
 ======  ======  =====  ====================  ==========================  ====================  =====================
-func    SS      2262   +0.5 (rp_addr[2])     -0.0 (win_bytes[457])       +0.6 (uop_valid[6])   -0.4 (win_ready[3])
-func    TT      2262   -0.5 (scan_in[5])     -0.0 (win_bytes[590])       +0.6 (scan_out[7])    -0.5 (win_ready[0])
-func    FF      2262   -0.5 (scan_in[5])     +0.0 (win_end[95])          +0.6 (scan_out[7])    -0.4 (scan_out[3])
-narrow  SS      2258   +0.5 (rp_addr[2])     -0.2 (scan_in[7])           +0.6 (scan_out[2])    -0.7 (uop_data[629])
-narrow  TT      2258   +0.4 (rp_addr[2])     -0.1 (scan_in[2])           +0.7 (uop_valid[4])   -0.8 (uop_data[84])
-narrow  FF      2258   +0.4 (rp_addr[2])     +0.1 (win_flush_offset[1])  +0.4 (scan_out[2])    -0.7 (uop_data[84])
-shift   SS      2268   +0.5 (rp_addr[2])     +0.1 (scan_iso)             +0.7 (scan_out[7])    -0.4 (win_ready[3])
-shift   TT      2268   -0.5 (scan_in[5])     +0.2 (scan_iso)             +0.7 (scan_out[7])    -0.5 (win_ready[0])
-shift   FF      2268   -0.5 (scan_in[5])     +0.2 (scan_iso)             +0.6 (scan_out[6])    -0.4 (scan_out[3])
+func    SS      2262   +0.5 (rp_addr[2])     -0.0 (win_bytes[76])        +0.6 (scan_out[4])    -0.3 (uop_data[397])
+func    TT      2262   +0.3 (rp_addr[2])     +0.0 (win_bytes[358])       +0.6 (scan_out[3])    -0.4 (uop_offset[2])
+func    FF      2262   +0.2 (rp_addr[2])     -0.0 (win_bytes[1018])      +0.5 (scan_out[5])    -0.3 (uop_valid[2])
+narrow  SS      2258   +0.5 (rp_addr[2])     -0.2 (crd_return[3])        +0.7 (scan_out[3])    -0.7 (uop_data[629])
+narrow  TT      2258   +0.3 (rp_addr[2])     +0.1 (crd_return[3])        +0.6 (uop_data[452])  -0.7 (uop_data[84])
+narrow  FF      2258   +0.3 (rp_addr[2])     +0.1 (win_flush_offset[7])  +0.5 (scan_out[3])    -0.6 (uop_data[672])
+shift   SS      2268   +0.5 (rp_addr[2])     +0.3 (scan_iso)             +0.6 (scan_out[3])    -0.5 (scan_out[7])
+shift   TT      2268   +0.3 (rp_addr[2])     +0.2 (scan_iso)             +0.6 (scan_out[3])    -0.4 (uop_offset[2])
+shift   FF      2268   +0.2 (rp_addr[2])     +0.1 (scan_iso)             +0.5 (scan_out[5])    -0.3 (uop_valid[2])
 ======  ======  =====  ====================  ==========================  ====================  =====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
@@ -473,54 +486,57 @@ at most) (spare check of run 41).
 13 Sign-off status
 ==================
 
-Release 4.0 was signed off at both grades in one ``make signoff`` from a
-clean checkout (run 41), as the following table gives. Each configuration
+Release 4.1 was signed off at both grades in one ``make signoff`` from a
+clean checkout (run 45), as the following table gives. Each configuration
 was signed off in func, narrow and shift, at SS and FF for timing, with its
 extracted parasitics, and the own checks ran once at each grade.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 41
+``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 45
                                      setup +142.1 ps
-``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 41
-                                     setup +117.3 ps
-``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 41
-                                     setup +33.6 ps
-``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 41
-                                     setup +6.3 ps
-die area, top and tile               15,901 um2 (goal 16,000 um2),    run 41
+``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 45
+                                     setup +146.1 ps
+``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 45
+                                     setup +33.6 ps (goal +30 ps)
+``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 45
+                                     setup +35.1 ps (goal +30 ps)
+die area, top and tile               15,901 um2 (goal 16,000 um2),    run 45
                                      1,138.2 um2 (goal 1,138.3 um2)
-power at TT, top                     26.66 mW at 1.0 GHz, 24.61 mW    run 41
+power at TT, top                     26.98 mW at 1.0 GHz, 24.91 mW    run 45
                                      at 900 MHz, goal 27.79 mW
-power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 41
+power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 45
                                      900 MHz, goal 1.916 mW
-hold, both levels                    tile +10.4 ps, top +3.9 ps       run 41
-release bars, faults planted         SIGNOFF PASS on all four         run 42
+hold, both levels                    tile +10.4 ps, top +6.3 ps       run 45
+                                     (goal +6 ps)
+release bars, faults planted         SIGNOFF PASS on all four         run 46
                                      configurations
-scan shift, nine chains and tile     pass                             run 41
-four-state reset, both orders        pass                             run 41
-power-down and test capture          pass at each grade's period      run 41
-flat timing, every mode, SS and FF   setup +111.3 ps at 900 MHz,      run 41
-                                     +0.3 ps at 1.0 GHz; hold
-                                     +5.1 ps
-tile and band clock arrival, flat    28.7 ps at SS, 20.5 ps at FF,    run 41
+scan shift, nine chains and tile     pass                             run 45
+four-state reset, both orders        pass                             run 45
+power-down and test capture          pass at each grade's period      run 45
+flat timing, every mode, SS and FF   setup +145.3 ps at 900 MHz,      run 45
+                                     +34.3 ps at 1.0 GHz; hold
+                                     +9.0 ps
+tile and band clock arrival, flat    24.6 ps at SS, 17.6 ps at FF,    run 45
                                      limit 30 ps
-tile views against flat timing       no view optimistic on hold at    run 41
+tile views against flat timing       no view optimistic on hold at    run 45
                                      SS, TT and FF
-combined IR drop at 1.25 times       2.04 % worst rail at 1.0 GHz,    run 41
-                                     1.88 % at 900 MHz, limit 3 %
-SLVT share of cells                  tile 1.9 %, top 15.1 %,          run 41
+combined IR drop at 1.25 times       2.07 % worst rail at 1.0 GHz,    run 45
+                                     1.90 % at 900 MHz, limit 3 %
+SLVT share of cells                  tile 1.9 %, top 18.3 %,          run 45
                                      limit 25 %
-spare cells, hook-up and reach       pass, none in use                run 41
-timing models against flat timing    0.8 ps worst at SS, TT and FF,   run 42
+spare cells, hook-up and reach       pass, none in use                run 45
+timing models against flat timing    0.7 ps worst at SS, TT and FF,   run 46
                                      limit 4 ps
-clamp list                           452 clamps, agrees with UPF      run 42
+clamp list                           452 clamps, agrees with UPF      run 46
+abstract against release 4.0         ABSTRACT SAME                    run 46
 ===================================  ===============================  ==========
 
-Release 3.1 (runs 37 and 38) and release 3.0 (runs 33 and 34) were signed
-off at both grades, and release 2.1 (runs 30 and 31) and release 2.0 (runs
-28 and 29) at 900 MHz, each on its own commit.
+Release 4.0 (runs 41 and 42), release 3.1 (runs 37 and 38) and release 3.0
+(runs 33 and 34) were signed off at both grades, and release 2.1 (runs 30
+and 31) and release 2.0 (runs 28 and 29) at 900 MHz, each on its own
+commit.
 
 The following were not signed off. Sign-off's DRC of the top ran on 40 of
 its 200 windows. The IR drop is static, without glitch power. Behaviour with
@@ -568,3 +584,47 @@ fewer windows a cycle than release 3.1: in the bench's ``random`` run, where
 rename stalls at random, 2.29 against 2.43 windows a cycle (interface,
 section 4). Fetch needs no change, since it already takes ``win_ready`` as
 it comes. The hand-off's files replace release 3.1's as a set.
+
+15 Changes in release 4.1
+=========================
+
+Release 4.1 replaces release 4.0 in place. Its GDS, netlists, parasitics,
+timing models, clamp list and spare inventories are new and replace release
+4.0's as a set; its LEF views, the top's pin positions and the bump map are
+release 4.0's, and ``make abstract-compare`` finds no difference in them
+(run 46). The following table lists what changes for the integrator (runs
+45 and 46).
+
+==================================  ==============================  ==============================
+Item                                Release 4.0                     Release 4.1
+==================================  ==============================  ==============================
+setup at 1.0 GHz, sign-off, flat    +6.3 ps, +0.3 ps                +35.1 ps, +34.3 ps
+hold at FF, sign-off, flat          +3.9 ps, +5.1 ps                +6.3 ps, +9.0 ps
+``clk`` insertion in the models,    268.4 to 313.8 ps               253.3 to 311.9 ps
+SS
+``clk`` insertion in the models,    158.2 to 186.5 ps               151.8 to 184.2 ps
+FF
+``win_*`` at the pin, SS, setup     126.2, 202.1 ps                 101.3, 192.0 ps
+and hold
+``win_*`` at the pin, FF, setup     37.1, 129.1 ps                  29.5, 122.5 ps
+and hold
+``crd_return`` at the pin, SS,      -103.7, 185.5 ps                -69.7, 170.8 ps
+setup and hold
+``uop_*`` latest output, SS         539.6 ps                        554.4 ps
+``win_ready`` latest output, SS     550.1 ps                        525.7 ps
+power at TT, 1.0 GHz                26.66 mW (VDD 19.4, VDD_SW      26.98 mW (VDD 19.7, VDD_SW
+                                    7.2)                            7.2)
+power at TT, 900 MHz                24.61 mW                        24.91 mW
+IR left for the level above         0.96 % on VDD, 0.97 % on        0.93 % on VDD, 0.97 % on
+                                    VDD_SW, 1.42 % on VSS           VDD_SW, 1.41 % on VSS
+==================================  ==============================  ==============================
+
+The chip's clock tree, which balances its leaves against the macro's
+insertion delay, may keep release 4.0's target: the late end moved by
+1.9 ps at SS and 2.3 ps at FF, and only the early end, set by the ISO bit,
+moved by 15 ps. The credit return's setup at the pin rose by 34 ps, since
+the ECO stage's hold repair now pads its paths to 9 ps, and ``uop_valid``
+leaves 14.8 ps later at SS; both stay within the port budgets of section 8,
+which sign-off holds. Nothing else moves: the outline, the pins, the bumps,
+the supplies and domains, the clamps, the control registers, the port list,
+the function, the latency and the throughput are release 4.0's.

@@ -157,6 +157,14 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 paths, 3.1 and 4.0
 44    dec_top   margin plan, trial V2       24.9      0         6.8        0         0      3274.4
 44    dec_top   margin plan, trial W5       35.1      0         6.3        0         0      3275.2
+45    both      clean make signoff of       33.6      0         10.4       0         0      709.1
+                release 4.1, PASS
+                (dec_lane_1ghz)
+45    both      clean make signoff of       35.1      0         6.3        0         0      3276.4
+                release 4.1, PASS
+                (dec_top_1ghz)
+46    both      release 4.1 hand-off and    35.1      0         6.3        0         0      3276.4
+                release runs
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
 From run 16 on, the overflow column counts gcell edges over their real
