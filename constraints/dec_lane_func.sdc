@@ -67,8 +67,8 @@ set_output_delay {*}$core -min 0   $results
 # Scan
 # ----------------------------------------------------------------------------
 
-# The enable comes down the top's buffer tree and the input from a band flop,
-# so both are given the budget of take.
+# The input comes from a band flop and is given the budget of take. The
+# enable is held low in this mode, so its delay has no effect here.
 set_input_delay {*}$core -max 600 [get_ports {scan_en scan_in}]
 set_input_delay {*}$core -min 0   [get_ports {scan_en scan_in}]
 

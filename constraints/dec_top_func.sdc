@@ -105,6 +105,8 @@ set_output_delay {*}$port -min 0    [get_ports {rp_ack rp_rdata[*]}]
 # Test ports, west edge
 # ----------------------------------------------------------------------------
 
+# Test mode and the scan enable are held low in this mode, so their delays
+# have no effect here.
 set tests [get_ports {test_mode scan_en scan_iso scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 500 $tests
 set_input_delay {*}$core -min 0   $tests

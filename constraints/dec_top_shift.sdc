@@ -23,20 +23,21 @@ set_timing_derate -late  -net_delay  1.05
 # Crossings between clk and rp_clk
 # ----------------------------------------------------------------------------
 
-# The clocks stay asynchronous in test, and the chains never join them. Bound
-# the crossings as in the functional modes and drop their hold checks.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+# No shift path crosses between the clocks: each chain stays in its domain,
+# and the scan enable is timed against each clock on its own. The paths
+# between them are timed for setup on the common 10 ns period, which bounds
+# them, and their hold checks are dropped.
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift holds test mode and the scan enable high for the whole mode.
+# Shift holds test mode high for the whole mode. The scan enable is timed
+# as an input, so that its changes at the ends of shift reach every scan
+# flip-flop and clock gate within the shift budget.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -91,3 +92,8 @@ set_input_delay  {*}$port -max 3000 [get_ports scan_in[8]]
 set_input_delay  {*}$port -min 0    [get_ports scan_in[8]]
 set_output_delay {*}$port -max 3000 [get_ports scan_out[8]]
 set_output_delay {*}$port -min 0    [get_ports scan_out[8]]
+
+# The scan enable also selects shift in chain 8, so it has the same budget
+# against rp_clk.
+set_input_delay {*}$port -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$port -min 0    -add_delay [get_ports scan_en]

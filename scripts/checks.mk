@@ -65,8 +65,9 @@ keep-signoff:
 # ----------------------------------------------------------------------------
 
 # The kit's clock gates carry their clock arc under an enable condition, and
-# OpenSTA passes no edge through it while shift holds scan_en at 1, so the
-# gated registers go untimed. The copies drop the condition.
+# OpenSTA passes no edge through a gate whose enable or test enable case
+# analysis holds at 1, so its registers go untimed. The copies drop the
+# condition.
 FLAT_LIBERTY := $(CHECKS_DIR)/liberty
 flat_views    = $(foreach flavour,RVT LVT SLVT,$(foreach corner,$(1), \
   $(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))

@@ -25,8 +25,8 @@ foreach path [concat $inputs [list $sdc]] {
 # ----------------------------------------------------------------------------
 
 # The sequential views come from FLAT_LIBERTY, whose clock gates carry no
-# enable condition on their clock arc. With the kit's own, OpenSTA leaves the
-# gated registers untimed in shift.
+# enable condition on their clock arc. With the kit's own, OpenSTA leaves
+# untimed the registers behind a gate whose enable is held at 1.
 suppress_msg 1212
 set library $::env(PLATFORM_DIR)/lib/NLDM
 foreach flavour {RVT LVT SLVT} {

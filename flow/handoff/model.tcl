@@ -10,7 +10,8 @@ set corner $::env(MODEL_CORNER)
 # ----------------------------------------------------------------------------
 
 # The sequential views are the copies whose clock gates carry no enable
-# condition, as in flat timing, so that shift keeps its gated registers.
+# condition, as in flat timing, so that no held enable drops a gate's
+# registers.
 suppress_msg 1212
 set library $::env(PLATFORM_DIR)/lib/NLDM
 foreach flavour {RVT LVT SLVT} {

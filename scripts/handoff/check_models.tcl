@@ -247,6 +247,21 @@ foreach arc {setup hold late early} {
     set verdict FAIL
   }
 }
+# Inputs that the mode must time, which a case analysis would have dropped
+# from both sides alike
+foreach name [expr {[info exists ::env(CHECK_REQUIRED)] ? $::env(CHECK_REQUIRED) : ""}] {
+  set keys [lmap key [dict keys $flat] { if {[lindex $key 0] ne $name} continue; set key }]
+  if {![llength $keys]} {
+    puts "FAIL $mode $corner: $name has no arc in flat timing"
+    set verdict FAIL
+  }
+  foreach key $keys {
+    if {![dict exists $timed $key]} {
+      puts "FAIL $mode $corner: $name has no arc against [lindex $key 1] in the model"
+      set verdict FAIL
+    }
+  }
+}
 if {[llength $missing] || [llength $extra]} {
   puts "FAIL $mode $corner: ports timed on one side only: [lrange [concat $missing $extra] 0 9]"
   set verdict FAIL
