@@ -29,7 +29,7 @@ flat-timing: $(FLAT_VIEWS)
 	  run=$(CHECKS_DIR)/flat/$${mode}_$$corner; \
 	  $(call flat_env,$$mode,$$corner) FLAT_PREFIX=$$run FLAT_ENDPOINTS="$(FLAT_ENDPOINTS)" $(FLAT_TIMER) scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
 	  grep -qE "^$$mode +$$corner .* PASS$$" $$run.log || status=1; \
-	  grep -E "^(FAIL|$$mode) " $$run.log | tail -1 | grep . || echo "FAIL $$mode $$corner: no result, see $$run.log"; \
-	  grep -qE "^$$mode +$$corner .* FAIL$$" $$run.log && echo "FAIL $$mode $$corner: negative slack"; \
+	  grep -E "^(FAIL|input) " $$run.log; \
+	  grep -E "^$$mode " $$run.log | tail -1 | grep . || echo "FAIL $$mode $$corner: no result, see $$run.log"; \
 	done; done; \
 	exit $$status
