@@ -16,6 +16,16 @@ release 4.1 (run 46) for a figure of the handed-off views. Where a figure
 did not change from release 1.0 (the pin positions, the outline and the
 power straps), it names release 1.0's run or hand-off.
 
+Release 4.2 is release 4.1 with ``scan_en`` timed in scan shift. Its GDS,
+LEF views, netlists, parasitics, clamp list, spare inventories and its
+``func`` and ``narrow`` models are release 4.1's, and so are the port list,
+the function and every figure of those modes. The ``shift`` models gain
+``scan_en``'s setup and hold arcs against ``clk`` and ``rp_clk`` (section
+8), and the hand-off's shift SDC files time ``scan_en`` in place of holding
+it at 1 (section 16). Figures of runs 45 and 46 below hold for release 4.2;
+release 4.2's ``make signoff`` and hand-off gave them again (runs 48 and
+49).
+
 Release 4.1 is a drop-in replacement for release 4.0 that brings the
 1.0 GHz grade's timing margins back. Its outline, pin positions, bump map
 and LEF views equal release 4.0's (``make abstract-compare``, run 46), and
@@ -283,13 +293,13 @@ parasitics, with that mode's case analysis and without drivers, derates or
 uncertainty, which the level above applies once. The tile's models hold for
 every mode, since the tile has no case analysis of its own.
 
-==========  ==============================================  ========================
-Mode        Use                                             Models
-==========  ==============================================  ========================
-``func``    eight-wide decode, VDD_SW on                    ``dec_top_func_*.lib``
-``narrow``  four-wide decode, ISO and NARROW held at 1      ``dec_top_narrow_*.lib``
-``shift``   scan shift, ``test_mode`` and ``scan_en`` high  ``dec_top_shift_*.lib``
-==========  ==============================================  ========================
+==========  ==================================================  ========================
+Mode        Use                                                 Models
+==========  ==================================================  ========================
+``func``    eight-wide decode, VDD_SW on                        ``dec_top_func_*.lib``
+``narrow``  four-wide decode, ISO and NARROW held at 1          ``dec_top_narrow_*.lib``
+``shift``   scan shift, ``test_mode`` high, ``scan_en`` timed   ``dec_top_shift_*.lib``
+==========  ==================================================  ========================
 
 The macro was signed off with the port budgets of the specification,
 sections 16 and 16.2, counted from the mean clock arrival at its port
@@ -319,6 +329,21 @@ Inputs          Setup, SS (ps)          Hold, SS (ps)                 Setup, FF 
 ``win_*``       101.3 (win_start[59])   192.0 (win_flush_offset[0])   29.5 (win_start[32])   122.5 (win_flush_offset[0])
 ``crd_return``  -69.7 (crd_return[0])   170.8 (crd_return[2])         -47.7 (crd_return[0])  109.2 (crd_return[2])
 ==============  ======================  ============================  =====================  ============================
+
+In ``shift``, ``scan_en`` is timed against both clocks, since chains 0 to
+7 and the clock gates shift on ``clk`` and chain 8 on ``rp_clk``. The
+level above must give it 3 ns at most after the mean clock arrival at the
+port registers, and 0 ps at least, against each clock. Seen from the clock
+pins, the shift models give the figures below (run 49, as timed in the model
+check of section 10, 20 ps input edge). A negative hold allows ``scan_en``
+to change that much before the clock's edge at its pin.
+
+=============  ==================  =================  ==================  =================
+``scan_en``    Setup, SS (ps)      Hold, SS (ps)      Setup, FF (ps)      Hold, FF (ps)
+=============  ==================  =================  ==================  =================
+``clk``        1078.4              228.9              508.0               135.6
+``rp_clk``     498.8               -14.5              247.8               -4.4
+=============  ==================  =================  ==================  =================
 
 The outputs leave as the following table gives.
 
@@ -385,8 +410,9 @@ routed netlists with the parasitics of its corner, on every port's setup,
 hold and clock-to-output arcs, and may differ by at most 4 ps
 (specification, section 16.1). Before that check, each model's setup and
 hold tables that read more than 1 ps below flat timing are raised to it. In
-release 4.1 that raised the setup of ``scan_iso`` in shift mode by 4.4 ps at
-SS, 11.9 ps at TT and 11.1 ps at FF (run 46); in release 4.0 no arc read more
+release 4.2 that raised the setup of ``scan_iso`` in shift mode by 4.4 ps at
+SS, 11.9 ps at TT and 11.1 ps at FF, as in release 4.1, and that of
+``scan_en`` by 1.6 to 1.7 ps against each clock (run 49); in release 4.0 no arc read more
 than 1 ps below flat timing, and in release 3.1 the same table was raised
 by 6.0 ps at SS and 4.4 ps at TT. The
 models are written and checked with the 900 MHz constraints; a model holds
@@ -398,8 +424,9 @@ Release 3.0 was first handed off with TT models that were neither raised nor
 checked. Its ``dec_top_shift_tt.lib`` read the setup of ``scan_iso`` 6.8 ps
 below flat timing (488.2 against 495.0 ps), beyond the 4 ps, and should not
 be used; release 3.1's models replaced it (run 38, section 2). The results of the check of
-release 4.1's hand-off are given in the following table, as the largest
-difference, model less flat, of each kind of arc (run 46).
+release 4.2's hand-off are given in the following table, as the largest
+difference, model less flat, of each kind of arc (run 49). The check fails
+a ``shift`` model or flat timing that carries no ``scan_en`` arc.
 
 ======  ======  =====  ====================  ==========================  ====================  =====================
 Mode    Corner  Ports  Setup                 Hold                        Latest output         Earliest output
@@ -410,9 +437,9 @@ func    FF      2262   +0.2 (rp_addr[2])     -0.0 (win_bytes[1018])      +0.5 (s
 narrow  SS      2258   +0.5 (rp_addr[2])     -0.2 (crd_return[3])        +0.7 (scan_out[3])    -0.7 (uop_data[629])
 narrow  TT      2258   +0.3 (rp_addr[2])     +0.1 (crd_return[3])        +0.6 (uop_data[452])  -0.7 (uop_data[84])
 narrow  FF      2258   +0.3 (rp_addr[2])     +0.1 (win_flush_offset[7])  +0.5 (scan_out[3])    -0.6 (uop_data[672])
-shift   SS      2268   +0.5 (rp_addr[2])     +0.3 (scan_iso)             +0.6 (scan_out[3])    -0.5 (scan_out[7])
-shift   TT      2268   +0.3 (rp_addr[2])     +0.2 (scan_iso)             +0.6 (scan_out[3])    -0.4 (uop_offset[2])
-shift   FF      2268   +0.2 (rp_addr[2])     +0.1 (scan_iso)             +0.5 (scan_out[5])    -0.3 (uop_valid[2])
+shift   SS      2270   +0.5 (rp_addr[2])     +0.3 (scan_iso)             +0.6 (scan_out[3])    -0.5 (scan_out[7])
+shift   TT      2270   +0.3 (rp_addr[2])     +0.2 (scan_iso)             +0.6 (scan_out[3])    -0.4 (uop_offset[2])
+shift   FF      2270   +0.2 (rp_addr[2])     +0.1 (scan_iso)             +0.5 (scan_out[5])    -0.3 (uop_valid[2])
 ======  ======  =====  ====================  ==========================  ====================  =====================
 
 Differences are in ps. Every model passes. The flat side of narrow mode is
@@ -437,8 +464,11 @@ Chain   Domain and clock  Ports                            Contents
 ``test_mode`` enables every lane, releases the lane resets and hands the
 clamp enable to ``scan_iso``. ``scan_en`` selects shift and reaches the
 clock gates' test enables. In ``shift`` both clocks run at 100 MHz with
-3 ns of input and output delay on the scan ports. With VDD_SW off,
-``scan_iso`` must be high and chains 4 to 7 read 0.
+3 ns of input and output delay on the scan ports, and ``scan_en`` meets
+that budget against ``clk`` at chains 0 to 7 and the clock gates and
+against ``rp_clk`` at chain 8 (section 8). The functional modes hold
+``scan_en`` low. With VDD_SW off, ``scan_iso`` must be high and chains 4 to
+7 read 0.
 
 12 Spare cells
 ==============
@@ -486,54 +516,58 @@ at most) (spare check of run 41).
 13 Sign-off status
 ==================
 
-Release 4.1 was signed off at both grades in one ``make signoff`` from a
-clean checkout (run 45), as the following table gives. Each configuration
-was signed off in func, narrow and shift, at SS and FF for timing, with its
-extracted parasitics, and the own checks ran once at each grade.
+Release 4.2 was signed off at both grades in one ``make signoff`` from a
+clean checkout (run 48), which gave every figure of release 4.1's run 45
+again but those of shift mode, as the following table gives. Each
+configuration was signed off in func, narrow and shift, at SS and FF for
+timing, with its extracted parasitics, and the own checks ran once at each
+grade.
 
 ===================================  ===============================  ==========
 Item                                 Result                           Run
 ===================================  ===============================  ==========
-``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 45
+``dec_lane`` whole sign-off          SIGNOFF PASS, 28 checks,         run 48
                                      setup +142.1 ps
-``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 45
+``dec_top`` whole sign-off           SIGNOFF PASS, 31 checks,         run 48
                                      setup +146.1 ps
-``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 45
+``dec_lane_1ghz`` whole sign-off     SIGNOFF PASS, 28 checks,         run 48
                                      setup +33.6 ps (goal +30 ps)
-``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 45
+``dec_top_1ghz`` whole sign-off      SIGNOFF PASS, 30 checks,         run 48
                                      setup +35.1 ps (goal +30 ps)
-die area, top and tile               15,901 um2 (goal 16,000 um2),    run 45
+die area, top and tile               15,901 um2 (goal 16,000 um2),    run 48
                                      1,138.2 um2 (goal 1,138.3 um2)
-power at TT, top                     26.98 mW at 1.0 GHz, 24.91 mW    run 45
+power at TT, top                     26.98 mW at 1.0 GHz, 24.91 mW    run 48
                                      at 900 MHz, goal 27.79 mW
-power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 45
+power at TT, tile                    1.81 mW at 1.0 GHz, 1.67 mW at   run 48
                                      900 MHz, goal 1.916 mW
-hold, both levels                    tile +10.4 ps, top +6.3 ps       run 45
+hold, both levels                    tile +10.4 ps, top +6.3 ps       run 48
                                      (goal +6 ps)
-release bars, faults planted         SIGNOFF PASS on all four         run 46
+release bars, faults planted         SIGNOFF PASS on all four         run 49
                                      configurations
-scan shift, nine chains and tile     pass                             run 45
-four-state reset, both orders        pass                             run 45
-power-down and test capture          pass at each grade's period      run 45
-flat timing, every mode, SS and FF   setup +145.3 ps at 900 MHz,      run 45
+scan shift, nine chains and tile     pass                             run 48
+four-state reset, both orders        pass                             run 48
+power-down and test capture          pass at each grade's period      run 48
+flat timing, every mode, SS and FF   setup +145.3 ps at 900 MHz,      run 48
                                      +34.3 ps at 1.0 GHz; hold
                                      +9.0 ps
-tile and band clock arrival, flat    24.6 ps at SS, 17.6 ps at FF,    run 45
+``scan_en`` in shift, flat           setup +5475.8 ps at SS, hold     run 48
+                                     +13.0 ps at FF
+tile and band clock arrival, flat    24.6 ps at SS, 17.6 ps at FF,    run 48
                                      limit 30 ps
-tile views against flat timing       no view optimistic on hold at    run 45
+tile views against flat timing       no view optimistic on hold at    run 48
                                      SS, TT and FF
-combined IR drop at 1.25 times       2.07 % worst rail at 1.0 GHz,    run 45
+combined IR drop at 1.25 times       2.07 % worst rail at 1.0 GHz,    run 48
                                      1.90 % at 900 MHz, limit 3 %
-SLVT share of cells                  tile 1.9 %, top 18.3 %,          run 45
+SLVT share of cells                  tile 1.9 %, top 18.3 %,          run 48
                                      limit 25 %
-spare cells, hook-up and reach       pass, none in use                run 45
-timing models against flat timing    0.7 ps worst at SS, TT and FF,   run 46
+spare cells, hook-up and reach       pass, none in use                run 48
+timing models against flat timing    0.7 ps worst at SS, TT and FF,   run 49
                                      limit 4 ps
-clamp list                           452 clamps, agrees with UPF      run 46
-abstract against release 4.0         ABSTRACT SAME                    run 46
+clamp list                           452 clamps, agrees with UPF      run 49
+abstract against release 4.0         ABSTRACT SAME                    run 49
 ===================================  ===============================  ==========
 
-Release 4.0 (runs 41 and 42), release 3.1 (runs 37 and 38) and release 3.0
+Release 4.1 (runs 45 and 46), release 4.0 (runs 41 and 42), release 3.1 (runs 37 and 38) and release 3.0
 (runs 33 and 34) were signed off at both grades, and release 2.1 (runs 30
 and 31) and release 2.0 (runs 28 and 29) at 900 MHz, each on its own
 commit.
@@ -628,3 +662,18 @@ leaves 14.8 ps later at SS; both stay within the port budgets of section 8,
 which sign-off holds. Nothing else moves: the outline, the pins, the bumps,
 the supplies and domains, the clamps, the control registers, the port list,
 the function, the latency and the throughput are release 4.0's.
+
+16 Changes in release 4.2
+=========================
+
+Release 4.2 replaces release 4.1 in place, and only its ``shift`` models
+and shift constraints differ from release 4.1's hand-off. The level above
+that times the macro in shift mode must now meet ``scan_en``'s budget
+against both shift clocks (section 8), where release 4.1's shift model
+carried no ``scan_en`` arc and its shift SDC held ``scan_en`` at 1. In the
+hand-off's shift SDC files the paths between ``clk`` and ``rp_clk`` are
+timed for setup on the common 10 ns period, and no longer bounded to one
+core period. Nothing else moves: the GDS, LEF views, netlists, parasitics,
+``func`` and ``narrow`` models, clamp list, spares, outline, pins, bumps,
+supplies, function, latency and throughput are release 4.1's (runs 48 and
+49).

@@ -817,7 +817,10 @@ Chain   Domain           Contents
 
 Each tile carries one chain with scan ports in its RTL. The scan ports of the
 RTL tie ``scan_out`` low, and the chains are stitched after placement. No chain
-ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree, which
+shift mode times to every scan flip-flop and clock gate against its own
+clock: ``clk`` at chains 0 to 7 and ``rp_clk`` at chain 8. The functional
+modes hold it low.
 
 16 Budgets
 ==========
@@ -839,9 +842,12 @@ other core ports in func and narrow (test    500 ps input delay, 550 ps output d
 and scan ports)
 minimum input and output delays              0 ps, at every port and grade
 register port                                4 ns each way on ``rp_clk``
-scan ports in ``shift``                      3 ns each way on a 10 ns period
+scan ports in ``shift``                      3 ns each way on a 10 ns period,
+                                             ``scan_en`` against both clocks
 port drivers and loads                       BUFx4 (RVT) driver, 10 fF load
-crossings                                    ``set_max_delay`` of one core period
+crossings                                    ``set_max_delay`` of one core period in
+                                             func and narrow, setup on the 10 ns
+                                             period in shift
 static IR drop at the workload's power       2.4% in all: top 2.0%, tile 0.4%
 SLVT                                         at most 25% of instances at each level
 cells, sign-off ceiling                      tile 40,000, top 36,000
@@ -937,10 +943,10 @@ grade's period, and the IR check of section 16 runs at each grade, the
 
 Which checks bind at which grade:
 
-* setup in func and narrow, the crossings' and resets' ``set_max_delay``
-  bounds (one core period in every mode, shift included) and the port
-  budgets bind at 1.0 GHz; the 900 MHz grade has 111 ps more at the top's
-  ports and on the bounds, and 36 ps more on the tile's outputs;
+* setup in func and narrow, the ``set_max_delay`` bounds of one core
+  period (the crossings' in func and narrow, the resets' in every mode) and
+  the port budgets bind at 1.0 GHz; the 900 MHz grade has 111 ps more at
+  the top's ports and on the bounds, and 36 ps more on the tile's outputs;
 * hold, clock arrival, the views' hold against flat timing, slew, load and
   setup in shift do not depend on the core period and give the same figures
   at both grades, which both grades' runs check; so do the netlist

@@ -32,8 +32,12 @@ release runs. Release 4.1 brings the 1.0 GHz grade's margins back on
 release 4.0's outline, as a drop-in: run 43 traces release 4.0's clock tree
 and worst paths against release 3.1's, run 44 is the margin plan with its
 trial layouts, run 45 release 4.1's ``make signoff`` from a clean checkout
-and run 46 its hand-off and release runs. ``runs/signoff.csv`` now holds
-run 45's figures of the four configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
+and run 46 its hand-off and release runs. Release 4.2 times the scan
+enable in shift on release 4.1's layouts: run 47 gives the check that
+failed before and the constraint trials, run 48 is release 4.2's ``make
+signoff`` from a clean checkout and run 49 its hand-off and release runs.
+``runs/signoff.csv`` now holds run 48's figures of the four
+configurations. From run 32 on, the table's WNS is at the 1.0 GHz grade (1000 ps),
 the grade that binds. Rows 18 and 20 are series of layouts with partial sign-off runs, each
 described in its record.
 
@@ -164,6 +168,16 @@ Run   Level     Stage reached               WNS (ps)  TNS (ps)  Hold (ps)  Overf
                 release 4.1, PASS
                 (dec_top_1ghz)
 46    both      release 4.1 hand-off and    35.1      0         6.3        0         0      3276.4
+                release runs
+47    both      scan enable timing, trial   35.1      0         6.3        0         0      3276.4
+                B (dec_top)
+48    both      clean make signoff of       33.6      0         10.4       0         0      709.1
+                release 4.2, PASS
+                (dec_lane_1ghz)
+48    both      clean make signoff of       35.1      0         6.3        0         0      3276.4
+                release 4.2, PASS
+                (dec_top_1ghz)
+49    both      release 4.2 hand-off and    35.1      0         6.3        0         0      3276.4
                 release runs
 ====  ========  ==========================  ========  ========  =========  ========  =====  ==========
 
