@@ -221,7 +221,8 @@ specification gives in section 12. The controller must:
 * switch VDD_SW off only after software has set ISO and cleared LANE_EN,
   because until then the clamps pass the switched lanes' outputs;
 * switch VDD_SW on before software writes LANE_EN, and tell software once it
-  is stable, because the lanes leave reset 16 cycles after they are enabled.
+  is stable, because the lanes leave reset soon after they are enabled
+  (specification, section 11).
 
 While VDD_SW is off, every output of lanes four to seven is held at 0 by its
 clamp (section 10), and the macro decodes four instructions a cycle. The

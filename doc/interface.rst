@@ -73,8 +73,9 @@ Port           Dir  Width  Function
 
 A lane transfers a window on a rising edge of ``clk`` where ``win_valid[k]``
 and ``win_ready[k]`` are both high. Each lane is taken on its own. Fetch fills
-lanes from lane 0 in program order. Fetch may hold ``win_valid`` high while
-``win_ready`` is low, and no error results. Windows that were not taken are
+lanes from lane 0 in program order. A bundle may leave lanes empty between
+windows; program order is lane order among the lanes that transfer. Fetch may
+hold ``win_valid`` high while ``win_ready`` is low, and no error results. Windows that were not taken are
 presented again in the next bundle, starting from lane 0, so that program order
 is lane order within a bundle and bundle order across bundles.
 
@@ -191,15 +192,16 @@ Address  Name            Access  Reset       Fields
                                              [21:16] credits in hand
 0x2      ``SYNC_COUNT``  RW      0           sync micro-ops sent
 0x3      ``ELIM_COUNT``  RW      0           zero idiom and register move micro-ops sent
-0x4      ``OFFSET``      RO      0           running offset, sign-extended
+0x4      ``OFFSET``      RO      0           running offset after the last group that has entered
+                                             S1 (specification section 6), sign-extended
 =======  ==============  ======  ==========  ======================================================
 
 ``CTRL`` bits that are not listed read as zero. ``CTRL`` lives in the ``clk``
 domain, a write changes it in one core cycle, and only ``rst_n`` resets it.
-EAST_IDLE is 1 when no instruction is in tiles four to seven (their ``busy``
-outputs, after the clamps, are all low). LANE_RST[j] is 1 while lane ``4+j`` is
-held in reset. The counters count micro-ops as rename takes them, and wrap at
-2**32.
+EAST_IDLE is 1 when no instruction was in tiles four to seven in the
+previous core cycle (their ``busy`` outputs, after the clamps, were all
+low). LANE_RST[j] is 1 while lane ``4+j`` is held in reset. The counters
+count micro-ops as rename takes them, and wrap at 2**32.
 
 5.3 Accesses that meet
 ----------------------
@@ -207,29 +209,29 @@ held in reset. The counters count micro-ops as rename takes them, and wrap at
 The following table gives the outcome wherever an access meets another event on
 the same register or resource.
 
-=================================================  ============================================================
-Case                                               Outcome
-=================================================  ============================================================
-write to a counter in a cycle that counts          the counter takes the written value plus that cycle's count
-read of a counter or ``STATUS`` during traffic     the value in the core cycle of the access
-credit return in the cycle a row is loaded         both apply: in hand = in hand - loaded + returned
-width change while windows flow                    lanes not ready are not taken, and fetch presents them again
-write to ``CTRL`` setting ISO and LANE_EN          both take effect in the same core cycle
-request during a core reset                        held until the core reset ends, then performed; the port's
-                                                   core side sees the reset one ``clk`` cycle after the rest
-                                                   of the core, at its start and at its end
-core reset during an access                        an access already performed completes normally, its read
-                                                   data and acknowledge being held through the reset (a
-                                                   write is then overridden by the reset); an access not
-                                                   yet performed waits until the reset ends
-register port reset during an access               the access is abandoned; ``CTRL`` keeps its value unless
-                                                   the write had completed in the core domain
-request in the first ``rp_clk`` cycle after a      performed normally, and a request still high when the
-register port reset                                reset ends is taken as a new request
-flush in the cycle a row is shown                  the row is taken and belongs to the old path
-``CTRL`` write that sets ISO or clears a           the mask becomes 0x0F, and instructions in flight in
-LANE_EN bit before EAST_IDLE reads 1               lanes four to seven are lost (a programming error)
-=================================================  ============================================================
+==========================================================  ============================================================
+Case                                                        Outcome
+==========================================================  ============================================================
+write to a counter in a cycle that counts                   the counter takes the written value plus that cycle's count
+read of a counter, ``STATUS`` or ``OFFSET`` during traffic  the value in the core cycle of the access
+credit return in the cycle a row is loaded                  both apply: in hand = in hand - loaded + returned
+width change while windows flow                             lanes not ready are not taken, and fetch presents them again
+write to ``CTRL`` setting ISO and LANE_EN                   both take effect in the same core cycle
+request during a core reset                                 held until the core reset ends, then performed; the port's
+                                                            core side sees the reset one ``clk`` cycle after the rest
+                                                            of the core, at its start and at its end
+core reset during an access                                 an access already performed completes normally, its read
+                                                            data and acknowledge being held through the reset (a
+                                                            write is then overridden by the reset); an access not
+                                                            yet performed waits until the reset ends
+register port reset during an access                        the access is abandoned; ``CTRL`` keeps its value unless
+                                                            the write had completed in the core domain
+request in the first ``rp_clk`` cycle after a               performed normally, and a request still high when the
+register port reset                                         reset ends is taken as a new request
+flush in the cycle a row is shown                           the row is taken and belongs to the old path
+``CTRL`` write that sets ISO or clears a                    the mask becomes 0x0F, and instructions in flight in
+LANE_EN bit before EAST_IDLE reads 1                        lanes four to seven are lost (a programming error)
+==========================================================  ============================================================
 
 6 Resets
 ========

@@ -82,8 +82,8 @@ tile buffers hold. S2 has its own enable.
 * A group in S1 that needs more than eight slots is issued over two cycles. In
   the first, row one enters S2 and S0, S1 and the take hold. In the second, row
   two enters S2 and the band advances as usual.
-* ``advance = s2_moves and not (first row of a two-row group)``, and S2's enable
-  is ``s2_moves``.
+* ``advance = (s2_moves and not (first row of a two-row group)) or flush``, and
+  S2's enable is ``s2_moves``.
 
 ``advance`` reaches the band's clock gates and the ``take`` pins of the tiles in
 the same cycle. Its registered inverse ``hold`` stops the tiles' input register,
@@ -182,10 +182,11 @@ rules apply.
 
 After the prefixes, 0x0F starts the two-byte map, 0x0F 0x38 and 0x0F 0x3A the
 three-byte maps, and 0xC4 and 0xC5 a VEX prefix. 0x62 (EVEX) is sent to the
-microcode sequencer. A VEX prefix that follows 0x66, 0xF2, 0xF3, 0xF0 or REX
-sends the instruction to the microcode sequencer, and so does a VEX map field
-other than 1 (0F), 2 (0F38) or 3 (0F3A). The 2-byte VEX (0xC5) implies map 0F,
-W = 0 and X = B = 1 (inverted, so no extension).
+microcode sequencer. A VEX prefix that follows 0x66, 0xF2, 0xF3, 0xF0 or any
+REX byte, whether it counts or not, sends the instruction to the microcode
+sequencer, and so does a VEX map field other than 1 (0F), 2 (0F38) or 3
+(0F3A). The 2-byte VEX (0xC5) implies map 0F, W = 0 and X = B = 1 (inverted,
+so no extension).
 
 The tables below list the opcodes that decode as one micro-op, with their
 operands. ``M`` has a ModRM byte, ``i8``, ``i16`` and ``i32`` give an immediate
@@ -293,9 +294,10 @@ base = 5) use the raw 3-bit fields, whatever the REX bits.
 A byte operation without a REX prefix that names register 4 to 7 in a byte
 operand (AH, CH, DH, BH) is sent to the microcode sequencer. With a REX
 prefix that counts (section 4.2) those numbers are SPL, BPL, SIL and DIL, which
-the micro-op's register numbers mean. A byte operand is the reg field for the non-group ``b`` opcodes of
-the one-byte map, the rm field with mod = 3 for every ``b`` opcode, and the
-opcode register of B0-B7.
+the micro-op's register numbers mean. A byte operand is the reg field for
+the non-group ``b`` opcodes of the one-byte map, the rm field with mod = 3
+for every ``b`` opcode and for 0F B6 and 0F BE, and the opcode register of
+B0-B7.
 
 4.5 Micro-op fields
 -------------------
@@ -322,7 +324,8 @@ Bits     Field   Meaning
                  register; 0 if none
 [9:6]    base    rm with REX.B for mod = 3, else the base register; 0 if none
 [5:2]    index   SIB index with REX.X, 4 if none
-[1:0]    scale   SIB scale, 0 if none
+[1:0]    scale   SIB scale, also where the SIB names no index; 0 without a
+                 SIB
 =======  ======  =============================================================
 
 A push or call that is a tracked stack update carries its own delta in
@@ -555,9 +558,9 @@ is held until after ``rp_rst_n`` rises, and the request flop is cleared before
 samples an undefined request and the two resets may be released in either
 order.
 ``dec_lane_ctrl`` drives each tile's ``rst_n`` from a register. A lane is in
-reset while the core reset is active, while it is disabled, and for 16 cycles
-after it is enabled. Lanes zero to three are always enabled. ``test_mode``
-enables every lane and releases its reset.
+reset while the core reset is active and, one cycle behind ``CTRL``, while
+it is disabled and for 16 cycles after it is enabled. Lanes zero to three
+are always enabled. ``test_mode`` enables every lane and releases its reset.
 
 A core reset alone and a register port reset alone behave as the interface
 document gives. No port accepts a transfer while the logic behind it is in
@@ -587,7 +590,7 @@ The power-down order is:
 The power-up order is:
 
 1. switch VDD_SW on and wait until it is stable;
-2. write LANE_EN = 0xF, and the lanes stay in reset for 16 cycles;
+2. write LANE_EN = 0xF, and the lanes stay in reset as section 11 gives;
 3. wait until STATUS.LANE_RST reads 0;
 4. write ISO = 0, then NARROW = 0.
 
