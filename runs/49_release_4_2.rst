@@ -136,3 +136,17 @@ Every planted fault was caught: five in the tile and twelve in the top at
 that order, which is ``make signoff``'s, so that each top counted its own
 grade's tile. The mutants that survive are release 4.1's: top mutants 21
 and 103 and tile mutants 24, 90 and 101 (README, section 5).
+
+5 CI
+====
+
+``.ci/run`` ran in a fresh clone of 7c93fd9 outside the project folder,
+with an empty ``HOME``, after the release runs, and took 6 min 42 s:
+
+.. code-block:: text
+
+   ABSTRACT TEST PASS: the release matches itself and every planted fault is named
+   ci: 7 passed, 0 failed
+
+Its lock step reads N/A there, since the clone has no lock beside it; the
+lock passed in each of the rebuild's verdicts.
